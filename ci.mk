@@ -12,9 +12,9 @@ CI_BUILD ?= build/ci
 ci: ci-function model-check fourstate fourstate-fails ci-placement ci-early
 	@echo "ci: 6 passed, 0 failed"
 
-# Bench, mutants and the locked limits
+# Bench, coverage, mutants and the locked limits
 ci-function:
-	signoff run signoff/stc_detector.toml --only lock,design,bench,mutants --out $(CI_BUILD)/function
+	signoff run signoff/stc_detector.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
 # The flow through global placement, in a folder of its own, with the
 # floorplan check and its deliberate failure

@@ -70,7 +70,8 @@
       "+test=marks +case=drift,mark_after_reset,wrap_high",
       "+test=marks +case=bounds_normal,bounds_short,bounds_expiry",
       "+test=marks +case=low_snr,drift_fast,strong_signal",
-      "+test=settings +case=loop_settings"
+      "+test=settings +case=loop_settings",
+      "+test=block_write +case=gain_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,7 +57,9 @@ The bench imports the reset values of ``LOOP_GAIN``, ``TRELLIS_C0`` and
 generated with other register values carries them in ``settings.hex``
 (``LOOP_GAIN``, ``TRELLIS_C0``, ``TRELLIS_C1``, one per line), and
 ``+test=settings`` writes and reads them back after the main reset, before
-the first sample. That test fails when the file is missing.
+the first sample. A case whose registers are rewritten during its first
+block carries the new values in ``change.hex``, in the same order, which
+``+test=block_write`` writes. Each test fails when its file is missing.
 
 2 Runs
 ======
@@ -106,6 +108,10 @@ Run                                                                 Checks      
 ``+test=settings +case=loop_settings``                              ``LOOP_GAIN`` with ``KP`` = 12 and ``KI`` = 3,      none
                                                                     ``TRELLIS_C0`` = 0x7000 and ``TRELLIS_C1`` =
                                                                     0x2000, whose sums saturate the expected values
+``+test=block_write +case=gain_change``                             ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1``    none
+                                                                    written 20 bytes into the first block, which
+                                                                    keeps the reset values, while the second block
+                                                                    uses the new ones
 ==================================================================  ==================================================  ========
 
 2.1 Registers
@@ -204,9 +210,24 @@ pass must not reach the lanes.
 
 ``loop_settings`` is generated with the register values in ``settings.hex``
 and played by ``+test=settings``, at 13.6 dB with delays ramping from -2 to
-+2 samples over the case. It is the only case with a loop gain other than
-the default, and its coefficients saturate two of the four expected-value
-bases.
++2 samples over the case. It is the only case that starts with a loop gain
+other than the default, and its coefficients saturate two of the four
+expected-value bases.
+
+``gain_change`` is played by ``+test=block_write`` at 4.1 dB with delays
+ramping from -2 to +2 samples and an extra 0.1 sample per frame on antenna
+1, which gives 7.5% and 8.8% bit errors in its two blocks. Once 20 bytes of
+the first block have been received, ``LOOP_GAIN`` is written with ``KP`` =
+11 and ``KI`` = 3, ``TRELLIS_C0`` with 0x7000 and ``TRELLIS_C1`` with
+0x1000, and the three are read back. The writes must end before the block's
+last byte, or the run fails. The first block's bytes come from the model
+with the reset values and the second block's with the new ones, so both
+halves of the rule of ``doc/interface.rst`` section 7 are checked bit for
+bit. The writes start at about sample 413 of the first block. When the
+model takes the new ``KI`` from sample 420 of that block on, 43 of its
+bytes change through the common path and 9 through the differential path.
+The new ``KP`` changes 29 and 14 bytes, and the new values change 118 bytes
+of the second block.
 
 3 Port Rules
 ============
@@ -306,9 +327,10 @@ Target                        Result
 6 Coverage
 ==========
 
-``signoff run --only coverage`` over the runs of section 2 gave 99.2% of
-lines (1,801 of 1,815) and 97.7% of branches (736 of 753). The points not
-reached are listed below with the reason.
+``signoff run --only coverage`` over the runs of section 2 gives 99.3% of
+lines (1,858 of 1,872) and 97.8% of branches (745 of 762), against 90% for
+each, on the RTL of commit fead2bf, with or without ``block_write``. It takes
+about 45 s. The points not reached are listed below with the reason.
 
 ========================================  ================================================
 Point                                     Reason
@@ -349,13 +371,23 @@ Runs before ``low_snr``                                21 of 30         16 of 20
 Same bench, estimator reworked                         24 of 30         16 of 20
 Runs of section 2, loop and combiner reworked          26 of 30         16 of 20
 Operand registers and lane copies (fead2bf)            28 of 30         15 of 20
+``block_write`` added, same RTL                        28 of 30         16 of 20
 =====================================================  ===============  ===============
 
 ``low_snr`` catches the mutants of the loop's error path, its remainders
 and the interpolator's coefficients. The cut of a waiting request by
 ``reg_rst_n`` (section 2.2) catches a ``clk`` side that the port reset does
 not clear, and ``mark_abort`` catches lanes that take samples outside a
-pass.
+pass. ``block_write`` catches ``start`` stuck at 1 in the load of ``ki`` in
+``delay_tracking_loop``, with which the loop takes a new ``LOOP_GAIN``
+within a block instead of from the next block on. Its first wrong byte is
+byte 39 of the first block of ``gain_change``, as the model predicts
+(section 2.3).
+
+The draw on the RTL of commit fead2bf is the same with and without
+``block_write``, and its six survivors are described in section 7.1.
+``signoff run --only bench,mutants`` takes 4 to 5 minutes, of which the
+bench takes 30 s.
 
 7.1 Surviving mutants
 ---------------------
@@ -397,15 +429,8 @@ them, for the reasons given. They stay listed as survivors.
   buffer holds each read until its sample is written, so only the timing of
   the pass changes, not its sums.
 
-The draw on commit fead2bf left two further survivors in control logic.
+The draw on commit fead2bf left one further survivor in control logic.
 
-- ``delay_tracking_loop``, ``start`` stuck at 1 in the load of ``ki``. The
-  loop gain then follows ``LOOP_GAIN`` within a block instead of from the
-  next block on. The ``registers`` run writes ``LOOP_GAIN`` during a block
-  but has no expected bytes for a changed gain, so it cannot see the
-  difference. A run that changes ``LOOP_GAIN`` in the middle of a model case
-  and expects that block's bytes unchanged would catch it. That run is not
-  written yet.
 - ``pilot_estimator``, the start test ``written_position >= START_POSITION``
   inverted. As for ``position_reached`` above, only the timing of the first
   pass changes, since the buffer holds each read until its sample is
@@ -433,6 +458,7 @@ exactly from the ports:
 - A read of a counter in the cycle of an event, for the same reason. Reads
   during traffic are checked to never fall.
 
-A ``LOOP_GAIN`` written during a block is checked only for the block in
-progress, which keeps the old gain. ``loop_settings`` checks a non-default
-gain bit-exact from the first block, written before the stream.
+For the same reason, a register write cannot be placed at the first strobe
+of a block. ``block_write`` writes ``LOOP_GAIN`` and both coefficients well
+inside the first block, about 413 samples after its start, and checks the
+block in progress and the next one.

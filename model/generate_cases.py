@@ -28,7 +28,9 @@ FRAME = soqpsk_tg.FRAME_SAMPLES
 # one sample of each other. skew: extra delay of antenna 1 per frame.
 # noise: standard deviation of each noise component, NOISE_SIGMA if absent.
 # scale: factor on both gain magnitudes. settings: register values written
-# before the stream, which go to settings.hex.
+# before the stream, which go to settings.hex. change: register values
+# written during the first block, which apply from the second block on and
+# go to change.hex.
 CASES = {
     'workload': {
         'seed': 101, 'first': 0, 'total': 20512,
@@ -127,9 +129,18 @@ CASES = {
         'noise': 0.1,
         'settings': {'KP': 12, 'KI': 3, 'C0': 0x7000, 'C1': 0x2000},
     },
+    'gain_change': {
+        'seed': 117, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, -2.0), (20512, 2.0)],
+        'skew': 0.1,
+        'noise': 0.3,
+        'change': {'KP': 11, 'KI': 3, 'C0': 0x7000, 'C1': 0x1000},
+    },
 }
 
 NOISE_SIGMA = 0.05
+BLOCK_BYTES = stc_model.BLOCK_BITS // 8
 
 
 def interpolated(knots, offset=0.0, rate=0.0):
@@ -170,6 +181,21 @@ def model_inputs():
     return tables.references(), table, shift, tables.register_defaults()
 
 
+def changed_after_first_block(before, after):
+    """Outputs of a stream whose registers are rewritten during its first block."""
+    if before['estimates'] != after['estimates'] or before['counters'] != after['counters']:
+        raise ValueError('register values changed the estimates or the counters')
+    merged = dict(before)
+    merged['bytes'] = before['bytes'][:BLOCK_BYTES] + after['bytes'][BLOCK_BYTES:]
+    merged['blocks'] = before['blocks'][:1] + after['blocks'][1:]
+    return merged
+
+
+def settings_words(settings):
+    return ['%08X' % tables.loop_gain_word(settings['KP'], settings['KI']),
+            '%08X' % (settings['C0'] & 0xFFFF), '%08X' % (settings['C1'] & 0xFFFF)]
+
+
 def bit_errors(case, result, frames):
     errors = []
     for block in result['blocks']:
@@ -192,12 +218,12 @@ def write_lines(path, lines):
         handle.write(''.join(line + '\n' for line in lines))
 
 
-def write_case(folder, samples, marks, result, settings=None):
+def write_case(folder, samples, marks, result, settings=None, change=None):
     os.makedirs(folder, exist_ok=True)
     if settings is not None:
-        write_lines(os.path.join(folder, 'settings.hex'),
-                    ['%08X' % tables.loop_gain_word(settings['KP'], settings['KI']),
-                     '%08X' % (settings['C0'] & 0xFFFF), '%08X' % (settings['C1'] & 0xFFFF)])
+        write_lines(os.path.join(folder, 'settings.hex'), settings_words(settings))
+    if change is not None:
+        write_lines(os.path.join(folder, 'change.hex'), settings_words(change))
     write_lines(os.path.join(folder, 'samples.hex'),
                 ['%09X' % (((1 if n in marks else 0) << 32) | ((i & 0xFFFF) << 16) | (q & 0xFFFF))
                  for n, (i, q) in enumerate(samples)])
@@ -221,7 +247,11 @@ def main():
         samples, marks, frames = build_case(name)
         written = CASES[name].get('settings')
         result = stc_model.run(samples, marks, references, gram, shift, written or settings)
-        write_case(os.path.join(arguments.output, name), samples, marks, result, written)
+        change = CASES[name].get('change')
+        if change is not None:
+            later = stc_model.run(samples, marks, references, gram, shift, change)
+            result = changed_after_first_block(result, later)
+        write_case(os.path.join(arguments.output, name), samples, marks, result, written, change)
         counters = ' '.join('%s=%d' % (c, result['counters'][c]) for c in COUNTER_ORDER)
         print('%-17s samples %5d  estimates %d  bytes %4d  bit errors %s  %s  %.1f s'
               % (name, len(samples), len(result['estimates']), len(result['bytes']),

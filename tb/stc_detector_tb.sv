@@ -220,9 +220,11 @@ module stc_detector_tb;
   logic [32:0] length_values  [3];
   logic [32:0] counter_values [COUNTERS];
   logic [32:0] setting_values [3];
+  logic [32:0] change_values  [3];
 
   string case_name = "";
   bit    settings_enable = 1'b0;
+  bit    change_enable = 1'b0;
   int    sample_count = 0;
   int    estimate_word_count = 0;
   int    byte_count = 0;
@@ -308,6 +310,18 @@ module stc_detector_tb;
       foreach (setting_values[index])
         if (setting_values[index][32]) begin
           report_error({"case ", name, ": settings.hex missing or shorter than three lines"});
+          finish_run();
+        end
+    end
+
+    // Register values that the block write test writes in the first block
+    if (change_enable) begin
+      foreach (change_values[index])
+        change_values[index] = {1'b1, 32'd0};
+      $readmemh({folder, "change.hex"}, change_values);
+      foreach (change_values[index])
+        if (change_values[index][32]) begin
+          report_error({"case ", name, ": change.hex missing or shorter than three lines"});
           finish_run();
         end
     end
@@ -1014,6 +1028,53 @@ module stc_detector_tb;
   endtask
 
   // ==========================================================================
+  // Test: register writes during a block
+  // ==========================================================================
+
+  localparam int CHANGE_AFTER_BYTES = 20;
+
+  // The first block must keep the reset values to its last byte, and the
+  // second block must use the written ones, as the case's bytes expect.
+  task automatic write_during_block();
+    wait (stream_done || byte_index >= CHANGE_AFTER_BYTES);
+    if (stream_done) begin
+      report_error({case_name, ": no block reached the register writes"});
+      return;
+    end
+    $display("%s: registers written from byte %0d and sample %0d of the case",
+             case_name, byte_index, stream_position);
+    register_write(LOOP_GAIN_ADDRESS, change_values[0][31:0]);
+    register_write(TRELLIS_C0_ADDRESS, change_values[1][31:0]);
+    register_write(TRELLIS_C1_ADDRESS, change_values[2][31:0]);
+    if (byte_index >= BLOCK_BYTES)
+      report_error($sformatf("%s: register writes ended at byte %0d, after the first block",
+                             case_name, byte_index));
+    register_expect(LOOP_GAIN_ADDRESS, change_values[0][31:0], {case_name, " LOOP_GAIN during a block"});
+    register_expect(TRELLIS_C0_ADDRESS, change_values[1][31:0], {case_name, " TRELLIS_C0 during a block"});
+    register_expect(TRELLIS_C1_ADDRESS, change_values[2][31:0], {case_name, " TRELLIS_C1 during a block"});
+  endtask
+
+  task automatic test_block_write();
+    string names [$];
+    change_enable = 1'b1;
+    case_list(names);
+    reset_both();
+    foreach (names[index]) begin
+      stream_done = 1'b0;
+      fork
+        begin
+          play_case(names[index], 1'b1);
+          stream_done = 1'b1;
+        end
+        begin
+          @(posedge rst_n);
+          write_during_block();
+        end
+      join
+    end
+  endtask
+
+  // ==========================================================================
   // Test: resets
   // ==========================================================================
 
@@ -1234,17 +1295,18 @@ module stc_detector_tb;
       test = "workload";
     $display("test %s, clk %0.3f ns, reg_clk %0.3f ns", test, clk_period_ns, reg_period_ns);
     case (test)
-      "workload":  test_workload();
-      "pauses":    test_stream(1'b1, 1'b0);
-      "overrun":   test_stream(1'b0, 1'b1);
-      "marks":     test_stream(1'b0, 1'b0);
+      "workload":    test_workload();
+      "pauses":      test_stream(1'b1, 1'b0);
+      "overrun":     test_stream(1'b0, 1'b1);
+      "marks":       test_stream(1'b0, 1'b0);
       "settings": begin
         settings_enable = 1'b1;
         test_stream(1'b0, 1'b0);
       end
-      "registers": test_registers();
-      "resets":    test_resets();
-      default:     report_error({"unknown test ", test});
+      "registers":   test_registers();
+      "block_write": test_block_write();
+      "resets":      test_resets();
+      default:       report_error({"unknown test ", test});
     endcase
     $display("reg_ack came %0d to %0d reg_clk cycles after reg_req", ack_fastest, ack_slowest);
     finish_run();
