@@ -330,7 +330,8 @@ Target                        Result
 ``signoff run --only coverage`` over the runs of section 2 gives 99.3% of
 lines (1,858 of 1,872) and 97.8% of branches (745 of 762), against 90% for
 each, on the RTL of commit fead2bf, with or without ``block_write``. It takes
-about 45 s. The points not reached are listed below with the reason.
+about 45 s and runs in CI (``make ci``) beside the mutants. The points not
+reached are listed below with the reason.
 
 ========================================  ================================================
 Point                                     Reason
