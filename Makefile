@@ -19,7 +19,7 @@ CELL_TABLE   ?= runs/cell_count.txt
 # system's default.
 unexport TMPDIR
 
-.PHONY: synth floorplan pdn place scan cts grt ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
 
 synth:     $(BUILD_DIR)/synth.odb $(CELL_TABLE)
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -28,6 +28,10 @@ place:     $(BUILD_DIR)/place.odb
 scan:      $(BUILD_DIR)/scan.odb
 cts:       $(BUILD_DIR)/cts.odb
 grt:       $(BUILD_DIR)/grt.odb
+route:     $(BUILD_DIR)/route.odb
+eco:       $(BUILD_DIR)/eco.odb
+final:     $(BUILD_DIR)/final.odb
+gds:       $(BUILD_DIR)/final.gds
 
 # ============================================================================
 # Content stamps
@@ -40,6 +44,10 @@ $(BUILD_DIR)/%.sum: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Extracted parasitics of a sign-off run, when one has been made, guide the
+# repair on the routed database.
+export ECO_SPEF_DIR ?= $(abspath build/signoff/stc_detector/parasitics)
+
 FLOW_SCRIPTS := flow/config.mk flow/common.tcl $(SDC_FILE) $(SHIFT_SDC)
 
 $(BUILD_DIR)/synth.sum:     $(VERILOG_FILES) flow/config.mk $(SDC_FILE) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS)
@@ -49,7 +57,11 @@ $(BUILD_DIR)/pdn.sum:       $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIP
 $(BUILD_DIR)/place.sum:     $(BUILD_DIR)/pdn.odb flow/place.tcl flow/place_checks.tcl flow/repair.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/scan.sum:      $(BUILD_DIR)/place.odb flow/scan.tcl flow/repair.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/cts.sum:       $(BUILD_DIR)/scan.odb flow/cts.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
-$(BUILD_DIR)/grt.sum:       $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/grt.sum:       $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/flow_paths.tcl flow/repair.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/route.sum:     $(BUILD_DIR)/grt.odb flow/route.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/eco.sum:       $(BUILD_DIR)/route.odb flow/eco.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS) $(wildcard $(ECO_SPEF_DIR)/*.spef)
+$(BUILD_DIR)/final.sum:     $(BUILD_DIR)/eco.odb flow/finish.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/gds.sum:       $(BUILD_DIR)/final.odb
 
 # ============================================================================
 # SRAM views
@@ -92,6 +104,34 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sum
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.sum
 	$(OPENROAD) -log $(BUILD_DIR)/grt.log flow/global_route.tcl
 
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
+	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum
+	$(OPENROAD) -log $(BUILD_DIR)/final.log flow/finish.tcl
+
+PYTHON_EXE      ?= python3
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# The GDS is streamed from the final DEF with the flow's own KLayout scripts.
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# generated there.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sum
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD_DIR)/klayout.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	    --reference-dir $(BUILD_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	    -rd in_def=$(BUILD_DIR)/final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/gds.log 2>&1
+	! grep -q "ERROR" $(BUILD_DIR)/gds.log
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -117,7 +157,7 @@ report-paths: $(BUILD_DIR)/place.odb
 signoff-early: $(BUILD_DIR)/place.odb
 	signoff run signoff/stc_detector.toml --early $(BUILD_DIR)/place.odb
 
-ci-flow: place check-floorplan check-floorplan-fails
+ci-flow: place check-floorplan check-floorplan-fails check-outline check-outline-fails
 
 # ============================================================================
 # Model, four-state check and CI
@@ -126,3 +166,4 @@ ci-flow: place check-floorplan check-floorplan-fails
 include model/model.mk
 include tests/fourstate/fourstate.mk
 include ci.mk
+include scripts/checks.mk

@@ -590,8 +590,11 @@ core.
 -----------
 
 The SRAMs block Metal1 to Metal4, and their pins lie on one long edge. They
-are placed in two columns with a 60 um gap for vertical routing, in four rows
-from the north edge of the core. Rows A and B face each other across a 90 um
+are placed in two columns with a 150 um gap for vertical routing, in four
+rows from the north edge of the core. The global router sees no vertical
+track over a bank, and about 300 nets cross rows B and C between the upper
+channel and the south band, so the gap holds at most 20% cells beside the
+banks. Rows A and B face each other across a 90 um
 channel, as do rows C and D, and rows B and C stand back to back 15 um apart.
 
 =====  ==========  =====================  ============
@@ -623,12 +626,13 @@ to the chip. Signals route on Metal1 to Metal5.
 10.5 Clock
 ----------
 
-The clock enters on the west edge near the south-west corner. A placed trunk
-runs east along the south band and north through the column gap, and the
-tree builder clusters the leaves below its taps, at most eight loads a
-driver. The insertion delay budget at the slow corner is 1.1 ns of trunk,
-0.35 ns of clock gate, 0.9 ns of local tree and 0.35 ns of margin, against
-the limit of 2.7 ns. Skew must stay within 0.6 ns, SRAM clock pins included,
+The clock enters on the west edge near the south-west corner. The tree
+builder builds the whole tree, with repeaters of ``sg13g2_buf_16`` about
+500 um apart on Metal4 and Metal5 and at most eight loads a driver. A
+repeater stage of that length costs about 0.12 ns at the slow corner, mostly
+the cell's own delay, so the insertion delay budget is 1.1 ns from the pin
+to the far corner, 0.35 ns of clock gate, 0.9 ns of local tree and 0.35 ns
+of margin, against the limit of 2.7 ns. Skew must stay within 0.6 ns, SRAM clock pins included,
 and each SRAM clock pin arrives no later than its bank's capture register.
 
 11 Budgets
@@ -679,7 +683,9 @@ the count lies within the 1.5 times that the sign-off size check allows.
 
 The outline follows from the synthesized area. The floorplan counts
 1,130,106 um\ :sup:`2` of cells (synthesis buffers included) and the seven
-SRAMs (1,050,717 um\ :sup:`2`) at 53% utilization, which gives a core of
-4,138,095 um\ :sup:`2`. The die is 2,602.4 x 1,626.5 um (exactly 1.6:1,
-4,232,804 um\ :sup:`2`), and the core lies 10 um inside it, snapped to the
-placement grid at 10.08 um and 11.34 um. The outline is not frozen yet.
+SRAMs (1,050,717 um\ :sup:`2`) at 53% utilization, which asks for a core of
+4,114,760 um\ :sup:`2`. The smallest outline at or above that, with the die
+exactly 1.6:1 and the core 10 um inside it on whole rows and sites, is a die
+of 2,602.4 x 1,626.5 um (4,232,804 um\ :sup:`2`) and a core of
+2,582.4 x 1,606.5 um (4,148,626 um\ :sup:`2`), so the starting utilization
+is 52.57%.

@@ -17,16 +17,94 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer Metal4
 
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered
-# by eight at most.
+# by eight at most. A buf_16 stage is mostly its own delay up to about 500 um
+# of Metal4, so repeaters stand that far apart. At 200 um the latest
+# register was clocked at 3.26 ns, at 500 um at 2.67 ns, at 800 um at 2.75 ns.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -distance_between_buffers 200 \
+    -distance_between_buffers 500 \
     -repair_clock_nets \
     -apply_ndr none
 global_connect
+
+# ============================================================================
+# Clock fanout
+# ============================================================================
+
+# The builder gives a small gated net no leaf level, so its root buffer can
+# drive 16 or 32 registers against the kit's fanout limit of 8. Such loads
+# are halved along their longer side until each group holds eight at most.
+# The first group stays on the buffer, and each other group gets a copy of
+# it beside the first, on the same input net, so that no level is added. A
+# copy that would overload the input net gets a level of its own instead.
+proc split_by_location {loads} {
+    if {[llength $loads] <= 8} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [split_by_location [lrange $sorted $half end]]]
+}
+
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= 8 || $driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+    set groups [split_by_location $loads]
+    set input_net [[$driver findITerm A] getNet]
+    set parallel [expr {[input_loads $input_net] + [llength $groups] - 1 <= 8}]
+    foreach group [lrange $groups [expr {$parallel ? 1 : 0}] end] {
+        set name "clock_split_$split_count"
+        set master [expr {$parallel ? [$driver getMaster] : [[ord::get_db] findMaster sg13g2_buf_8]}]
+        set buffer [odb::dbInst_create $block $master $name]
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
+        if {$parallel} {
+            lassign [$driver getLocation] x y
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block $name]
+        $group_net setSigType CLOCK
+        [$buffer findITerm A] connect [expr {$parallel ? $input_net : $net}]
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        [$buffer findITerm X] connect $group_net
+        incr split_count
+    }
+}
+puts "Clock buffers added for fanout: $split_count"
 
 # Clock cells are placed where the builder put them, and only the cells that
 # they overlap move.
@@ -219,6 +297,23 @@ foreach bank [dict keys $first] {
     }
 }
 
+# The first buffer of a chain is slower than the later ones, so chains are
+# lengthened while one more buffer, at the mean delay so far, still leads the
+# first capture register.
+for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    dict for {bank arrival} [sram_clock_arrivals] {
+        set count [llength [dict get $sram_buffers $bank]]
+        if {$count == 0} continue
+        set step [expr {($arrival - [dict get $ungated $bank]) / $count}]
+        if {$step > 0 && $arrival + $step < [dict get $capture_first $bank]} {
+            add_sram_clock_buffer $bank
+            incr added
+        }
+    }
+    if {!$added} break
+}
+
 # A chain that ends after its first capture register loses one buffer.
 dict for {bank arrival} [sram_clock_arrivals] {
     if {$arrival > [dict get $capture_first $bank] && [llength [dict get $sram_buffers $bank]]} {
@@ -241,8 +336,12 @@ report_clock_arrivals
 # Both corners are loaded, so hold is repaired at the fast and the slow corner
 # together. The margin covers the step from placement to extracted
 # parasitics.
+# test_mode reaches the test input of every clock gate, and electrical repair
+# passes over nets under case analysis, so the case is lifted around it.
 source [file join [file dirname [info script]] repair.tcl]
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_setup
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(PLACE_MAX_UTILIZATION)

@@ -126,7 +126,11 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set sram_master [[lindex $sram_insts 0 1] getMaster]
 set sram_width  [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
-set column_gap 60.0
+
+# About 300 nets cross rows B and C from the upper channel, and the global
+# router sees no vertical track over a bank. A gap of 60 um gave 16,068
+# overflow over the banks, so the gap takes 150 um.
+set column_gap 150.0
 set east_column [expr {ceil(($sram_width + $column_gap) / $site_width) * $site_width}]
 
 set bank_rows {
@@ -180,6 +184,14 @@ create_blockage -region $lower_channel -max_density 33
 
 # Rows B and C stand back to back, and their gap takes no cell.
 create_blockage -region [list $core_x [lindex [dict get $sram_boxes 4] 3] $stack_east [lindex [dict get $sram_boxes 2] 1]]
+
+# The column gap beside rows A, B and C is kept mostly for vertical routes.
+set gap_west [lindex [dict get $sram_boxes 0] 2]
+set gap_east [lindex [dict get $sram_boxes 1] 0]
+foreach bank {0 2 4} {
+    lassign [dict get $sram_boxes $bank] x1 y1 x2 y2
+    create_blockage -region [list [expr {$gap_west + $halo}] $y1 [expr {$gap_east - $halo}] $y2] -max_density 20
+}
 
 # ============================================================================
 # Pins

@@ -152,7 +152,9 @@ foreach {chain order} $chains {
 # ============================================================================
 
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -104,8 +104,8 @@ dict for {bank inst} $banks {
     if {$column eq "west" && $west != 0} {
         fail [format "bank %d is %.2f um from the west edge, expected 0" $bank $west]
     }
-    if {$column eq "east" && ($west < [um [$box getDX]] + 60.0 || $west > [um [$box getDX]] + 61.0)} {
-        fail [format "bank %d leaves %.2f um to the west column, expected 60" $bank [expr {$west - [um [$box getDX]]}]]
+    if {$column eq "east" && ($west < [um [$box getDX]] + 150.0 || $west > [um [$box getDX]] + 151.0)} {
+        fail [format "bank %d leaves %.2f um to the west column, expected 150" $bank [expr {$west - [um [$box getDX]]}]]
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail "bank $bank lies outside the core"

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Clock tree and outline checks with their deliberate failures
+# ----------------------------------------------------------------------------
+
+CLOCK_DB      ?= $(BUILD_DIR)/final.odb
+CLOCK_SPEF    ?=
+CLOCK_CORNERS ?= slow typ fast
+OUTLINE_DB    ?= $(BUILD_DIR)/place.odb
+CHECK_DIR     ?= $(BUILD_DIR)/checks
+
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+.PHONY: check-clock check-clock-fails check-outline check-outline-fails
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Every corner runs in its own session, and all of them run before the target
+# fails. A % in CLOCK_SPEF stands for the corner (slow, typ or fast). Without
+# a SPEF, parasitics are estimated from the placement.
+check-clock: $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(subst %,$$corner,$(CLOCK_SPEF)) \
+	        $(OPENROAD) -log $(CHECK_DIR)/clock_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The check must reject an SRAM clock pin that arrives after its bank's
+# capture registers.
+check-clock-fails: $(ADDITIONAL_SLOW_LIBS)
+	mkdir -p $(CHECK_DIR)
+	if CLOCK_CORNER=slow CLOCK_DB=$(CLOCK_DB) CLOCK_CASE=$(abspath tests/cases/clock_late_sram.tcl) \
+	    $(OPENROAD) -log $(CHECK_DIR)/clock_case.log scripts/clock_report.tcl > /dev/null; then \
+	    echo "FAIL: the clock check passed a late SRAM clock pin"; exit 1; fi
+	grep "^FAIL: bank 3 SRAM clock pin arrives" $(CHECK_DIR)/clock_case.log
+	@echo "The clock check failed on the late SRAM clock pin, as intended."
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+check-outline:
+	mkdir -p $(CHECK_DIR)
+	OUTLINE_DB=$(OUTLINE_DB) $(OPENROAD) -log $(CHECK_DIR)/outline.log scripts/check_outline.tcl
+
+# The check must reject a die that is not 1.6:1.
+check-outline-fails:
+	mkdir -p $(CHECK_DIR)
+	if OUTLINE_DB=$(OUTLINE_DB) OUTLINE_CASE=$(abspath tests/cases/outline_wrong_aspect.tcl) \
+	    $(OPENROAD) -log $(CHECK_DIR)/outline_case.log scripts/check_outline.tcl > /dev/null; then \
+	    echo "FAIL: the outline check passed a die that is not 1.6:1"; exit 1; fi
+	grep "^FAIL: die .* not exactly 1.6:1" $(CHECK_DIR)/outline_case.log
+	@echo "The outline check failed on the wrong die ratio, as intended."
