@@ -165,5 +165,6 @@ ci-flow: place check-floorplan check-floorplan-fails check-outline check-outline
 
 include model/model.mk
 include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
 include ci.mk
 include scripts/checks.mk

@@ -11,6 +11,19 @@ source [file join [file dirname [info script]] flow_paths.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ============================================================================
+# Net names
+# ============================================================================
+
+# The clock stage gives each SRAM clock buffer and its output net one name,
+# which a Verilog netlist cannot declare twice. The nets are renamed.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^sram_clock_(\d+_\d+)$} $name -> suffix] && [$block findInst $name] ne "NULL"} {
+        $net rename "sram_clock_net_$suffix"
+    }
+}
+
+# ============================================================================
 # Parasitics
 # ============================================================================
 

@@ -53,11 +53,9 @@ foreach corner $::env(CORNERS) {
 # Timing is not repaired here. repair_design on global-route parasitics ran
 # for over 25 minutes without finishing its first pass, so the remaining
 # setup and hold misses are repaired on the routed database with extracted
-# parasitics.
-
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-global_connect
-check_placement -verbose
+# parasitics. Antennas are repaired after detailed routing instead, since the
+# router's incremental pass behind repair_antennas stopped on the overflow
+# left here (GRT-0232).
 check_antennas -report_file $::env(BUILD_DIR)/grt_antennas.rpt
 
 # ============================================================================
