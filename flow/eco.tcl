@@ -90,6 +90,13 @@ foreach line [split $slew_report \n] {
     }
 }
 
+# Routes around the SRAM channels left weak cells on long wires (an
+# a221oi_1 at 0.28 pF and a slew of 5.4 ns on global routes), which
+# repair_design mends. test_mode's case analysis is lifted around it.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 source [file join [file dirname [info script]] repair.tcl]
 repair_setup
 repair_timing -hold -hold_margin 0.05 -max_utilization $::env(PLACE_MAX_UTILIZATION)

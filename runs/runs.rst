@@ -197,6 +197,66 @@ count exists yet.
      - not run
      - not reported
      - RTL fead2bf, scripts a770223
+   * - Column gap of 150 um, ``make place``
+     - place
+     - 79,173
+     - -0.091
+     - -0.130
+     - -0.126, -0.071
+     - not run
+     - not run
+     - 2,389,151 (58%)
+     - RTL fead2bf, scripts 533ef00
+   * - Same, ``make scan``
+     - scan
+     - 79,173
+     - -0.214
+     - -6.646
+     - -0.096, -0.059
+     - not run
+     - not run
+     - 2,401,915 (58%)
+     - RTL fead2bf, scripts 533ef00
+   * - Clock repeaters 500 um apart, clock fanout not split
+     - cts
+     - 79,173
+     - -0.176
+     - -1.540
+     - 0.145, 0.090
+     - not run
+     - not run
+     - 2,528,379 (61%)
+     - RTL fead2bf, scripts uncommitted
+   * - Same, ``make grt`` before repair (stopped in repair)
+     - grt
+     - 79,173
+     - -1.198
+     - -277.7
+     - -0.061, -0.221
+     - 149
+     - not run
+     - not reported
+     - RTL fead2bf, scripts uncommitted
+   * - Clock fanout split by parallel root buffers
+     - cts
+     - 79,173
+     - -0.110
+     - -0.786
+     - 0.162, 0.100
+     - not run
+     - not run
+     - 2,531,761 (61%)
+     - RTL fead2bf, scripts 533ef00
+   * - Metal3 and Metal5 cut less, antennas left to routing
+     - grt
+     - 79,173
+     - -1.876
+     - -320.0
+     - -0.155, -0.171
+     - 32
+     - not run
+     - not reported
+     - RTL fead2bf, scripts 41e9005
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -214,6 +274,8 @@ The runs that decided something have a record each:
   and the worst paths.
 - ``scan_cts.rst``: scan stitching, the clock tree and its SRAM clock pins,
   and global routing.
+- ``route.rst``: the column gap and the overflow over the banks, the clock
+  repeater spacing and fanout, and timing on global routes.
 
 ``signoff run --early`` on the placed database of ``make ci-flow`` (RTL of
 a445450) gave SIGNOFF PARTIAL, with lock, exceptions, constrained and sdc

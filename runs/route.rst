@@ -1,0 +1,113 @@
+Column gap, clock tree and routing
+==================================
+
+1. Overflow over the banks
+--------------------------
+
+The first global route (scripts of a770223) ended with 16,068 overflow. The
+congestion report put 15,740 of it on global cells whose capacity was 0, and
+binned by position every such cell lay inside a bank, evenly from edge to
+edge::
+
+   violation type: Horizontal congestion
+     srcs: net:buffer/_01521_ net:buffer/_01568_ net:buffer/_01624_ ...
+     comment: capacity:0 usage:4 overflow:4
+     bbox = (748.8000, 1303.2000) - (756.0000, 1310.4000) on Layer -
+
+The SRAM's LEF blocks Metal1 to Metal3 whole and covers 44% of Metal4 with
+straps. The global router reduces each layer to the bounding box of its
+obstructions, so it offers no vertical track over a bank, and only Metal5
+across it. A count on the placed database found 301 nets with pins both
+above and below row C, and 287 across row B, nearly all of them in the
+buffer. Their only vertical way was the 60 um column gap, about 150 tracks
+of Metal2 and Metal4 at the stage's adjustments, with cells in it.
+
+The gap was widened to 150 um, beside rows A to C it takes cells at 20%
+density at most, and the stack still ends 863 um short of the core's east
+edge. The floorplan check expects the new gap. The run from the floorplan
+on (scripts of 533ef00) gave:
+
+=====================================  ==============  ==============
+Figure                                 Gap of 60 um    Gap of 150 um
+=====================================  ==============  ==============
+Overflow, total                        16,068          149
+Overflow on Metal2 / 3 / 4 / 5         3,421 / 4,804   7 / 43
+                                       / 7,216 / 627   / 18 / 81
+Wire length                            7,640,755 um    7,132,348 um
+Worst setup slack, global routes       -8.838 ns       -1.198 ns
+=====================================  ==============  ==============
+
+The 149 that remained lay in the lower channel at its mouth into the gap,
+all but 25 of it horizontal, at a usage of 22 to 25 against a capacity of
+20 to 22. Metal3's adjustment went from 0.50 to 0.45 and Metal5's from 0.15
+to 0.10, and 32 remained (Metal3 7, Metal5 25), all in the one column of
+global cells (x 777.6 to 784.8 um) under the TopMetal1 strap at x 779.6 um,
+whose via stacks to the Metal1 rails cross both channels. A first try with
+a region adjustment over the channels made things worse: region
+adjustments only reduce capacity, and on the cells that a bank empties the
+reduction wrapped round (GRT-0113) to 65,535 tracks. The 32 were left for
+the detailed router.
+
+2. Clock tree
+-------------
+
+The tree as built reached the latest register at 3.26 ns (slow) with
+repeaters 200 um apart. A ``buf_16`` stage of 200 um of Metal4 costs 0.11
+to 0.13 ns, nearly all of it the cell's own delay, so the spacing was tried
+at 400, 500 and 800 um on the previous scan database:
+
+==========  ======================  ==========
+Spacing     Insertion, slow         Skew, slow
+==========  ======================  ==========
+200 um      2.681 to 3.257 ns       0.577 ns
+400 um      2.134 to 2.719 ns       0.585 ns
+500 um      2.047 to 2.669 ns       0.622 ns
+800 um      2.145 to 2.748 ns       0.603 ns
+==========  ======================  ==========
+
+The flow takes 500 um. The placed trunk of the specification was not built,
+since the builder's own tree meets the insertion limit with this spacing.
+
+The builder gave each small gated net (16 to 64 registers) a single root
+buffer driving all of them, against the kit's fanout limit of 8 (for
+example ``clkbuf_0_interpolator0/tap_clock`` at 32). A first fix put a
+``buf_8`` under each group of eight, which added a level and pushed the
+latest arrival to 2.796 ns and the skew to 0.660 ns. The stage now halves
+the loads by location until each group holds eight, and gives each group a
+copy of the root buffer on the same input net, so no level is added: 39
+buffers, and no fanout miss on a clock net.
+
+``make cts`` in the new floorplan gave, with placement parasitics:
+
+========================================  =====================  =====================
+Figure                                    Slow                   Fast
+========================================  =====================  =====================
+Insertion, tree as built                  2.170 to 2.618 ns      1.012 to 1.340 ns
+Insertion, SRAM pins moved                2.094 to 2.618 ns      1.012 to 1.340 ns
+Mean arrival                              2.416 ns               1.116 ns
+Skew, SRAMs included                      0.524 ns               0.328 ns
+SRAMs ahead of their capture registers    0.012 to 0.094 ns      not taken
+``reg_clk`` insertion                     0.398 to 0.408 ns      0.170 to 0.181 ns
+Worst setup slack                         -0.110 ns
+Total negative slack                      -0.786 ns
+Worst hold slack                          0.162 ns               0.100 ns
+Design area                               2,531,761 um2 (61%)
+========================================  =====================  =====================
+
+The SRAM clock chains came out at six buffers, seven at bank 4. Hold repair
+inserted 564 buffers. Three clock gates' test enables still miss the slew
+limit by 0.01 to 0.02 ns, behind a ``buf_2`` of the ``test_mode`` tree that
+``repair_design`` leaves alone.
+
+3. Timing on global routes
+--------------------------
+
+Global-route parasitics read -1.876 ns (TNS -320.0 ns) and hold -0.155 and
+-0.171 ns, against -0.110 ns after the tree. The worst path ends at
+``buffer/read_data[24]``: an ``a221oi_1`` in a channel drives 0.278 pF at a
+slew of 5.38 ns to a ``nand2_2`` beyond the gap. The estimator lanes'
+products follow at -1.05 ns. ``repair_design`` and ``repair_timing`` on
+global-route parasitics did not finish a first pass in 25 minutes, so
+``flow/eco.tcl`` repairs the routed database on extracted parasitics.
+``repair_antennas`` after global routing stopped on the 32 overflow
+(GRT-0232), so antennas are repaired after detailed routing.
