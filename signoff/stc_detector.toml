@@ -6,10 +6,14 @@
 include = "signoff/stc_detector.limits.toml"
 design = "design.json"
 
+# Another flow folder can be judged with -D flow=NAME.
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "build/$flow/synth.v"
+odb   = "build/$flow/final.odb"
+gds   = "build/$flow/final.gds"
 
 # ============================================================================
 # Modes
