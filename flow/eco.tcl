@@ -14,12 +14,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Net names
 # ============================================================================
 
-# The clock stage gives each SRAM clock buffer and its output net one name,
-# which a Verilog netlist cannot declare twice. The nets are renamed.
+# The clock stage gives some clock buffers and their output nets one name,
+# which a Verilog netlist cannot declare twice. The nets are renamed as the
+# final stage renames them, so that the sign-off parasitics match.
 foreach net [$block getNets] {
     set name [$net getName]
     if {[regexp {^sram_clock_(\d+_\d+)$} $name -> suffix] && [$block findInst $name] ne "NULL"} {
         $net rename "sram_clock_net_$suffix"
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
     }
 }
 
@@ -27,24 +34,17 @@ foreach net [$block getNets] {
 # Parasitics
 # ============================================================================
 
-# The sign-off run's extracted parasitics are read for each corner when they
-# exist, and OpenROAD's own extraction stands in otherwise.
+# The sign-off run's extracted parasitics are read for each corner. OpenRCX
+# in this session would rewrite the routed wires, which the router then
+# rejects as non-orthogonal (DRT-1010).
 set spef_files {}
 foreach corner $::env(CORNERS) {
     set found [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
-    if {[llength $found] == 1} {
-        dict set spef_files $corner [lindex $found 0]
+    if {[llength $found] != 1} {
+        utl::error FLW 50 "Found [llength $found] SPEF files of corner $corner in $::env(ECO_SPEF_DIR)."
     }
-}
-if {[dict size $spef_files] == [llength $::env(CORNERS)]} {
-    dict for {corner file} $spef_files {
-        read_spef -corner $corner $file
-        puts "Parasitics of $corner from $file"
-    }
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    puts "Parasitics from extract_parasitics"
+    read_spef -corner $corner [lindex $found 0]
+    puts "Parasitics of $corner from [lindex $found 0]"
 }
 
 puts "Timing before repair"
@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 global_route -start_incremental
@@ -104,7 +104,7 @@ repair_timing -hold -hold_margin 0.05 -max_utilization $::env(PLACE_MAX_UTILIZAT
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -118,7 +118,13 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-foreach inst $changed {
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
+foreach inst [lsort -unique $changed] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -78,6 +78,28 @@ reason = "address, write data and read data are held stable while the handshake 
 # Scan
 # ============================================================================
 
+# In mode func the chains are idle, and the constraints give their ports the
+# sample and data budgets of the clock that shifts them.
+[[timing.port]]
+name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+modes    = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes     = ["func"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name     = "scan_in[8]"
+modes    = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 9.0]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
