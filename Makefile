@@ -19,7 +19,7 @@ CELL_TABLE   ?= runs/cell_count.txt
 # system's default.
 unexport TMPDIR
 
-.PHONY: synth floorplan pdn place scan cts grt route eco final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco-parasitics eco final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
 
 synth:     $(BUILD_DIR)/synth.odb $(CELL_TABLE)
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -44,9 +44,10 @@ $(BUILD_DIR)/%.sum: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Extracted parasitics of a sign-off run, when one has been made, guide the
-# repair on the routed database.
-export ECO_SPEF_DIR ?= $(abspath build/signoff/stc_detector/parasitics)
+# The repair on the routed database reads the parasitics that sign-off
+# extracts from that database before repair (make eco-parasitics).
+PRE_DIR := $(abspath build/flow_pre)
+export ECO_SPEF_DIR ?= $(abspath build/signoff_pre/parasitics)
 
 FLOW_SCRIPTS := flow/config.mk flow/common.tcl $(SDC_FILE) $(SHIFT_SDC)
 
@@ -107,6 +108,16 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.sum
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
 
+# Views of the routed database before repair, in a folder of their own, and
+# sign-off's extraction of them
+eco-parasitics: $(BUILD_DIR)/route.odb
+	mkdir -p $(PRE_DIR)
+	ln -sfn $(BUILD_DIR)/route.odb $(PRE_DIR)/eco.odb
+	ln -sfn $(BUILD_DIR)/lib $(PRE_DIR)/lib
+	cp $(BUILD_DIR)/synth.v $(PRE_DIR)/synth.v
+	BUILD_DIR=$(PRE_DIR) $(OPENROAD) -log $(PRE_DIR)/final.log flow/finish.tcl
+	signoff run signoff/stc_detector.toml -D flow=flow_pre --only parasitics --out build/signoff_pre
+
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
@@ -150,6 +161,10 @@ check-floorplan-fails: $(BUILD_DIR)/place.odb
 runs/place.png: $(BUILD_DIR)/place.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place IMAGE_FILE=$(abspath $@) \
 	    $(OPENROAD) -log $(BUILD_DIR)/layout_image.log scripts/layout_image.tcl
+
+runs/final.png: $(BUILD_DIR)/final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_FILE=$(abspath $@) \
+	    $(OPENROAD) -log $(BUILD_DIR)/layout_final.log scripts/layout_image.tcl
 
 report-paths: $(BUILD_DIR)/place.odb
 	PATHS_STAGE=place PATHS_COUNT=50 $(OPENROAD) -log $(BUILD_DIR)/worst_paths.log scripts/worst_paths.tcl

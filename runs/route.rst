@@ -111,3 +111,115 @@ global-route parasitics did not finish a first pass in 25 minutes, so
 ``flow/eco.tcl`` repairs the routed database on extracted parasitics.
 ``repair_antennas`` after global routing stopped on the 32 overflow
 (GRT-0232), so antennas are repaired after detailed routing.
+
+4. Detailed routing
+-------------------
+
+``make route`` on the database of the last global route (scripts of
+41e9005) placed the filler (``fill_1`` and ``fill_2``, no decap) and ran
+the router on eight threads. The 32 global overflows did not survive it::
+
+   [INFO DRT-0199]   Number of violations = 12729.
+   [INFO DRT-0199]   Number of violations = 3581.
+   [INFO DRT-0199]   Number of violations = 2721.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 5392379 um.
+   Total number of vias = 666261.
+
+``check_antennas`` then found 227 nets. Two rounds of ``repair_antennas``
+(498 and 4 diodes, 16 jumpers) with the router after each left no antenna
+violation and no routing violation. The stage took 75 minutes, half of it
+in the two rounds after the first route.
+
+5. Repair on the routed database
+--------------------------------
+
+OpenROAD's own extraction in the final stage read +0.93 ns of setup slack
+on this database, while sign-off's extraction of the same database read
+-5.825 ns, so only sign-off's parasitics are used. Extracting in the repair
+session also rewrote routed wires, which the router then refused::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(13.42, 849.03)
+   end=(13.84, 849.58), layer Metal2 on net buffer/net52440
+
+``flow/eco.tcl`` therefore reads the SPEF of a sign-off run on the routed
+database (``make eco-parasitics``), locks every placed cell, runs
+``repair_design``, setup repair and hold repair, legalizes the new and
+resized cells, removes the wires of every net whose cells changed or moved
+and routes again:
+
+=========================================  ==============  ==============
+Figure                                     Before repair   After repair
+=========================================  ==============  ==============
+Worst setup slack, slow (ns)               -5.825          -2.691
+Setup endpoints missing                    507             2
+Worst hold slack, slow / fast (ns)         -0.200, -0.186  0.051
+Buffers from ``repair_design``                             88 in 144 nets
+Hold buffers                                               68
+Routing violations after the router        0               0
+Antenna nets after the router              0               11
+=========================================  ==============  ==============
+
+The figures after repair are the repair's own, with wire-load estimates on
+the nets that it made (EST-0027). The setup repair could not buffer the
+select registers of the buffer's bank mux (RSZ-0075 on
+``buffer/c_bypass`` and ``buffer/c_select_low``), whose nets run from the
+south band into both SRAM channels. The 11 antenna nets came from the
+router's last pass and were not repaired again, to leave time for the
+sign-off run.
+
+6. Sign-off runs
+----------------
+
+``signoff run`` ran in full on the routed database before repair (with
+``-D flow=flow_pre``) and on the database that ``make gds`` builds after
+repair. The check groups compare as follows:
+
+=============================  ===============================  ===============================
+Check                          Before repair                    After repair
+=============================  ===============================  ===============================
+lock, design, size, bench      pass                             pass
+structure, crossings, equiv    pass                             pass
+coverage, mutants, gatesim     pass (24 of 24 netlist runs)     pass (24 of 24 netlist runs)
+placement, macros, grid        pass                             pass
+antenna                        pass                             11 nets, ratio up to 263
+parasitics                     pass                             net56900 partial
+setup, slow                    -5.825 ns, 451 endpoints         -2.891 ns, 394 endpoints,
+                               -92.4 ns in all                  -319.6 ns in all
+recovery, slow                 -0.420 ns, 8 endpoints           -4.123 ns, 1,046 endpoints
+hold, slow / typ / fast        -0.200 / -0.214 / -0.186 ns      pass
+hold, mode shift               -0.085 ns (fast)                 pass
+slew, slow                     141 pins, worst 7.147 ns         83 pins, worst 3.663 ns
+capacitance, slow              73 pins, worst 511 fF            62 pins, worst 486 fF
+clock slew, typ                246 ps at 9 pins                 267 ps at 10 pins
+sdc                            scan ports without budgets       pass
+power, ir                      pass                             pass (power)
+routing, lvs                   pass                             see the run's report
+=============================  ===============================  ===============================
+
+The repair fixed hold everywhere and halved the worst setup miss, but it
+buffered the reset tree on wire-load estimates of the nets it made, and
+recovery got much worse. The next round must keep ``main_reset`` and the
+reset synchronizers' nets out of ``repair_design`` or estimate new nets from
+their placement. The setup misses that remain are the buffer's bank-mux
+read path and the loop, whose fix is in the RTL (a copy of the bank-mux
+select registers for each SRAM channel) and therefore after the freeze.
+
+The project's own checks on the repaired database:
+
+==========================================  ================================================
+Check                                       Result
+==========================================  ================================================
+``make scan-flush``                         9 of 9 chains pass (7 x 1,137, 1,133, 87 flops)
+``make check-clock``, sign-off SPEF, slow   2.080 to 2.605 ns, skew 0.525 ns, SRAMs ahead
+                                            of their capture registers by 0.037 to 0.179 ns
+``make check-clock``, typ                   1.364 to 1.793 ns, skew 0.430 ns
+``make check-clock``, fast                  0.949 to 1.295 ns, skew 0.346 ns
+``make check-outline``                      die 1.6:1, core 10 um inside, 52.57% at the
+                                            start; 98.49% now, filler included
+==========================================  ================================================
+
+The clock check first failed on the repaired database because five data
+nets with antenna diodes are only partly in sign-off's SPEF. It now demands
+parasitics on clock nets alone, which are all that arrival times need.

@@ -10,8 +10,8 @@ slow and the fast corner, all with 5% OCV, 0.26 ns of setup uncertainty and
 ideal clocks until a tree is built. Cells are logic cells of
 ``scripts/cell_count.tcl`` (buffers removed). Area is the design area that
 OpenROAD reports after the stage, with its utilization of the core. Overflow
-is the global router's total. No run has reached detailed routing, so no DRC
-count exists yet.
+is the global router's total, and DRC the detailed router's count of
+violations.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,26 @@ count exists yet.
      - not run
      - not reported
      - RTL fead2bf, scripts 41e9005
+   * - ``make route``: filler, detailed route, two antenna rounds
+     - route
+     - 79,173
+     - -5.825 (sign-off)
+     - -92.4 (sign-off)
+     - -0.200, -0.186 (sign-off)
+     - 32 at its start
+     - 0
+     - 2,534,667 (61%)
+     - RTL fead2bf, scripts 41e9005
+   * - ``make eco`` on sign-off's parasitics
+     - eco
+     - 79,173
+     - -2.691 (repair's own)
+     - -4.3 (repair's own)
+     - 0.051 (repair's own)
+     -
+     - 0
+     - 2,538,371 (61%)
+     - RTL fead2bf, scripts c639685
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of

@@ -8,60 +8,86 @@ two fractional-delay interpolators, combines the Alamouti blocks and decides
 the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 38.4 Msample/s, with a 50 MHz register port.
 
-![Placed design, cells coloured by unit](runs/place.png)
+![Routed design, cells coloured by unit](runs/final.png)
 
-The picture shows the placed design of commit a770223 (RTL of fead2bf): the
-SRAM rows at the north-west, the estimator (green) in the middle, and the
-buffer's channel logic (yellow) between the SRAM rows.
+The picture shows the routed design of commit c639685 (RTL of fead2bf): the
+SRAM rows at the north-west with the 150 um column gap between them, the
+estimator (green) in the middle, and the buffer's channel logic (yellow)
+between the SRAM rows.
 
-The design is **not signed off**. No routed database exists yet, so the
-sign-off checks of layout, timing with parasitics, power, IR drop, DRC and
-LVS have not run.
+The design is **not signed off**. The first pass has reached a routed GDS
+with no routing violation, and the sign-off run on it passes function,
+equivalence, crossings, power, IR drop and placement, but misses setup and
+recovery timing, slew and capacitance, clock slew and antennas
+(`signoff/pending`).
+
+## RTL freeze
+
+The RTL is frozen at commit fead2bf (files under `rtl/` and the RTL list
+of `design.json`). Synthesis of the frozen RTL gives 79,173 logic cells
+(buffers aside) and 1,130,106 um2 of cells with the synthesis buffers,
+which with the seven SRAMs (1,050,717 um2) at 53% utilization and a 1.6:1
+die give a die of 2,602.4 x 1,626.5 um (4,232,804 um2) and a core of
+2,582.4 x 1,606.5 um (4,148,626 um2) 10 um inside it. Later changes that
+the open timing misses call for are listed under Open.
 
 ## Targets and results
 
-The targets of the specification are listed below with the results of
-commit a770223 and the run that gave them.
+The targets of the specification are listed below with the results and the
+run that gave them. Layout figures are those of the database that `make gds`
+builds at commit c639685, judged by `signoff run` on it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sample rate over two frames | >= 38.4 Msample/s | 38.402 | bench `+test=workload` |
-| Dropped samples | 0 | 0 | bench `+test=workload` |
-| Estimate latency after the pilot | <= 1,200 cycles | 958 | bench `+test=workload` |
-| Bench runs, bit-exact against the model | 11 of 11 pass | 11 of 11 | `signoff --only bench` |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 15 of 20 | `signoff --only mutants` |
-| Coverage of lines and branches | 90% | pass | `signoff --only coverage` |
+| Sample rate over two frames | >= 38.4 Msample/s | 38.402 | `signoff` bench, `+test=workload` |
+| Dropped samples | 0 | 0 | `signoff` bench |
+| Estimate latency after the pilot | <= 1,200 cycles | 958 | `signoff` bench |
+| Bench runs, bit-exact against the model | 12 of 12 pass | 12 of 12, and on both netlists | `signoff` bench, gatesim |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | `signoff` mutants |
+| Coverage of lines and branches | 90% | 99.25%, 97.77% | `signoff` coverage |
 | Synthesized cells (buffers aside) | <= 96,000 (1.5 x 64,000 planned) | 79,173 | `make synth` |
-| Placed setup slack, slow corner, before the tree | >= -0.43 ns | -0.101 ns | `make place` |
-| Placed hold slack, slow and fast | repaired after the tree | -0.182, -0.091 ns | `make place` |
-| Die aspect ratio | 1.6:1 | 1.6:1, 2,602.4 x 1,626.5 um | `make floorplan` |
-| Starting utilization | 53% | 52.6% | `make floorplan` |
-| Setup and hold after the tree (slow; hold slow, fast) | >= 0 ns | -0.276; -0.055, +0.062 ns | `make cts` |
-| Clock insertion delay, slow | <= 2.7 ns | 2.44 to 3.26 ns (miss) | `make cts` |
-| Clock skew, SRAMs included | <= 0.6 ns | 0.818 ns (miss) | `make cts` |
-| Routed timing, power, IR drop, DRC, LVS | sign-off | not run | |
+| Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% | `make check-outline` |
+| Global route overflow | 0 | 32 (detailed routing clean) | `make grt` |
+| Routing violations, antennas | 0 | 0, 11 nets | `make eco`, `signoff` antenna |
+| Clock insertion, slow | <= 2.7 ns | 2.080 to 2.605 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included, slow | <= 0.6 ns | 0.525 ns | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.037 to 0.179 ns | `make check-clock` |
+| Setup slack, slow | >= 0 ns | -2.891 ns (394 endpoints) | `signoff` slack |
+| Recovery slack, slow | >= 0 ns | -4.123 ns (1,046 endpoints) | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | pass | `signoff` slack |
+| Scan flush through every chain | 9 chains | 9 of 9 pass | `make scan-flush` |
 
 ## Status
 
 Closed:
 
 - Specification, interface, review table and bit-exact reference model.
-- Full RTL of every unit at full size, with `LANES` = 4.
-- Self-checking testbench, mutants and coverage.
-- Synthesis within the size limit, floorplan, power grid and placement,
-  with the placed slow-corner slack within 5% of the period.
+- Full RTL of every unit at full size, with `LANES` = 4, frozen at fead2bf.
+- Self-checking testbench, mutants and coverage, all in CI.
+- Floorplan, power grid, placement, scan, clock tree, global and detailed
+  routing, filler and GDS, each a Tcl stage with a content stamp.
+- Clock insertion delay, skew and SRAM clock order on the routed and
+  extracted design at every corner.
+- Scan flush, four-state, clock, outline and floorplan checks, each seen
+  to fail on a bad input.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- Clock tree: insertion delay and skew miss their limits, and the placed
-  trunk of the specification is not built (`signoff/pending`,
-  `runs/scan_cts.rst`).
-- Global route overflows by 16,068 edges, so detailed routing, GDS and every
-  sign-off check after placement have not run (`signoff/pending`).
-- The scan shift simulation through every chain, the clock insertion and
-  skew script on a routed database, and the power from the workload are not
-  written or not run.
-- RTL freeze has not been declared, so the outline is not locked.
+- Setup: the buffer's bank-mux read path and the loop miss by up to 2.9 ns
+  at the slow corner. The select registers of the bank mux sit in the south
+  band and drive both SRAM channels through the column gap, which repair
+  could not buffer. The next RTL change is a copy of the select registers
+  for each channel.
+- Recovery: repair on the routed database buffered the reset tree on
+  wire-load estimates, and the reset now misses recovery by up to 4.1 ns.
+- Slew and capacitance on long nets out of the SRAM channels, and clock
+  slew at the typical corner on leaf nets that the tree builder spread
+  across the SRAM stack.
+- 11 antenna nets after the repair's last route, and one net whose
+  antenna diodes have no parasitics.
+- 32 global-route overflows at the mouths of the SRAM channels.
+
+The records of these runs are in `runs/route.rst`.
 
 The detector cancels the second antenna only for gain phases within about
 50 degrees of 0 or 180 degrees (specification section 4.11). This is a
@@ -73,7 +99,7 @@ of the implementation.
 The project needs these installed tools:
 
 - `signoff`, the project's sign-off command (`signoff help`).
-- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, and Yosys with
+- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout, and Yosys with
   `read_slang`.
 - Verilator and Icarus Verilog.
 - The IHP SG13G2 kit (`$PDK_ROOT`).
@@ -85,21 +111,30 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/stc_detector.toml --only lock,design,bench,mutants`,
-the model's self-check, the four-state simulation and its deliberate
-failure, the flow through global placement with the floorplan check and its
-deliberate failure, and `signoff run --early` on that placed database.
+It runs `signoff run signoff/stc_detector.toml --only
+lock,design,bench,coverage,mutants`, the model's self-check, the four-state
+simulation and its deliberate failure, the flow through global placement
+with the floorplan and outline checks and their deliberate failures, and
+`signoff run --early` on that placed database.
 
-Other targets are listed below.
+The layout is built in this order, since the repair on the routed database
+reads sign-off's parasitics of that database:
+
+    make route
+    make eco-parasitics
+    make gds
+    signoff run signoff/stc_detector.toml
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist and `runs/cell_count.txt` |
-| `make place` | floorplan, power grid and placed database |
-| `make scan` | scan chains stitched on the placed database |
-| `make cts` | clock tree, with setup and hold repair |
+| `make place`, `scan`, `cts`, `grt`, `route` | the stages up to the routed database |
+| `make eco-parasitics` | sign-off's parasitics of the routed database, in `build/signoff_pre` |
+| `make eco`, `final`, `gds` | repair on the routed database, final views and GDS |
+| `make scan-flush`, `scan-flush-fails` | flush of every scan chain of `final.odb` |
+| `make check-clock`, `check-clock-fails` | insertion, skew and SRAM clock order per corner |
+| `make check-outline`, `check-outline-fails` | outline and starting utilization |
 | `make -f model/model.mk cases` | test cases from the reference model |
-| `make -f model/model.mk tables` | `rtl/detector_tables_pkg.sv` from the model |
 
 ## Contents
 
@@ -108,12 +143,12 @@ Other targets are listed below.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model, case and table generators |
-| `tests/cases/` | generated test inputs and expected outputs |
+| `tests/cases/` | generated test inputs and expected outputs, check cases |
 | `tests/unit/` | unit benches of the RTL |
-| `tests/fourstate/` | four-state reset simulation |
+| `tests/fourstate/`, `tests/scan/` | four-state reset and scan flush simulations |
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and Tcl stages |
 | `scripts/` | own checks and reports |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration, locked limits and pending misses |
 | `doc/` | specification, interface, review table, verification plan |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
