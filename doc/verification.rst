@@ -444,7 +444,37 @@ across each frame did not catch it and was not kept. ``phase2`` stuck at 1
 in the enable of the interpolator's product clock gate adds loads in the
 strobe cycle, which may be overwritten before use.
 
-8 Limits
+8 Layout Checks
+===============
+
+Three checks of the project's own judge the layout where sign-off does not.
+Each must fail on a deliberate bad input, and each fails on a missing tool,
+file or parasitic annotation.
+
+==============================  ==========================================  ===========================================
+Target                          Check                                       Bad input that must fail
+==============================  ==========================================  ===========================================
+``scan-flush``                  traces each chain in the database from      an inverter on one scan input of chain 3
+                                ``scan_in`` to ``scan_out``, then shifts    (``tests/cases/scan_broken_chain.tcl``)
+                                0011 through it in Icarus with
+                                ``scan_en`` and ``test_mode`` high
+``check-clock``                 insertion delay at most 2.7 ns and skew     four buffers ahead of bank 3's SRAM clock
+                                within 0.6 ns, SRAM clock pins included,    pin (``tests/cases/clock_late_sram.tcl``)
+                                and each SRAM clock pin no later than its
+                                bank's capture registers, one corner a
+                                session, on sign-off's SPEF
+``check-outline``               die exactly 1.6:1, core 10 um inside it     a die trimmed by 12 um
+                                on the row and site grid, starting          (``tests/cases/outline_wrong_aspect.tcl``)
+                                utilization at 53% or just below
+==============================  ==========================================  ===========================================
+
+The scan flush gives the kit's flop models a Q delay of 0.1 ns in a copy,
+since without it Icarus loses bits behind the clock tree. It runs with no
+delays from the layout, so it shows the chains' connections and order, not
+their shift timing. The results on the routed database are in
+``runs/route.rst``.
+
+9 Limits
 ========
 
 Two outcomes stated in ``doc/interface.rst`` section 7 cannot be checked
