@@ -194,11 +194,14 @@ slew, slow                     141 pins, worst 7.147 ns         83 pins, worst 3
 capacitance, slow              73 pins, worst 511 fF            62 pins, worst 486 fF
 clock slew, typ                246 ps at 9 pins                 267 ps at 10 pins
 sdc                            scan ports without budgets       pass
-power, ir                      pass                             pass (power)
-routing, lvs                   pass                             see the run's report
+power, ir, rtl                 pass                             pass
+routing, lvs                   pass                             pass
+drc                            running at the time of writing   running at the time of writing
 =============================  ===============================  ===============================
 
-The repair fixed hold everywhere and halved the worst setup miss, but it
+The kit's DRC decks had run for over two hours on each database when this
+record was written, after every other check had finished. The repair fixed
+hold everywhere and halved the worst setup miss, but it
 buffered the reset tree on wire-load estimates of the nets it made, and
 recovery got much worse. The next round must keep ``main_reset`` and the
 reset synchronizers' nets out of ``repair_design`` or estimate new nets from
