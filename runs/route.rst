@@ -196,11 +196,17 @@ clock slew, typ                246 ps at 9 pins                 267 ps at 10 pin
 sdc                            scan ports without budgets       pass
 power, ir, rtl                 pass                             pass
 routing, lvs                   pass                             pass
-drc                            running at the time of writing   running at the time of writing
+drc                            GDS wires and cells pass; one    running at the time of writing
+                               kit deck not finished in 180
+                               minutes (error)
 =============================  ===============================  ===============================
 
-The kit's DRC decks had run for over two hours on each database when this
-record was written, after every other check had finished. The repair fixed
+The run before repair ended in SIGNOFF FAIL after 3 h 17 min, most of it
+in DRC, where one of the kit's decks had not finished after 180 minutes
+(``runs/signoff_pre.txt`` holds its verdict lines). The run after repair
+had not reached the end of its DRC when this record was written. The
+configuration now sets ``patience = 6``. Power from the workload was
+87.9 mW and the static IR drop 0.11% (1.3 mV) before repair. The repair fixed
 hold everywhere and halved the worst setup miss, but it
 buffered the reset tree on wire-load estimates of the nets it made, and
 recovery got much worse. The next round must keep ``main_reset`` and the

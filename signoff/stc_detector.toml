@@ -6,6 +6,10 @@
 include = "signoff/stc_detector.limits.toml"
 design = "design.json"
 
+# One of the kit's DRC decks runs for over three hours on this die, past the
+# time-out of patience 3.
+patience = 6
+
 # Another flow folder can be judged with -D flow=NAME.
 [vars]
 flow = "flow"

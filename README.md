@@ -17,9 +17,11 @@ between the SRAM rows.
 
 The design is **not signed off**. The first pass has reached a routed GDS
 with no routing violation, and the sign-off run on it passes function,
-equivalence, crossings, power, IR drop and placement, but misses setup and
-recovery timing, slew and capacitance, clock slew and antennas
-(`signoff/pending`).
+equivalence, crossings, power, IR drop, placement, routing and LVS, but
+misses setup and recovery timing, slew and capacitance, clock slew and
+antennas (`signoff/pending`). One of the kit's DRC decks did not finish
+within the run's 180-minute time-out (`runs/signoff_pre.txt`), so DRC has
+no verdict yet.
 
 ## RTL freeze
 
@@ -86,6 +88,9 @@ Open (each in `signoff/pending` with its figure):
 - 11 antenna nets after the repair's last route, and one net whose
   antenna diodes have no parasitics.
 - 32 global-route overflows at the mouths of the SRAM channels.
+- DRC: one of the kit's decks ran past the 180-minute time-out, and no run
+  has been recorded in `runs/signoff.csv`. The configuration now allows
+  twice the time (`patience = 6`).
 
 The records of these runs are in `runs/route.rst`.
 
