@@ -19,7 +19,7 @@ CELL_TABLE   ?= runs/cell_count.txt
 # system's default.
 unexport TMPDIR
 
-.PHONY: synth floorplan pdn place scan cts grt route eco-parasitics eco final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco-parasitics pre-gds eco final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
 
 synth:     $(BUILD_DIR)/synth.odb $(CELL_TABLE)
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -57,7 +57,7 @@ $(BUILD_DIR)/floorplan.sum: $(BUILD_DIR)/synth.odb flow/floorplan.tcl $(FLOW_SCR
 $(BUILD_DIR)/pdn.sum:       $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/place.sum:     $(BUILD_DIR)/pdn.odb flow/place.tcl flow/place_checks.tcl flow/repair.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/scan.sum:      $(BUILD_DIR)/place.odb flow/scan.tcl flow/repair.tcl $(FLOW_SCRIPTS)
-$(BUILD_DIR)/cts.sum:       $(BUILD_DIR)/scan.odb flow/cts.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/cts.sum:       $(BUILD_DIR)/scan.odb flow/cts.tcl flow/clock_leaves.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/grt.sum:       $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/flow_paths.tcl flow/repair.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/route.sum:     $(BUILD_DIR)/grt.odb flow/route.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/eco.sum:       $(BUILD_DIR)/route.odb flow/eco.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS) $(wildcard $(ECO_SPEF_DIR)/*.spef)
@@ -129,19 +129,28 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 
 # The GDS is streamed from the final DEF with the flow's own KLayout scripts.
 # The technology file names its LEFs relative to the DEF's folder, so it is
-# generated there.
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sum
+# generated there. $(1) is the folder of the final views.
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD_DIR)/klayout.lyt \
+	    --template $(PLATFORM_DIR)/sg13g2.lyt --output $(1)/klayout.lyt \
 	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
-	    --reference-dir $(BUILD_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+	    --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	    -rd in_def=$(BUILD_DIR)/final.def \
+	    -rd in_def=$(1)/final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds" \
-	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	    -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/gds.log 2>&1
-	! grep -q "ERROR" $(BUILD_DIR)/gds.log
+	    -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1
+	! grep -q "ERROR" $(1)/gds.log
+endef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sum
+	$(call stream_gds,$(BUILD_DIR))
+
+# The GDS of the routed database before repair, for a sign-off run on it
+# (-D flow=flow_pre) after make eco-parasitics
+pre-gds:
+	$(call stream_gds,$(PRE_DIR))
 
 # ============================================================================
 # Checks

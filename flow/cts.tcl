@@ -106,6 +106,9 @@ foreach net [$block getNets] {
 }
 puts "Clock buffers added for fanout: $split_count"
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+clock_leaves::move_far_registers $block
+
 # Clock cells are placed where the builder put them, and only the cells that
 # they overlap move.
 detailed_placement

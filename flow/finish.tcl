@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # finish.tcl
-# Final database, DEF and extracted timing
+# Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -33,26 +33,13 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     }
 }
 
-# Extraction drops the router's patches, so the views are written first.
 global_connect
 check_placement -verbose
 write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 
-# ============================================================================
-# Extracted timing
-# ============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-foreach corner $::env(CORNERS) {
-    puts [format "Hold worst slack at %s: %.3f ns" $corner \
-        [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]]
-}
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# OpenROAD's own extraction is not run here: on the first routed database it
+# read a setup slack of +0.93 ns where sign-off's extraction read -5.8 ns.
+# Timing of the final views is sign-off's.
 report_design_area

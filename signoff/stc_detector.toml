@@ -6,9 +6,15 @@
 include = "signoff/stc_detector.limits.toml"
 design = "design.json"
 
-# One of the kit's DRC decks runs for over three hours on this die, past the
-# time-out of patience 3.
+# Every tool gets six times its default time-out on this large design.
 patience = 6
+
+# The kit's extra DRC rules are left out, as a release of over 10,000 cells
+# leaves them out. With them, one deck (extra4) had not finished after 180
+# minutes on this die (runs/signoff_pre.txt), so no run could reach a
+# verdict. The kit's main rules still run.
+[decks]
+extra_rules = false
 
 # Another flow folder can be judged with -D flow=NAME.
 [vars]

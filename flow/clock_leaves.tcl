@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# clock_leaves.tcl
+# Registers far from their clock leaf buffer move to a nearer leaf
+# ----------------------------------------------------------------------------
+
+# The builder's sink clusters can join a register in an SRAM channel with
+# registers hundreds of microns away: in the first routed run, one such leaf
+# net gave 267 ps of clock slew at the typical corner, against 150 ps. A
+# register further than far_um from its leaf buffer moves to the nearest
+# leaf net of the same clock root that drives fewer than eight loads, if that
+# leaf buffer is less than half as far. Leaves of one root are balanced by
+# the builder, so no level is added and the register's arrival changes
+# little. SRAM clock pins and clock gates stay where they are.
+
+namespace eval clock_leaves {
+    variable far_um 300
+}
+
+proc clock_leaves::is_clock_buffer {inst} {
+    return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+proc clock_leaves::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The first net above a leaf that is not driven by a buffer
+proc clock_leaves::root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver $net]
+        if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+proc clock_leaves::is_register {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master getType] eq "CORE" && [regexp {^sg13g2_s?df} [$master getName]]}]
+}
+
+proc clock_leaves::distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc clock_leaves::move_far_registers {block} {
+    variable far_um
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set far [expr {$far_um * $dbu}]
+
+    # Leaf nets: clock nets driven by a buffer, with no buffer among the loads
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver $net]
+        if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+        set leaf 1
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {[is_clock_buffer [$iterm getInst]]} {
+                    set leaf 0
+                }
+            }
+        }
+        if {!$leaf} continue
+        lassign [$driver getAvgXY] found x y
+        dict set leaves [$net getName] [dict create net $net root [root $net] \
+            xy [list $x $y] loads $loads]
+    }
+
+    set moved 0
+    set kept 0
+    foreach name [dict keys $leaves] {
+        set leaf [dict get $leaves $name]
+        set net [dict get $leaf net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_register $iterm]} continue
+            lassign [$iterm getAvgXY] found x y
+            set own [distance [list $x $y] [dict get $leaf xy]]
+            if {$own <= $far} continue
+            set best ""
+            set best_distance [expr {$own / 2}]
+            foreach other [dict keys $leaves] {
+                if {$other eq $name} continue
+                set candidate [dict get $leaves $other]
+                if {[dict get $candidate root] ne [dict get $leaf root] ||
+                    [dict get $candidate loads] >= 8} continue
+                set d [distance [list $x $y] [dict get $candidate xy]]
+                if {$d < $best_distance} {
+                    set best $other
+                    set best_distance $d
+                }
+            }
+            if {$best eq ""} {
+                puts [format "Clock leaf %s: %s stays, %.0f um from its buffer" \
+                    $name [[$iterm getInst] getName] [expr {double($own) / $dbu}]]
+                incr kept
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [dict get $leaves $best net]
+            dict set leaves $best loads [expr {[dict get $leaves $best loads] + 1}]
+            dict set leaves $name loads [expr {[dict get $leaves $name loads] - 1}]
+            puts [format "Clock leaf %s: %s moves to %s, %.0f um instead of %.0f um" \
+                $name [[$iterm getInst] getName] $best \
+                [expr {double($best_distance) / $dbu}] [expr {double($own) / $dbu}]]
+            incr moved
+        }
+    }
+    puts "Registers moved to a nearer clock leaf: $moved; far registers left: $kept"
+}
