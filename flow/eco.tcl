@@ -4,7 +4,11 @@
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set stage_input route
+
+# The first round repairs the routed database, a second one its result, each
+# on sign-off's parasitics of its input's final views.
+set stage_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set stage_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] flow_paths.tcl]
 
@@ -14,21 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Net names
 # ============================================================================
 
-# The clock stage gives some clock buffers and their output nets one name,
-# which a Verilog netlist cannot declare twice. The nets are renamed as the
-# final stage renames them, so that the sign-off parasitics match.
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[regexp {^sram_clock_(\d+_\d+)$} $name -> suffix] && [$block findInst $name] ne "NULL"} {
-        $net rename "sram_clock_net_$suffix"
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename "${name}_net"
-    }
-}
+source [file join [file dirname [info script]] names.tcl]
 
 # ============================================================================
 # Parasitics
@@ -59,6 +49,45 @@ foreach corner $::env(CORNERS) {
 # Repair
 # ============================================================================
 
+# The reset trees are those that placement's repair_design built: chains of
+# up to ten buf_1 and buf_2 cells, 7 ns from a reset synchronizer to the
+# farthest RESET_B pin at the slow corner, which missed recovery by 0.420 ns
+# in the first routed run. Every buffer and inverter on them becomes an _8
+# cell, or an _4 where it drives only registers, and the trees are then
+# held: in the first round of this stage, repair_design buffered them again
+# on estimates of the nets it made, and recovery fell to -4.123 ns at 1,046
+# endpoints.
+
+# Every net from a reset synchronizer's output to the registers' RESET_B
+# pins, and every buffer and inverter on them
+proc reset_tree {} {
+    set queue {}
+    foreach inst [$::block getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    set nets [dict create]
+    set insts [dict create]
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+        set net [lindex $queue $i]
+        if {[dict exists $nets [$net getName]] || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+                dict set insts [$driver getName] $driver
+                lappend queue [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    return [list [dict values $nets] [dict values $insts]]
+}
+
+lassign [reset_tree] reset_nets reset_insts
+
 # Only new and resized cells may move. Each net whose pins change loses its
 # wires and is routed again.
 remove_fillers
@@ -73,6 +102,27 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+set upsized 0
+foreach inst $reset_insts {
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} continue
+    set size 4
+    foreach iterm [[[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            set size 8
+        }
+    }
+    if {$drive < $size} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$size]
+        incr upsized
+    }
+}
+puts "Reset trees: [llength $reset_nets] nets, [llength $reset_insts] buffers and inverters, $upsized made stronger"
+
+# Clock nets whose loads see over 0.17 ns of slew at the slow corner get a
+# parallel driver for their far half (clock_slew.tcl).
+source [file join [file dirname [info script]] clock_slew.tcl]
+set clock_nets [clock_slew::split_slow_nets $block 0.17]
 
 # The test_mode tree reaches some clock gates' test enable through a buf_2
 # whose slew repair_design never mends. Every buffer that drives a slew miss
@@ -90,6 +140,9 @@ foreach line [split $slew_report \n] {
     }
 }
 
+foreach net $reset_nets { $net setDoNotTouch 1 }
+foreach inst $reset_insts { $inst setDoNotTouch 1 }
+
 # Routes around the SRAM channels left weak cells on long wires (an
 # a221oi_1 at 0.28 pF and a slew of 5.4 ns on global routes), which
 # repair_design mends. test_mode's case analysis is lifted around it.
@@ -100,6 +153,8 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] repair.tcl]
 repair_setup
 repair_timing -hold -hold_margin 0.05 -max_utilization $::env(PLACE_MAX_UTILIZATION)
+foreach net $reset_nets { $net setDoNotTouch 0 }
+foreach inst $reset_insts { $inst setDoNotTouch 0 }
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -132,6 +187,11 @@ foreach inst [lsort -unique $changed] {
         }
     }
 }
+foreach net $clock_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 global_route -end_incremental
 global_connect
 
@@ -141,16 +201,21 @@ global_connect
 
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set_thread_count 8
-detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {[check_antennas -report_file $::env(BUILD_DIR)/eco_antennas_1.rpt]} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+detailed_route -output_drc $::env(BUILD_DIR)/${stage_output}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Each router pass can break antenna rules on nets it rerouted, so repair
+# and routing alternate until none is left, three rounds at most. In the
+# first round of this stage, one round left 11 nets (ratio up to 263).
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $::env(BUILD_DIR)/${stage_output}_antennas_$round.rpt]} break
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
     detailed_placement
-    detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(BUILD_DIR)/${stage_output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set_thread_count $::env(NUM_CORES)
-puts "Antenna violations left: [check_antennas -report_file $::env(BUILD_DIR)/eco_antennas.rpt]"
+puts "Antenna violations left: [check_antennas -report_file $::env(BUILD_DIR)/${stage_output}_antennas.rpt]"
 report_design_area
-write_db $::env(BUILD_DIR)/eco.odb
+write_db $::env(BUILD_DIR)/$stage_output.odb

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set stage_input eco
+# The final views are written from the last repair round's database.
+set stage_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco"}]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] flow_paths.tcl]
 
@@ -12,26 +13,7 @@ source [file join [file dirname [info script]] flow_paths.tcl]
 # Final views
 # ============================================================================
 
-# A net that shares an instance's name cannot be declared in a Verilog
-# netlist, and the clock stage names some buffers and their nets alike. Such
-# nets are renamed.
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename "${name}_net"
-    }
-}
-
-# Gate cloning names its cells and nets like clone_1_loop/phase2_gate/gate,
-# whose first part is no module, so a SPEF reader looks for a hierarchy that
-# does not exist. Their separators are escaped, as the clock tree's are.
-set modules [lmap child [[$block getTopModule] getChildren] {$child getName}]
-foreach object [concat [$block getInsts] [$block getNets]] {
-    set name [$object getName]
-    if {[regexp {^([^/\\]+)/} $name -> first] && $first ni $modules} {
-        $object rename [string map {/ \\/} $name]
-    }
-}
+source [file join [file dirname [info script]] names.tcl]
 
 global_connect
 check_placement -verbose
