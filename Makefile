@@ -19,7 +19,7 @@ CELL_TABLE   ?= runs/cell_count.txt
 # system's default.
 unexport TMPDIR
 
-.PHONY: synth floorplan pdn place scan cts grt route eco-parasitics pre-gds eco eco2-parasitics eco1-gds eco2 final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco-parasitics pre-gds eco final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
 
 synth:     $(BUILD_DIR)/synth.odb $(CELL_TABLE)
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -30,7 +30,6 @@ cts:       $(BUILD_DIR)/cts.odb
 grt:       $(BUILD_DIR)/grt.odb
 route:     $(BUILD_DIR)/route.odb
 eco:       $(BUILD_DIR)/eco.odb
-eco2:      $(BUILD_DIR)/eco2.odb
 final:     $(BUILD_DIR)/final.odb
 gds:       $(BUILD_DIR)/final.gds
 
@@ -45,14 +44,10 @@ $(BUILD_DIR)/%.sum: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The repair runs in two rounds, each on the parasitics that sign-off
-# extracts from the final views of its input: the first on those of the
-# routed database (make eco-parasitics), the second on those of the first
-# round's result (make eco2-parasitics).
-PRE_DIR  := $(abspath build/flow_pre)
-ECO1_DIR := $(abspath build/flow_eco1)
+# The repair on the routed database reads the parasitics that sign-off
+# extracts from the final views of that database (make eco-parasitics).
+PRE_DIR := $(abspath build/flow_pre)
 export ECO_SPEF_DIR ?= $(abspath build/signoff_pre/parasitics)
-ECO2_SPEF_DIR       ?= $(abspath build/signoff_eco1/parasitics)
 
 FLOW_SCRIPTS := flow/config.mk flow/common.tcl $(SDC_FILE) $(SHIFT_SDC)
 
@@ -65,9 +60,8 @@ $(BUILD_DIR)/scan.sum:      $(BUILD_DIR)/place.odb flow/scan.tcl flow/repair.tcl
 $(BUILD_DIR)/cts.sum:       $(BUILD_DIR)/scan.odb flow/cts.tcl flow/clock_leaves.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/grt.sum:       $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/flow_paths.tcl flow/repair.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/route.sum:     $(BUILD_DIR)/grt.odb flow/route.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
-$(BUILD_DIR)/eco.sum:       $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock_slew.tcl flow/names.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS) $(wildcard $(ECO_SPEF_DIR)/*.spef)
-$(BUILD_DIR)/eco2.sum:      $(BUILD_DIR)/eco.odb flow/eco.tcl flow/clock_slew.tcl flow/names.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS) $(wildcard $(ECO2_SPEF_DIR)/*.spef)
-$(BUILD_DIR)/final.sum:     $(BUILD_DIR)/eco2.odb flow/finish.tcl flow/names.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/eco.sum:       $(BUILD_DIR)/route.odb flow/eco.tcl flow/names.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS) $(wildcard $(ECO_SPEF_DIR)/*.spef)
+$(BUILD_DIR)/final.sum:     $(BUILD_DIR)/eco.odb flow/finish.tcl flow/names.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/gds.sum:       $(BUILD_DIR)/final.odb
 
 # ============================================================================
@@ -114,8 +108,8 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.sum
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl
 
-# Final views of a repair round's input, in a folder of their own: $(1) is
-# the folder, $(2) the database.
+# Final views of the repair's input, in a folder of their own: $(1) is the
+# folder, $(2) the database.
 define round_views
 	mkdir -p $(1)
 	ln -sfn $(2) $(1)/eco.odb
@@ -124,7 +118,7 @@ define round_views
 	BUILD_DIR=$(1) FINAL_INPUT=eco $(OPENROAD) -log $(1)/final.log flow/finish.tcl
 endef
 
-# Sign-off's extraction of the routed database, for the first round
+# Sign-off's extraction of the routed database, for the repair
 eco-parasitics: $(BUILD_DIR)/route.odb
 	$(call round_views,$(PRE_DIR),$(BUILD_DIR)/route.odb)
 	signoff run signoff/stc_detector.toml -D flow=flow_pre --only parasitics --out build/signoff_pre
@@ -132,19 +126,8 @@ eco-parasitics: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
-# Sign-off's extraction of the first round's result, for the second round.
-# A full sign-off run on that result (-D flow=flow_eco1, after make
-# eco1-gds) with --out build/signoff_eco1 serves too.
-eco2-parasitics: $(BUILD_DIR)/eco.odb
-	$(call round_views,$(ECO1_DIR),$(BUILD_DIR)/eco.odb)
-	signoff run signoff/stc_detector.toml -D flow=flow_eco1 --only parasitics --out build/signoff_eco1
-
-$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
-	ECO_INPUT=eco ECO_OUTPUT=eco2 ECO_SPEF_DIR=$(ECO2_SPEF_DIR) \
-	    $(OPENROAD) -log $(BUILD_DIR)/eco2.log flow/eco.tcl
-
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum
-	FINAL_INPUT=eco2 $(OPENROAD) -log $(BUILD_DIR)/final.log flow/finish.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/final.log flow/finish.tcl
 
 PYTHON_EXE      ?= python3
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -169,14 +152,10 @@ endef
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sum
 	$(call stream_gds,$(BUILD_DIR))
 
-# The GDS of the routed database before repair and of the first round's
-# result, for sign-off runs on them (-D flow=flow_pre or flow_eco1) after
-# make eco-parasitics or eco2-parasitics
+# The GDS of the routed database before repair, for a sign-off run on it
+# (-D flow=flow_pre) after make eco-parasitics
 pre-gds:
 	$(call stream_gds,$(PRE_DIR))
-
-eco1-gds:
-	$(call stream_gds,$(ECO1_DIR))
 
 # ============================================================================
 # Checks

@@ -5,8 +5,8 @@
 
 set ::clock_tree_built 1
 
-# The first round repairs the routed database, a second one its result, each
-# on sign-off's parasitics of its input's final views.
+# The repair reads the routed database and sign-off's parasitics of its
+# final views; other databases can be named for a trial.
 set stage_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set stage_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 source [file join [file dirname [info script]] common.tcl]
@@ -119,11 +119,6 @@ foreach inst $reset_insts {
 }
 puts "Reset trees: [llength $reset_nets] nets, [llength $reset_insts] buffers and inverters, $upsized made stronger"
 
-# Clock nets whose loads see over 0.17 ns of slew at the slow corner get a
-# parallel driver for their far half (clock_slew.tcl).
-source [file join [file dirname [info script]] clock_slew.tcl]
-set clock_nets [clock_slew::split_slow_nets $block 0.17]
-
 # The test_mode tree reaches some clock gates' test enable through a buf_2
 # whose slew repair_design never mends. Every buffer that drives a slew miss
 # is made a buf_8.
@@ -185,11 +180,6 @@ foreach inst [lsort -unique $changed] {
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-    }
-}
-foreach net $clock_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
