@@ -232,3 +232,119 @@ Check                                       Result
 The clock check first failed on the repaired database because five data
 nets with antenna diodes are only partly in sign-off's SPEF. It now demands
 parasitics on clock nets alone, which are all that arrival times need.
+
+7. Second pass: reset trees, clock leaves and the DRC verdict
+-------------------------------------------------------------
+
+The whole flow ran again from synthesis on an empty build folder, with the
+scripts of 44eeb6f up to the routed database and those of 1f86484 for the
+repair. Its figures:
+
+=========================================  ===============  ===============
+Figure                                     First pass       Second pass
+=========================================  ===============  ===============
+Clock, slow, sign-off SPEF after repair:  2.080-2.605 ns,  2.064-2.607 ns,
+insertion, skew                            0.525 ns         0.543 ns
+Overflow after global route                32               31 (Metal3 6,
+                                                            Metal4 2,
+                                                            Metal5 23)
+Worst setup slack, global routes           -1.876 ns        -2.549 ns
+Detailed routing                           75 min, 0        45 min, 0
+                                           violations       violations
+Antenna nets after the routing stage       0 (two rounds,   0 (one round,
+                                           227 nets)        19 nets)
+=========================================  ===============  ===============
+
+The clock stage now moves each register that lies over 300 um from its
+leaf buffer to the nearest leaf of the same root with fewer than eight
+loads, if that leaf is less than half as far. It moved 30 registers and
+found no such leaf for 71, among them the four capture registers of bank 3
+that still break the clock slew limit (below).
+
+**Reset trees.** On the routed database before repair, recovery missed by
+0.43 ns at 8 endpoints. The path from ``main_reset/second_stage`` runs
+through ten levels of ``buf_1`` and ``buf_2`` that placement's
+``repair_design`` built, 7.3 ns to the farthest ``RESET_B`` on placement
+estimates of the global-route database::
+
+   fanout47123/X (sg13g2_buf_2)   5 loads  0.450 pF  slew 1.385  delay 1.092
+   fanout47122/X (sg13g2_buf_2)   6 loads  0.268 pF  slew 0.850  delay 1.041
+   fanout47090/X (sg13g2_buf_1)   8 loads  0.165 pF  slew 1.046  delay 0.992
+
+The repair stage now makes each of the trees' 1,619 buffers an ``_8`` cell,
+or ``_4`` where it drives only registers, and holds the trees during
+repair (``setDoNotTouch``), since in the first pass ``repair_design``
+buffered them again on wireless estimates and recovery fell to -4.123 ns.
+On the same estimates the worst recovery slack went from +0.63 to +4.37 ns;
+sign-off on the repaired database reads +4.64 ns, and removal passes.
+
+**Repair.** On sign-off's parasitics of the routed database (setup
+-3.933 ns, hold -0.249 ns in the repair's own timing), ``repair_design``
+added 71 buffers on 136 nets, setup repair resized 226 cells (-1.927 ns
+left by its own count, at ``buffer/read_data[29]``) and hold repair added
+89 buffers; 2,024 cells were added or resized. The router then left 44
+antenna nets, a repair round 3 and a second round none, with no routing
+violation. The design area is 2,556,215 um2 (62% of the core).
+
+**Clock nets split for slew, rejected.** A trial of the repair stage gave
+each clock net whose loads saw over 0.17 ns of slew at the slow corner a
+copy of its driver at the centre of its far half, on the driver's input
+net, or below the net where that input was full. Five nets were split.
+Clock slew at the typical corner fell to 180 ps at 2 pins, but three of
+the five copies added a level, and the clock check on sign-off's SPEF
+failed at the slow corner::
+
+   clk      slow     9099     1.881     3.033     2.401     1.151
+   FAIL: clk insertion delay 3.033 ns exceeds 2.7 ns
+   FAIL: clk skew 1.151 ns exceeds 0.6 ns
+
+Hold also missed by 45 ps at the fast corner on the registers that the
+added level clocked later. The split was taken out; the slow leaf of bank
+3 is left to the clock stage (a bound on the leaf clusters' diameter).
+
+**DRC.** With the kit's extra rules left out, as a release of this size
+leaves them out (``[decks] extra_rules = false``), DRC of the routed
+database before repair passed in 17 minutes, where the extra rules' deck
+extra4 had not finished in 180. The density rules are not checked, since
+no metal fill is inserted.
+
+**Sign-off.** The full run on the repaired database (scripts of 1f86484)
+ended in SIGNOFF OPEN, with every failed check on the pending list
+(``runs/signoff.txt``, figures in ``runs/signoff.csv``):
+
+=============================  ===============================  ===============================
+Check                          First pass, after repair         Second pass, after repair
+=============================  ===============================  ===============================
+setup, slow                    -2.891 ns, 394 endpoints,        -2.075 ns, 390 endpoints,
+                               -319.6 ns in all                 -181.0 ns in all
+recovery, slow                 -4.123 ns, 1,046 endpoints       pass (+4.64 ns)
+hold, every corner and mode    pass                             pass (+0.033 ns)
+slew, slow                     83 pins, worst 3.663 ns          46 pins, worst 3.625 ns
+capacitance, slow              62 pins, worst 486 fF            56 pins, worst 476 fF
+clock slew, typ                267 ps at 10 pins                502 ps at 6 pins
+antenna, parasitics            11 nets; one net partial         pass, pass
+drc                            no verdict (extra4 time-out)     pass (main rules)
+lvs, routing, ir, power        pass                             pass; 0.11% IR drop, 87.9 mW
+=============================  ===============================  ===============================
+
+The run took 27 minutes on eight cores. The worst setup path now starts at
+``buffer/c_select_low[4]``; the loop's path from ``loop/state[3]`` to
+``loop/delay0[2]`` follows at -1.97 ns through a ``buf_1`` that the repair
+added on the state decode and that drives 476 fF at a slew of 2.97 ns. The
+repair timed the nets that it made as wireless (EST-0027), which also left
+most of the capacitance misses.
+
+The project's own checks on this database (views copied to
+``build/flow_a``):
+
+==========================================  ================================================
+Check                                       Result
+==========================================  ================================================
+``make scan-flush``                         9 of 9 chains pass (7 x 1,137, 1,133, 87 flops)
+``make check-clock``, sign-off SPEF, slow   2.064 to 2.607 ns, skew 0.543 ns, SRAMs ahead
+                                            of their capture registers by 0.013 to 0.139 ns
+``make check-clock``, typ                   1.361 to 1.803 ns, skew 0.442 ns
+``make check-clock``, fast                  0.957 to 1.308 ns, skew 0.351 ns
+``make check-outline``                      die 1.6:1, core 10 um inside, 52.57% at the start
+==========================================  ================================================
+

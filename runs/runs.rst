@@ -277,6 +277,46 @@ violations.
      - 0
      - 2,538,371 (61%)
      - RTL fead2bf, scripts c639685
+   * - Second pass from synthesis: registers moved to nearer clock leaves
+     - grt
+     - 79,173
+     - -2.549
+     - -318.0
+     - -0.205, -0.208
+     - 31
+     - not run
+     - 2,531,728 (61%)
+     - RTL fead2bf, scripts 44eeb6f
+   * - Same, ``make route``
+     - route
+     - 79,173
+     - -3.933 (sign-off SPEF)
+     - -104.9 (sign-off SPEF)
+     - -0.249, -0.213 (sign-off SPEF)
+     - 31 at its start
+     - 0
+     - 2,534,444 (61%)
+     - RTL fead2bf, scripts 44eeb6f
+   * - ``make eco`` with slow clock nets split (rejected)
+     - eco
+     - 79,173
+     - -2.017 (sign-off)
+     - -187.8 (sign-off)
+     - -0.045 (sign-off, fast)
+     -
+     - 0
+     - 2,555,769 (62%)
+     - RTL fead2bf, scripts 4349464
+   * - ``make eco``, reset trees strengthened and held
+     - eco
+     - 79,173
+     - -2.075 (sign-off)
+     - -181.0 (sign-off)
+     - pass (sign-off)
+     -
+     - 0
+     - 2,556,215 (62%)
+     - RTL fead2bf, scripts 1f86484
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -295,7 +335,9 @@ The runs that decided something have a record each:
 - ``scan_cts.rst``: scan stitching, the clock tree and its SRAM clock pins,
   and global routing.
 - ``route.rst``: the column gap and the overflow over the banks, the clock
-  repeater spacing and fanout, and timing on global routes.
+  repeater spacing and fanout, timing on global routes, the repair on the
+  routed database and the sign-off runs; section 7 for the second pass
+  (reset trees, clock leaves, DRC without the extra rules).
 
 ``signoff run --early`` on the placed database of ``make ci-flow`` (RTL of
 a445450) gave SIGNOFF PARTIAL, with lock, exceptions, constrained and sdc
