@@ -27,15 +27,17 @@ source [file join [file dirname [info script]] names.tcl]
 # The sign-off run's extracted parasitics are read for each corner. OpenRCX
 # in this session would rewrite the routed wires, which the router then
 # rejects as non-orthogonal (DRT-1010).
-set spef_files {}
-foreach corner $::env(CORNERS) {
-    set found [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
-    if {[llength $found] != 1} {
-        utl::error FLW 50 "Found [llength $found] SPEF files of corner $corner in $::env(ECO_SPEF_DIR)."
+proc read_signoff_spef {} {
+    foreach corner $::env(CORNERS) {
+        set found [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+        if {[llength $found] != 1} {
+            utl::error FLW 50 "Found [llength $found] SPEF files of corner $corner in $::env(ECO_SPEF_DIR)."
+        }
+        read_spef -corner $corner [lindex $found 0]
+        puts "Parasitics of $corner from [lindex $found 0]"
     }
-    read_spef -corner $corner [lindex $found 0]
-    puts "Parasitics of $corner from [lindex $found 0]"
 }
+read_signoff_spef
 
 puts "Timing before repair"
 report_worst_slack -max -digits 3
@@ -134,6 +136,16 @@ foreach line [split $slew_report \n] {
         }
     }
 }
+
+# Before repair, parasitics are estimated from the placement and the SPEF
+# is read again over them, so that every routed net keeps its extracted
+# parasitics and each net that repair makes or changes gets an estimate from
+# where its cells stand. Without the estimates, repair timed its new nets as
+# wireless (EST-0027), and a buf_1 that it added on the loop's state decode
+# drove 485 fF at a slew of 3.0 ns in sign-off. Estimating before the cell
+# swaps above stopped repair_design with EST-0104.
+estimate_parasitics -placement
+read_signoff_spef
 
 foreach net $reset_nets { $net setDoNotTouch 1 }
 foreach inst $reset_insts { $inst setDoNotTouch 1 }
