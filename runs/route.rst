@@ -237,8 +237,8 @@ parasitics on clock nets alone, which are all that arrival times need.
 -------------------------------------------------------------
 
 The whole flow ran again from synthesis on an empty build folder, with the
-scripts of 44eeb6f up to the routed database and those of 1f86484 for the
-repair. Its figures:
+scripts of 44eeb6f up to the routed database, and those of 1f86484 and
+then f72a1a6 for the repair. Its figures:
 
 =========================================  ===============  ===============
 Figure                                     First pass       Second pass
@@ -308,43 +308,67 @@ database before repair passed in 17 minutes, where the extra rules' deck
 extra4 had not finished in 180. The density rules are not checked, since
 no metal fill is inserted.
 
-**Sign-off.** The full run on the repaired database (scripts of 1f86484)
-ended in SIGNOFF OPEN, with every failed check on the pending list
-(``runs/signoff.txt``, figures in ``runs/signoff.csv``):
+**Repair with placement estimates.** The repair above timed the nets that
+it made as wireless (EST-0027): a ``buf_1`` that it added on the loop's
+state decode drove 476 fF at a slew of 2.97 ns in sign-off, and setup
+repair could not rebuffer (RSZ-0075). From f72a1a6 the repair estimates
+parasitics from the placement after its cell swaps and reads sign-off's
+SPEF again over them, so that routed nets keep their extracted parasitics
+and new or changed nets get placement estimates. A first try that
+estimated before the swaps stopped ``repair_design`` with::
 
-=============================  ===============================  ===============================
-Check                          First pass, after repair         Second pass, after repair
-=============================  ===============================  ===============================
-setup, slow                    -2.891 ns, 394 endpoints,        -2.075 ns, 390 endpoints,
-                               -319.6 ns in all                 -181.0 ns in all
-recovery, slow                 -4.123 ns, 1,046 endpoints       pass (+4.64 ns)
-hold, every corner and mode    pass                             pass (+0.033 ns)
-slew, slow                     83 pins, worst 3.663 ns          46 pins, worst 3.625 ns
-capacitance, slow              62 pins, worst 486 fF            56 pins, worst 476 fF
-clock slew, typ                267 ps at 10 pins                502 ps at 6 pins
-antenna, parasitics            11 nets; one net partial         pass, pass
-drc                            no verdict (extra4 time-out)     pass (main rules)
-lvs, routing, ir, power        pass                             pass; 0.11% IR drop, 87.9 mW
-=============================  ===============================  ===============================
+   [ERROR EST-0104] inconsistent parasitics state
 
-The run took 27 minutes on eight cores. The worst setup path now starts at
-``buffer/c_select_low[4]``; the loop's path from ``loop/state[3]`` to
-``loop/delay0[2]`` follows at -1.97 ns through a ``buf_1`` that the repair
-added on the state decode and that drives 476 fF at a slew of 2.97 ns. The
-repair timed the nets that it made as wireless (EST-0027), which also left
-most of the capacitance misses.
+With the estimates, ``repair_design`` added 74 buffers on 136 nets, setup
+repair resized 178 cells and inserted 245 buffers (-0.014 ns left by its
+own count), of which 176 in chains were removed again by
+``flow/repair.tcl``, and hold repair added 81 buffers; 2,048 cells were
+added or resized. The router left 42 antenna nets, then 4, then none. The
+design area is 2,557,237 um2 (62%).
 
-The project's own checks on this database (views copied to
-``build/flow_a``):
+**Sign-off.** Full runs on both repaired databases ended in SIGNOFF OPEN,
+with every failed check on the pending list; the run of f72a1a6 is the
+recorded one (``runs/signoff.txt``, figures in ``runs/signoff.csv``):
+
+=========================  ==========================  ==========================  ==========================
+Check                      First pass, after repair    Repair of 1f86484           Repair of f72a1a6
+=========================  ==========================  ==========================  ==========================
+setup, slow                -2.891 ns, 394 endpoints,   -2.075 ns, 390 endpoints,   -2.068 ns, 62 endpoints,
+                           -319.6 ns in all            -181.0 ns in all            -16.6 ns in all
+recovery, slow             -4.123 ns, 1,046 endpoints  pass (+4.64 ns)             pass
+hold, every corner, mode   pass                        pass (+0.033 ns)            pass (+0.052 ns)
+slew, slow                 83 pins, worst 3.663 ns     46 pins, worst 3.625 ns     17 pins, worst 3.698 ns
+capacitance, slow          62 pins, worst 486 fF       56 pins, worst 476 fF       56 pins, worst 409 fF
+port buffers               not reported                12 scan ports               12 scan ports
+clock slew, typ            267 ps at 10 pins           502 ps at 6 pins            511 ps at 6 pins
+antenna, parasitics        11 nets; one net partial    pass, pass                  pass, pass
+drc                        no verdict (extra4)         pass (main rules)           pass (main rules)
+lvs, routing, ir           pass                        pass, IR drop 0.11%         pass, IR drop 0.11%
+power                      87.9 mW                     87.9 mW                     87.9 mW
+=========================  ==========================  ==========================  ==========================
+
+Each run took 27 minutes on eight cores. The worst setup paths start at the
+bank-mux select registers (``buffer/c_select_low[4]`` to
+``buffer/read_data[6]``), which drive both SRAM channels from the south
+band. The slew misses at the slow corner are the bank mux's ``a221oi``
+gates in the channels; the capacitance misses a hold buffer, the bank
+capture registers and long nets out of the channels. The electrical check
+also finds 12 scan ports that meet logic with no buffer between (it was
+not reported in the first pass's records).
+
+The project's own checks on the database of f72a1a6 (views copied to
+``build/flow_b``):
 
 ==========================================  ================================================
 Check                                       Result
 ==========================================  ================================================
 ``make scan-flush``                         9 of 9 chains pass (7 x 1,137, 1,133, 87 flops)
-``make check-clock``, sign-off SPEF, slow   2.064 to 2.607 ns, skew 0.543 ns, SRAMs ahead
-                                            of their capture registers by 0.013 to 0.139 ns
-``make check-clock``, typ                   1.361 to 1.803 ns, skew 0.442 ns
-``make check-clock``, fast                  0.957 to 1.308 ns, skew 0.351 ns
+``make check-clock``, sign-off SPEF, slow   2.065 to 2.612 ns, skew 0.547 ns, SRAMs ahead
+                                            of their capture registers by 0.038 to 0.144 ns
+``make check-clock``, typ                   1.362 to 1.800 ns, skew 0.438 ns
+``make check-clock``, fast                  0.957 to 1.314 ns, skew 0.357 ns
 ``make check-outline``                      die 1.6:1, core 10 um inside, 52.57% at the start
 ==========================================  ================================================
 
+On the database of 1f86484 the same checks passed (slow 2.064 to 2.607 ns,
+skew 0.543 ns).

@@ -317,6 +317,16 @@ violations.
      - 0
      - 2,556,215 (62%)
      - RTL fead2bf, scripts 1f86484
+   * - ``make eco``, new nets estimated from the placement
+     - eco
+     - 79,173
+     - -2.068 (sign-off)
+     - -16.6 (sign-off)
+     - pass (sign-off)
+     -
+     - 0
+     - 2,557,237 (62%)
+     - RTL fead2bf, scripts f72a1a6
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of

@@ -10,18 +10,18 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 
 ![Routed design, cells coloured by unit](runs/final.png)
 
-The picture shows the routed and repaired design of commit 1f86484 (RTL of
+The picture shows the routed and repaired design of commit f72a1a6 (RTL of
 fead2bf): the SRAM rows at the north-west with the 150 um column gap
 between them, the estimator (green) in the middle, and the buffer's
 channel logic (yellow) between the SRAM rows.
 
 The design is **not signed off**. A full sign-off run on the GDS that
-`make gds` builds at commit 1f86484 ended in SIGNOFF OPEN: every check that
+`make gds` builds at commit f72a1a6 ended in SIGNOFF OPEN: every check that
 failed is on the pending list (`signoff/pending`), and all the others,
 DRC and LVS among them, passed (`runs/signoff.txt`, main figures in
 `runs/signoff.csv`). The misses are setup timing at the slow corner, slew
 and capacitance on long nets out of the SRAM channels, and clock slew at
-the typical corner on one leaf net. DRC runs the kit's main rules; its
+the typical corner on one leaf net, and 12 scan ports without a buffer. DRC runs the kit's main rules; its
 extra rules are left out, as a release of this size leaves them out, since
 one of their decks had not finished in 180 minutes on this die.
 
@@ -39,7 +39,7 @@ the open timing misses call for are listed under Open.
 
 The targets of the specification are listed below with the results and the
 run that gave them. Layout figures are those of the database that `make gds`
-builds at commit 1f86484, judged by `signoff run` on it.
+builds at commit f72a1a6, judged by `signoff run` on it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -54,14 +54,15 @@ builds at commit 1f86484, judged by `signoff run` on it.
 | Global route overflow | 0 | 31 (detailed routing clean) | `make grt` |
 | Routing violations, antennas | 0 | 0, 0 | `make eco`, `signoff` routing and antenna |
 | DRC (kit's main rules), LVS | pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.064 to 2.607 ns | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included, slow | <= 0.6 ns | 0.543 ns | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.013 to 0.139 ns | `make check-clock` |
-| Clock slew, typical corner | <= 150 ps | 502 ps at 6 of 9,179 pins | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -2.075 ns (390 endpoints) | `signoff` slack |
-| Recovery slack, slow | >= 0 ns | pass (+4.64 ns) | `signoff` slack |
+| Clock insertion, slow | <= 2.7 ns | 2.065 to 2.612 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included, slow | <= 0.6 ns | 0.547 ns | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.038 to 0.144 ns | `make check-clock` |
+| Clock slew, typical corner | <= 150 ps | 511 ps at 6 of 9,179 pins | `signoff` clocks |
+| Setup slack, slow | >= 0 ns | -2.068 ns (62 endpoints, -16.6 ns in all) | `signoff` slack |
+| Recovery slack, slow | >= 0 ns | pass | `signoff` slack |
 | Hold slack, every mode and corner | >= 0 ns | pass | `signoff` slack |
-| Slew, capacitance, slow | Liberty and SDC limits | 46 and 56 pins over | `signoff` electrical |
+| Slew, capacitance, slow | Liberty and SDC limits | 17 and 56 pins over | `signoff` electrical |
+| A buffer at each switching port | every port | 12 scan ports without | `signoff` electrical |
 | Power from the workload, IR drop | IR drop <= 3% | 87.9 mW, 0.11% | `signoff` power, ir |
 | Scan flush through every chain | 9 chains | 9 of 9 pass | `make scan-flush` |
 
@@ -85,16 +86,18 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Setup: the buffer's bank-mux read path and the loop miss by up to
-  2.08 ns at the slow corner. The select registers of the bank mux sit in
+- Setup: the buffer's bank-mux read path misses by up to 2.07 ns at the
+  slow corner, at 62 endpoints. The select registers of the bank mux sit in
   the south band and drive both SRAM channels through the column gap, and
   repair could not buffer their nets (RSZ-0075). The next RTL change is a
   copy of the select registers for each channel, after the freeze.
 - Slew and capacitance at the slow corner on the bank mux's gates in the
-  SRAM channels, and on buffers that the repair sized without an estimate
-  of their new nets' wires.
+  SRAM channels, on a hold buffer and on the bank capture registers; SRAM
+  address pins over by up to 30 ps at the typical and fast corners.
+- 12 scan ports (`scan_in[2]` to `scan_in[6]` and 7 more) meet logic
+  with no buffer between.
 - Clock slew at the typical corner: one leaf of bank 3's capture clock
-  reaches four registers 465 um away (502 ps against 150 ps). Splitting
+  reaches four registers 465 um away (511 ps against 150 ps). Splitting
   such nets in the repair broke insertion delay and skew, so the fix
   belongs to the clock stage, as a bound on the leaf clusters' diameter.
 - 31 global-route overflows at the mouths of the SRAM channels; detailed
