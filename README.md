@@ -20,10 +20,11 @@ The design is **not signed off**. A full sign-off run on the GDS that
 failed is on the pending list (`signoff/pending`), and all the others,
 DRC and LVS among them, passed (`runs/signoff.txt`, main figures in
 `runs/signoff.csv`). The misses are setup timing at the slow corner, slew
-and capacitance on long nets out of the SRAM channels, and clock slew at
-the typical corner on one leaf net, and 12 scan ports without a buffer. DRC runs the kit's main rules; its
-extra rules are left out, as a release of this size leaves them out, since
-one of their decks had not finished in 180 minutes on this die.
+and capacitance on long nets out of the SRAM channels, 12 scan ports
+without a buffer, and clock slew at the typical corner on one leaf net.
+DRC runs the kit's main rules; its extra rules are left out, as a release
+of this size leaves them out, since one of their decks had not finished in
+180 minutes on this die.
 
 ## RTL freeze
 
