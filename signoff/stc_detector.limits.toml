@@ -86,3 +86,10 @@ max = 0
 [[goal]]
 figure = "bench_estimate_latency_cycles"
 max = 1200
+
+# Outline fixed at RTL freeze: 53% starting utilization of the frozen RTL's
+# cells and the seven SRAMs, die 2,602.4 x 1,626.5 um at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 4225000
+max = 4233000
