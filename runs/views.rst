@@ -1,0 +1,238 @@
+Hand-off views of f72a1a6
+=========================
+
+1. Views
+--------
+
+The hand-off views were built from the routed and repaired database of
+f72a1a6 (RTL of fead2bf), whose final views lie in ``build/flow_b``, and
+from the parasitics that the sign-off run of that database extracted
+(``build/signoff_b``). The command was::
+
+   make views BUILD_DIR=build/views_dev VIEWS_DIR=build/views_dev/views \
+       VIEWS_FLOW_DIR=build/flow_b VIEWS_SPEF_DIR=build/signoff_b/parasitics NUM_CORES=2
+
+It ran in 4 min 17 s on two threads, one OpenROAD session at a time. The
+views that it wrote are listed below.
+
+==================================  ===================================================
+File                                Content
+==================================  ===================================================
+``stc_detector.gds``                copy of ``final.gds``
+``stc_detector.lef``                abstract, ``write_abstract_lef -bloat_occupied_layers``
+``stc_detector.v``                  copy of ``final.v``, without supply ports
+``stc_detector_CORNER.lib``         timing model of the functional mode, one a corner
+``stc_detector_CORNER.spef``        copy of sign-off's extraction, one a corner
+``stc_detector_func.sdc``           functional constraints, budgets as numbers
+``stc_detector_shift.sdc``          scan shift constraints, budgets as numbers
+==================================  ===================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The kit has no SRAM view at -40 C, so the fast model
+uses the SRAM's -55 C view, as the flow does.
+
+2. Abstract
+-----------
+
+The abstract gives a block of 2,602.4 x 1,626.5 um with its origin at the
+die's south-west corner. Its pins are listed below.
+
+===========  =========  ======================================================
+Pins         Layer      Use
+===========  =========  ======================================================
+105          Metal2     signal pins on the south edge
+110          Metal3     signal pins on the west and east edges
+``VDD``      TopMetal1  34 straps, ``USE POWER``
+``VSS``      TopMetal1  34 straps, ``USE GROUND``
+===========  =========  ======================================================
+
+One obstruction covers the whole outline on each of Metal1 to Metal5 and
+TopMetal1, over the pins too. The abstract has nothing on TopVia2 or
+TopMetal2.
+
+3. Constraints
+--------------
+
+Each mode's SDC is written by ``write_sdc`` in a session of its own, after
+the project SDC of that mode is sourced on the final database with the
+slow corner loaded, the slow SPEF read and the clock tree taken as built.
+The port budgets then stand as numbers against a reference register
+(``-reference_pin``) whose clock arrives at the mean. The written files call
+no procedure of the sign-off command. ``SIGNOFF_MODE`` is set to the mode
+in that session, because the functional SDC holds ``scan_en`` at 0 only
+under that variable.
+
+The written SDC keeps ``set_driving_cell`` (``sg13g2_buf_4`` on every
+input, clocks included), because the port budgets assume that driver. The
+timing models are written from a copy without those lines, since
+``write_timing_model`` would count the driver into every arc.
+
+The reference registers depend on the corner. Those that the slow corner
+picks were compared at the fast corner with those that the fast corner
+picks, by ``report_arrival`` in a separate session on the fast SPEF (not
+part of ``make views``). The rising clock arrivals are listed below.
+
+===========  ===================================================  ================
+Clock        Register picked at slow, and at fast                 Arrival at fast
+===========  ===================================================  ================
+``clk``      ``estimator/lanes[2].lane/local_reference0[15]``     1.0237 ns
+             ``loop/gains/difference[48]``                        1.0217 ns
+``reg_clk``  ``port/held_wdata[10]``                              0.1702 ns
+             ``port/held_wdata[19]``                              0.1722 ns
+===========  ===================================================  ================
+
+The budgets of the written SDC therefore stand 2 ps from those that the
+fast corner would set.
+
+4. Timing models
+----------------
+
+Each model is written by ``write_timing_model`` in a session with only its
+corner loaded and its own SPEF read. The first models gave the supply ports
+``VDD`` and ``VSS`` as plain input pins, which the netlist does not have,
+and the read-back failed on them::
+
+   FAIL: Liberty slow_1p08V_125C pins match the netlist's ports (2 faults)
+     slow_1p08V_125C Liberty pin VSS is not a port of the netlist
+     slow_1p08V_125C Liberty pin VDD is not a port of the netlist
+
+``scripts/views_liberty.tcl`` now turns those pins into ``pg_pin`` groups
+(``primary_power``, ``primary_ground``) with a ``voltage_map`` at the
+corner's voltage. The read-back items before and after the change are
+listed below.
+
+=================================================  ==========  ==========
+Item, each corner                                  Before      After
+=================================================  ==========  ==========
+Liberty pins match the netlist's ports             FAIL        PASS
+Liberty supply pins match the LEF                  not run     PASS
+=================================================  ==========  ==========
+
+The models give the clock insertion and the worst clock-to-output delay
+below. The worst delay is taken over every output and every load of the
+table (up to 0.3 pF).
+
+=================  ===================  ===================  ======================
+Corner             ``clk`` tree path    ``reg_clk`` tree     Worst clock-to-output
+=================  ===================  ===================  ======================
+slow_1p08V_125C    1.811 to 2.363 ns    0.273 to 0.308 ns    4.586 ns
+typ_1p20V_25C      1.227 to 1.665 ns    0.182 to 0.215 ns    2.960 ns
+fast_1p32V_m40C    0.879 to 1.244 ns    0.132 to 0.160 ns    2.005 ns
+=================  ===================  ===================  ======================
+
+5. Read-back
+------------
+
+``make views-check`` reads the views in a fresh OpenROAD session beside the
+kit's technology LEF, the cell LEF and Liberty and the SRAM's LEF and
+Liberty at the three corners, links the netlist, reads each SPEF and both
+SDCs on it, and lists the GDS with KLayout. TopVia2 and TopMetal2 are
+layers 133 and 134 in the kit's layer map. The run on the views above took
+1 min 19 s and printed the lines below (paths here and in section 6 are
+given from the repository's root)::
+
+   PASS: views present
+   PASS: kit views present
+   PASS: kit reads
+   PASS: LEF reads
+   PASS: Liberty slow_1p08V_125C reads
+   PASS: Liberty typ_1p20V_25C reads
+   PASS: Liberty fast_1p32V_m40C reads
+   PASS: netlist links
+   PASS: LEF pins match the netlist's ports
+   PASS: LEF supply pins on TopMetal1
+   PASS: LEF obstructions on Metal1 to TopMetal1
+   PASS: LEF TopMetal2 is free
+   PASS: Liberty slow_1p08V_125C pins match the netlist's ports
+   PASS: Liberty slow_1p08V_125C supply pins match the LEF
+   PASS: Liberty slow_1p08V_125C operating point 1.08 V, 125 C
+   PASS: Liberty typ_1p20V_25C pins match the netlist's ports
+   PASS: Liberty typ_1p20V_25C supply pins match the LEF
+   PASS: Liberty typ_1p20V_25C operating point 1.20 V, 25 C
+   PASS: Liberty fast_1p32V_m40C pins match the netlist's ports
+   PASS: Liberty fast_1p32V_m40C supply pins match the LEF
+   PASS: Liberty fast_1p32V_m40C operating point 1.32 V, -40 C
+   PASS: Liberty corners ordered, worst clock-to-output 4.58594, 2.96024, 2.00504 ns
+   PASS: SPEF slow_1p08V_125C annotates every loaded net of the netlist
+   PASS: SPEF typ_1p20V_25C annotates every loaded net of the netlist
+   PASS: SPEF fast_1p32V_m40C annotates every loaded net of the netlist
+   PASS: SDC func reads on the netlist without sign-off procedures
+   PASS: SDC shift reads on the netlist without sign-off procedures
+   PASS: GDS reads with the one top cell stc_detector
+   PASS: GDS TopMetal2 is free, no shape on layers 133 and 134
+   PASS: LEF size matches the GDS box 0.0 0.0 2602.4 1626.5 um
+   PASS: LEF pins match the GDS labels
+   Read-back of build/views_dev/views passed.
+
+Each SPEF leaves 759 drivers without parasitics: 751 ``clkload`` cells, four
+tie cells in ``registers`` and four clock buffers. None of them drives a
+load, and the check counts only drivers with a load.
+
+6. Deliberate failures
+----------------------
+
+``make views-check-fails`` makes four bad copies in ``build/views_dev/views_bad``,
+each beside links to the good views, and passes only if the read-back fails
+on each of them under the item named. It took 5 min 20 s. The bad copies and
+the lines that they gave are listed below.
+
+==================  ================================================================
+Bad copy            Change
+==================  ================================================================
+``lef_pin``         LEF pin ``est_valid`` renamed ``est_valid_renamed``
+``liberty_pin``     the same pin renamed in the slow Liberty model
+``lef_topmetal2``   a 10 x 10 um TopMetal2 obstruction added to the LEF
+``gds_topmetal2``   a 10 x 10 um box on layer 134/0 added to the GDS top cell
+==================  ================================================================
+
+::
+
+   Bad copy lef_pin:
+     FAIL: Liberty slow_1p08V_125C reads (1 fault)
+     FAIL: netlist links (1 fault)
+     FAIL: LEF pins match the netlist's ports (2 faults)
+     FAIL: LEF pins match the GDS labels (2 faults)
+     FAIL: read-back of build/views_dev/views_bad/lef_pin found 4 faults
+   Bad copy liberty_pin:
+     FAIL: Liberty slow_1p08V_125C reads (1 fault)
+     FAIL: Liberty typ_1p20V_25C reads (8 faults)
+     FAIL: Liberty fast_1p32V_m40C reads (8 faults)
+     FAIL: netlist links (1 fault)
+     FAIL: Liberty slow_1p08V_125C pins match the netlist's ports (2 faults)
+     FAIL: read-back of build/views_dev/views_bad/liberty_pin found 5 faults
+   Bad copy lef_topmetal2:
+     FAIL: LEF TopMetal2 is free (1 fault)
+     FAIL: read-back of build/views_dev/views_bad/lef_topmetal2 found 1 fault
+   Bad copy gds_topmetal2:
+     FAIL: GDS TopMetal2 is free, no shape on layers 133 and 134 (1 fault)
+     FAIL: read-back of build/views_dev/views_bad/gds_topmetal2 found 1 fault
+   The read-back check failed on every bad copy, as intended.
+
+The readers themselves warn on the renamed pins (``ORD-2001``,
+``ORD-2002``, and ``STA-1110`` when a later corner's model differs from
+the slow one), so a renamed pin also fails the read items. A missing view
+was tried once by hand and gave ``FAIL: views present``. A SPEF cut to its
+first half gave ``FAIL`` on that corner's annotation.
+
+7. Unchecked
+------------
+
+The following points were not checked or remain open.
+
+- The database of f72a1a6 is not signed off. The models describe its port
+  paths as they are. Paths inside the block, setup misses included, do not
+  appear in them.
+- No chip-level run read the views. Whether the chip's grid can drop
+  TopVia2 on the supply straps, which lie under the TopMetal1 obstruction,
+  was not tried.
+- The abstract carries no antenna data (no ``ANTENNA`` statement), and
+  the models carry no port limits of slew or capacitance. The chip must
+  protect the block's inputs from antenna effects by its own means.
+- The models are of the functional mode only. Scan shift is described by
+  ``stc_detector_shift.sdc`` alone. Setup and hold constraints in the models
+  are scalar, written for an ideal input edge, and no comparison with flat
+  timing of the netlist and SPEF was run.
+- The read-back compares names, directions, layers, the outline and label
+  positions. It does not compare the LEF with the DEF, the SPEF's values
+  with another extraction, or the SDC's budgets with the specification's
+  figures.
