@@ -1,0 +1,192 @@
+Workload power of f72a1a6
+=========================
+
+1. Run
+------
+
+The sign-off run of the routed database of f72a1a6 reported 87.93 mW on
+the workload test (``test=workload``, 548.9 us of simulated time) at the
+typical corner (1.20 V, 25 C), with every clock at its signed-off period.
+The plan had estimated 15 to 25 mW. ``make power-breakdown`` repeats that
+power analysis cell by cell and sorts the result by unit, by group and by
+clock gate. It was run as follows, in 1 min 29 s on two threads::
+
+   make power-breakdown POWER_FLOW_DIR=build/flow_b POWER_SIGNOFF_DIR=build/signoff_b \
+       POWER_OUT_DIR=build/power_dev/breakdown POWER_LABEL="the sign-off run of f72a1a6"
+
+``scripts/power_breakdown.tcl`` reads the database, the typical Liberty of
+the cells, the sign-off run's copy of the SRAM Liberty, the run's typical
+SPEF and the run's gate-level activity, and checks that every connected
+signal pin carries the workload's activity. ``scripts/power_breakdown.py``
+makes the tables and fails when its total is more than 0.5 % from the
+sign-off figure. The split into leakage, internal and switching power and
+the use of a simulated workload on the gate-level netlist, in place of a
+vectorless toggle rate, follow "Fully power optimization flow from RTL to
+GDS" (Gu et al., 2022), sections 1 and 2. The output is in
+``runs/power.txt``. Its opening lines are::
+
+   Figure               mW
+   ---------------  ------
+   This breakdown   87.934
+   Sign-off report  87.934
+   Difference       -0.000
+
+``make power-breakdown-fails`` runs the script without an activity file,
+then runs the tables on a cell report that was cut before its SRAM
+section. Both stop, as intended::
+
+   FAIL: build/power_dev/breakdown/fails/missing_activity.tcl can't be read
+   FAIL: build/power_dev/breakdown/fails/power_cells.txt: sections missing: srams, totals, end
+
+2. Where the power goes
+-----------------------
+
+The groups below match the sign-off report's own groups to the microwatt.
+The clock network holds every buffer, inverter and gate from a clock port to
+the clock pins.
+
+=============  ========  =========  =======  =========  ======
+Group          Internal  Switching  Leakage  Total      Share
+=============  ========  =========  =======  =========  ======
+Clock network  28.145    13.563     0.004    41.712 mW  47.4 %
+Registers      32.683    1.042      0.006    33.731 mW  38.4 %
+Combinational  3.316     7.061      0.011    10.388 mW  11.8 %
+SRAM macros    2.091     0.009      0.003    2.103 mW   2.4 %
+Total          66.235    21.675     0.024    87.934 mW  100 %
+=============  ========  =========  =======  =========  ======
+
+By unit, each clock network cell is shared out over the registers and SRAMs
+below it. The trunk, which no unit can switch off, is therefore spread over
+all of them.
+
+========================  ======  =========  =====  =====  =========  ======
+Unit                      Clock   Registers  Comb.  SRAM   Total      Share
+========================  ======  =========  =====  =====  =========  ======
+Pilot estimator           17.613  14.614     1.056         33.284 mW  37.9 %
+Sample buffer with SRAMs  8.066   5.341      1.496  2.103  17.007 mW  19.3 %
+Alamouti combiner         3.765   3.813      3.306         10.884 mW  12.4 %
+Delay tracking loop       2.702   2.306      1.542         6.550 mW   7.4 %
+Delay interpolators (2)   2.230   1.998      2.214         6.443 mW   7.3 %
+Trellis detector          2.151   1.116      0.560         3.827 mW   4.4 %
+The rest                  5.184   4.542      0.214         9.940 mW   11.3 %
+========================  ======  =========  =====  =====  =========  ======
+
+The rest is mainly the frame sequencer (5.10 mW), the register file
+(1.87 mW), the register port (0.80 mW), the sample input (0.77 mW), the
+output registers (0.69 mW) and the repair buffers on the input ports
+(0.67 mW).
+
+3. Clock gating
+---------------
+
+A register counts as gated when one of the 107 ``sg13g2_slgcp_1`` gates lies
+on its clock path. The share of clock edges that reach a unit's registers
+follows from each gate's output toggle rate over that of ``clk``.
+
+========================  =========  =====  ===========  ===========
+Unit                      Registers  Gated  Gated share  Edges taken
+========================  =========  =====  ===========  ===========
+Pilot estimator           2,976      0      0 %          100 %
+Sample buffer with SRAMs  1,619      448    27.7 %       73.3 %
+Delay interpolators (2)   748        744    99.5 %       34.0 %
+Delay tracking loop       1,161      1,105  95.2 %       28.8 %
+Alamouti combiner         1,178      751    63.8 %       38.1 %
+Trellis detector          488        331    67.8 %       40.1 %
+The rest                  1,009      0      0 %          100 %
+Total                     9,179      3,379  36.8 %       69.8 %
+========================  =========  =====  ===========  ===========
+
+The gates that exist work as intended. The strobe gates of the
+interpolators and the loop are open 32.4 % of the cycles (one in three, less
+the input's pauses), the product gates 64.9 %, the SRAM capture gates 2.9 to
+4.1 %, the combiner's store gates 1.3 to 2.5 % and the trellis decision
+store 0.2 %. Each gate's open share equals the duty of its enable. The
+whole table is in ``runs/power.txt``.
+
+4. Why the block is above the plan
+----------------------------------
+
+The clock network alone draws 41.7 mW, more than the plan's upper figure.
+Two causes add up. First, 5,800 of the 9,179 registers (63.2 %) have no
+clock gate, so their leaf buffers and clock pins toggle in every cycle
+whether or not they load. Second, 2,431 of the network's 2,585 buffers are
+``sg13g2_buf_16`` (39.7 mW), and a buffer that drives clock pins has about
+five of them (9,293 clock pins under 1,865 such buffers).
+
+The register group is mainly the clock pins' internal power of the same
+free-running registers. The estimator's 2,976 registers draw 14.6 mW, while
+their outputs toggle 0.018 times a cycle on average. Its state register
+(``estimator/state[1]``, high during the passes and the solve) has a duty of
+7.8 % and ``estimator/state[0]`` 3.5 %, so the estimator works in at most
+11.3 % of the cycles. The SRAMs are not the cause. They draw 2.1 mW, less
+than the plan's 4.3 mW, with ``A_MEN`` high in 4.5 to 6.5 % of the cycles.
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out, and the real figure is, if anything, higher.
+
+5. Findings for power recovery after release 1.0
+------------------------------------------------
+
+The findings are listed below with their figures from this run. Each saving
+is an estimate from these figures and has not been run. It counts the
+registers' own power and the clock cells whose sinks are all such
+registers, scaled by the share of cycles in which the new gate would stay
+shut. The trunk above them is not counted.
+
+====  ============================================  ==========================================  ==============
+No.   Finding                                       Figure                                      Saving
+====  ============================================  ==========================================  ==============
+1     The estimator has no clock gate and is        2,976 registers, 33.3 mW, at most 11.3 %    about 24 mW
+      clocked in every cycle while idle.            of cycles busy (14.6 mW own, 12.2 mW in
+                                                    its own clock subtrees)
+2     The buffer's prefetch ring, estimator         1,171 registers, 5.2 mW own and 4.8 mW      up to 10 mW
+      entries, read and write data registers run    in own subtrees, 0.032 toggles a cycle
+      free (``path_ring`` 512, ``est_entry`` 256).
+3     The sequencer, register file, the register    922 registers on ``clk``, 4.4 mW own and    up to 6.6 mW
+      port's ``clk`` side, sample input and output  2.3 mW in own subtrees, 0.013 toggles a
+      registers run free, and most of them load     cycle
+      once a frame or less.
+4     Operands toggle into idle multipliers. The    393 registers at 0.255 toggles a cycle,     not estimated
+      combiner's operand, partial product and sum   2.6 mW own, combiner logic 3.3 mW,
+      stages load in every cycle, and idle slots    ``operand_valid`` high in 48.1 % of
+      select path 0's operands.                     cycles
+5     The clock tree is built of ``buf_16``.        2,431 cells, 39.7 mW, about five clock      not estimated
+                                                    pins a leaf driver
+6     Tree cells with no clock pin below them       751 dummy loads with open outputs,          about 2.6 mW
+      toggle at the full clock rate.                2.21 mW, and 23 cells in chains that
+                                                    end in no clock pin (22 of them
+                                                    ``buffer/delaybuf_*`` off three
+                                                    leaves), 0.43 mW
+====  ============================================  ==========================================  ==============
+
+Findings 1 to 3 are the largest. A gate for the estimator, enabled while its
+state is not idle, and gates for the buffer's and the sequencer's register
+groups on their load enables, would be placed like the existing ones. The
+ungated tree sits behind six delay buffers that balance it against the gated
+branches, so a gate in their place should not lengthen the insertion delay.
+This was not tried. Finding 4 needs the operand registers to hold when no
+operation is issued. Finding 5 trades against the insertion limit, which
+leaves 0.09 ns of margin at the slow corner, so smaller leaf drivers must be
+tried with the clock check. Finding 6 needs the skew checked again once the
+loads and chains are removed. "Fully power optimization flow from RTL to
+GDS" (Gu et al., 2022), section 3.2, repeats the workload's activity at
+every stage of the flow, and each change above should likewise be judged by
+this breakdown on a new sign-off run.
+
+Even the savings of findings 1 to 3 and 6 together (about 43 mW, which do
+not overlap) would leave about 45 mW, so the plan's 15 to 25 mW also depends
+on findings 4 and 5.
+
+6. Not checked
+--------------
+
+Only the typical corner was analysed, as sign-off does. The savings above
+are estimates and no changed design was run. The clock tree's share per
+unit is a division by sink count, not a measurement. OpenSTA reports an
+instance's internal power as one figure, so the clock pin's part of a
+register's power was not separated. The duties it prints have three
+decimals. The default ``POWER_SIGNOFF_DIR`` (``build/signoff/stc_detector``)
+did not exist, so the target was only run with the folders given above.
+With the kit's own SRAM Liberty in place of the run's copy, 1,231 pins
+lost their activity (the first one reported was a bank's capture register
+input) and the script stopped, so the run's copy is read.
