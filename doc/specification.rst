@@ -582,61 +582,198 @@ die edges given in section 10.
 ------------
 
 The die is a 1.6:1 rectangle with the core 10 um inside it on every side.
-Its size is fixed at RTL freeze from a starting utilization of 53%, counting
-the synthesized cells and the seven SRAMs (1,050,717 um\ :sup:`2`) over the
-core.
+Its size was fixed at RTL freeze from a starting utilization of 53%,
+counting the synthesized cells of section 12 and the seven SRAMs over the
+core. The outline follows from them as below.
+
+==========================  ==================================================
+Step                        Value
+==========================  ==================================================
+Cells at RTL freeze         1,130,106 um\ :sup:`2`, synthesis buffers included
+SRAMs                       7 x 784.48 x 191.34 um, 1,050,717 um\ :sup:`2`
+Core at 53%                 4,114,760 um\ :sup:`2`
+Rows                        425 of 3.78 um, the smallest count that reaches
+                            that core with the die at 1.6:1 and the core on
+                            whole sites of 0.48 um
+Core                        2,582.4 x 1,606.5 um, 5,380 sites a row
+Die                         2,602.4 x 1,626.5 um
+Starting utilization        52.57%
+==========================  ==================================================
+
+Scan, the clock tree, repair and antenna diodes add a third to the cell area
+(section 11.3), so the routed design fills 61.64% of the core, filler aside.
 
 10.2 Macros
 -----------
 
 The SRAMs block Metal1 to Metal4, and their pins lie on one long edge. They
-are placed in two columns with a 150 um gap for vertical routing, in four
-rows from the north edge of the core. The global router sees no vertical
-track over a bank, and about 300 nets cross rows B and C between the upper
-channel and the south band, so the gap holds at most 20% cells beside the
-banks. Rows A and B face each other across a 90 um
-channel, as do rows C and D, and rows B and C stand back to back 15 um apart.
+stand in two columns and four rows from the core's north edge. Their places
+in the routed database of f72a1a6 are listed below, with top edges below the
+core's north edge after snapping to the rows.
 
-=====  ==========  =====================  ============
-Row    Banks       Top edge below north   Pins face
-=====  ==========  =====================  ============
-A      0, 1        0 um                   south
-B      2, 3        281.3 um               north
-C      4, 5        487.7 um               south
-D      6           769.0 um               north
-=====  ==========  =====================  ============
+=====  ==========  ===========  ===============  ============
+Row    Banks       Orientation  Top edge below   Pins face
+                                north
+=====  ==========  ===========  ===============  ============
+A      0, 1        R0           0 um             south
+B      2, 3        MX           279.72 um        north
+C      4, 5        R0           487.62 um        south
+D      6           MX           767.34 um        north
+=====  ==========  ===========  ===============  ============
+
+Counted from the core's west edge, the west column spans 0 to 784.48 um and
+the east column 934.56 to 1,719.04 um. The stack is 958.68 um high, which
+leaves a south band of 647.82 um below bank 6 and an east band of 863.36 um
+beside the stack. The spaces between the banks and their placement rules are
+listed below.
+
+=====================  ============  =========================================  ===============
+Space                  Size          Content                                    Cells
+=====================  ============  =========================================  ===============
+Channel of rows A, B   88.38 um      pins of banks 0 to 3, with each bank's     at most 33%
+                       high          capture register, first mux level, input
+                                     drivers and hold cells
+Rows B and C           16.56 um      backs of the banks                         none
+Channel of rows C, D   88.38 um      pins of banks 4 and 6, as above            at most 33%
+                       high
+Column gap             150.08 um     vertical routes past the banks             at most 20%
+                       wide                                                     beside A to C
+Halo                   2 um          round every bank                           none
+=====================  ============  =========================================  ===============
+
+The cells a channel holds come to about 7,000 um\ :sup:`2` a bank, so the
+four banks of the upper channel fill 18% of its 151,900 um\ :sup:`2` and the
+two of the lower channel 20% of its 69,300 um\ :sup:`2`. The limit of 33%
+leaves room for repair. The global router sees no vertical track over a bank,
+and about 300 nets cross rows B and C between the upper channel and the south
+band, so the gap is kept mostly for routes. Bank 5 faces south into the free
+area east of bank 6.
 
 10.3 Regions and pins
 ---------------------
 
-The data flows from the south-west corner through the buffer to the east
-edge. The clock pin and the sample input sit on the west edge near the
-south-west corner. Data and estimates leave on the east edge, south half. The
-register port sits on the south edge, east half, and the scan ports at its
-west end.
+The clock pin and the sample input sit on the west edge near the south-west
+corner, ``clk`` at 100 um and ``rst_n`` at 120 um, with the sample group
+above them in the region from 170 um. Data and estimates leave the east edge
+in the region from 40 um, in its south half. The register port sits on the
+south edge from 40 um east of the middle, with its clock and reset in the
+middle of its group, and the scan ports at the west end from 40 um. West and
+east pins are on Metal3, south pins on Metal2. The pin placer packs each
+group at one end of its region, and the integration notes
+(``doc/integration.rst``, section 3) list every pin as placed.
+
+Placement is timing-driven and holds no unit to a region. The pins, the SRAM
+stack and the blockages steer it, and the units settle as listed below,
+given as the median position of their cells in the routed database of
+f72a1a6.
+
+========================  ==============  ==============================================
+Unit                      Median x, y     Placed
+                          (um)
+========================  ==============  ==============================================
+Sample input              240, 410        west edge, beside the sample pins
+Sample buffer             1,860, 1,340    SRAM channels, and the east band beside rows
+                                          A and B
+Pilot estimator           1,550, 580      south band, centre and east
+Delay interpolator 0      2,170, 1,550    north-east corner
+Delay interpolator 1      2,430, 1,170    east band, middle
+Delay tracking loop       530, 210        south band, west half
+Alamouti combiner         760, 210        south band, west half, along the south edge
+Trellis detector          2,180, 1,000    east band
+Frame sequencer           2,370, 310      south-east
+Outputs                   2,510, 290      east edge, at the data pins
+Register port             1,290, 50       south edge, at the register pins
+Register file             1,030, 90       south edge, beside the register port
+========================  ==============  ==============================================
+
+The bank-mux select registers of the sample buffer sit in the south band and
+drive both SRAM channels through the column gap. That path is the worst
+setup miss of section 11.1.
 
 10.4 Power grid
 ---------------
 
-The grid uses Metal1 rails, TopMetal1 vertical straps 2.2 um wide at a
-75.6 um pitch, which are also the block's supply pins, and Metal5 horizontal
-straps over the SRAMs that join their Metal4 supply pins. TopMetal2 belongs
-to the chip. Signals route on Metal1 to Metal5.
+The grid is listed below as built. The TopMetal1 straps run from the south
+die edge to the north one and are the block's supply pins. Each drops a via
+stack to every Metal1 rail that it crosses.
+
+=========  ==========  ==========  ===================================  =======================================
+Layer      Direction   Width (um)  Pitch (um)                           Purpose
+=========  ==========  ==========  ===================================  =======================================
+Metal1     horizontal  0.44        7.56, VDD and VSS on alternate row   cell rails
+                                   edges
+TopMetal1  vertical    2.2         75.6 for each net, VDD 37.8 from     supply pins, 34 for each net
+                                   VSS
+Metal5     horizontal  4.0         24, VDD 12 from VSS, over each SRAM  join the SRAMs' Metal4 ``VDD!``,
+                                                                        ``VDDARRAY!`` and ``VSS!`` pins to
+                                                                        TopMetal1
+=========  ==========  ==========  ===================================  =======================================
+
+The TopMetal1 pitch is 20 rows. Both ``VDD!`` and ``VDDARRAY!`` connect to
+``VDD``. There is no ring and nothing on TopMetal2, which belongs to the
+chip. Signals route on Metal1 to Metal5. The static IR drop that this grid
+gives is in the integration notes, section 10.
 
 10.5 Clock
 ----------
 
 The clock enters on the west edge near the south-west corner. The tree
-builder builds the whole tree, with repeaters of ``sg13g2_buf_16`` about
-500 um apart on Metal4 and Metal5 and at most eight loads a driver. A
-repeater stage of that length costs about 0.12 ns at the slow corner, mostly
-the cell's own delay, so the insertion delay budget is 1.1 ns from the pin
-to the far corner, 0.35 ns of clock gate, 0.9 ns of local tree and 0.35 ns
-of margin, against the limit of 2.7 ns. Skew must stay within 0.6 ns, SRAM clock pins included,
-and each SRAM clock pin arrives no later than its bank's capture register.
+builder builds the whole tree with ``sg13g2_buf_16`` repeaters about 500 um
+apart on Metal4 and Metal5 and at most eight loads a driver. The placed
+trunk of the plan was not built, because the builder's own tree meets the
+insertion limit at this spacing. The tree in the routed database of f72a1a6
+is made up as listed below.
+
+=======================  ==============================================================
+Part                     As built
+=======================  ==============================================================
+Root                     one ``sg13g2_buf_16`` at (691, 452) um, which the pin drives,
+                         feeding an H-tree of ``sg13g2_buf_16``
+Gated branches           107 ``sg13g2_slgcp_1`` clock gates, each with its own tree
+                         below it
+Ungated registers        a tree of their own, behind six delay buffers that balance
+                         it against the gated branches
+Fanout                   39 copies of small nets' root buffers, on the same input net
+                         where it has room, so that no driver has more than eight
+                         loads
+Far registers            registers over 300 um from their leaf moved to a nearer leaf
+                         of the same root where one had room (30 of 101)
+SRAM clock pins          on the clock input net of their bank's capture gate, behind
+                         six ``sg13g2_buf_8`` (seven at bank 4), so that each SRAM
+                         leads its capture registers
+Clock pins               9,099 at 8 to 15 cells below the pin, 6,410 of them at 14
+Cells                    2,351 ``sg13g2_buf_16`` and 43 ``sg13g2_buf_8`` on ``clk``,
+                         18 ``sg13g2_buf_16`` on ``reg_clk``
+=======================  ==============================================================
+
+The insertion delay of the latest clock pin (a capture register of bank 5)
+is split below at the slow corner, from its clock path on the sign-off run's
+parasitics of f72a1a6, without derates. The total is that of the clock check
+of f72a1a6.
+
+==================================  ==========  ==========
+Part                                Plan (ns)   Built (ns)
+==================================  ==========  ==========
+Pin to the leaf above the gate      1.10        1.48
+Clock gate                          0.35        0.62
+Tree below the gate                 0.90        0.52
+Insertion                           2.35        2.61
+Margin to the limit of 2.7 ns       0.35        0.09
+==================================  ==========  ==========
+
+The top tree and the gate took 0.65 ns more than planned and the trees
+below the gates 0.38 ns less. Skew at the slow corner is 0.547 ns against
+0.6 ns, from bank 0's SRAM clock pin at 2.065 ns to that register. Each SRAM clock pin leads
+its bank's first capture register by 0.038 to 0.144 ns. The mean arrival, to
+which the port budgets count, is 2.377 ns, and the sign-off run found every
+register on a port path within 0.166 ns of it. The other corners and
+``reg_clk`` are listed in the integration notes, section 6.
 
 11 Budgets
 ==========
+
+11.1 Register to register
+-------------------------
 
 The register-to-register budget at the slow corner is derived below.
 
@@ -651,6 +788,50 @@ Clock derate (5% of latency)    -0.10
 Data derate (5%)                -0.36
 Logic and wire                  7.15
 ==============================  ==========
+
+The sign-off run of f72a1a6 misses it by 2.068 ns at the slow corner at 62
+endpoints. Timed again on that run's parasitics, 19 of them are the sample
+buffer's read-data registers behind the bank mux (section 10.3), and the
+other 43, in the estimator, combiner, loop and trellis, miss by at most
+0.25 ns.
+
+11.2 Ports
+----------
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay comes off neither side. What the period leaves inside the
+block, after the budget outside it and the setup uncertainty, is derived
+below. It holds the input buffer, wire and setup of the capture register,
+or the clock to output, buffer and wire of the launch register.
+
+==========================  ============  ============  ============
+Interface                   Period (ns)   Outside (ns)  Inside (ns)
+==========================  ============  ============  ============
+Sample input                8.68          3.5           4.92
+Data and estimate outputs   8.68          4.3           4.12
+Register port, each way     20.0          9.0           10.74
+Scan shift, each way        40.0          20.0          19.74
+==========================  ============  ============  ============
+
+A port register clocked away from the mean gains or loses that offset, which
+section 10.5 bounds. The times at the pins at each corner are in the
+integration notes, section 7.
+
+11.3 Area
+---------
+
+The cell area from synthesis to the routed design of f72a1a6 is listed
+below.
+
+==============================  ======================  ===========
+Stage                           Cells (um\ :sup:`2`)    Utilization
+==============================  ======================  ===========
+Synthesis at RTL freeze         1,130,106               52.57%
+Routed and repaired             1,506,520               61.64%
+==============================  ======================  ===========
+
+The 376,414 um\ :sup:`2` added (33%) are the scan flops, the clock tree, the
+buffers of repair and 642 antenna diodes. Filler takes the rest of the core.
 
 12 Size and Outline
 ===================

@@ -1,0 +1,401 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst
+   Placement, connection and timing data for the chip
+   ----------------------------------------------------------------------------
+
+=================================
+stc_detector Integration Notes
+=================================
+
+1 Design
+========
+
+``stc_detector`` is the space-time coded SOQPSK-TG detector of the receiver,
+delivered as a flat hard macro on IHP SG13G2. It holds seven 512 x 64 SRAMs,
+runs on ``clk`` at 115.2 MHz and on ``reg_clk`` at 50 MHz, and takes its
+supply on TopMetal1 straps that the chip's grid joins from TopMetal2. The
+ports and registers are specified in ``doc/interface.rst`` and the design in
+``doc/specification.rst``.
+
+The block is not signed off. Its last full sign-off run ended in SIGNOFF
+OPEN, with the misses listed in section 11.
+
+Every figure below comes from one of the runs listed here, all of commit
+f72a1a6 (RTL of fead2bf). A later run replaces the tables that name it.
+
+=========================  ===============================================  ========================
+Run                        Content                                          Record
+=========================  ===============================================  ========================
+Database of f72a1a6        routed and repaired database that ``make gds``   ``runs/route.rst``,
+                           builds                                           section 7
+Sign-off run of f72a1a6    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
+                           that database                                    ``runs/signoff.csv``
+Clock check of f72a1a6     ``make check-clock`` at the slow, typical and    ``runs/route.rst``,
+                           fast corners on the sign-off run's parasitics    section 7
+Scan flush of f72a1a6      ``make scan-flush`` on that database             ``runs/route.rst``,
+                                                                            section 7
+=========================  ===============================================  ========================
+
+2 Outline and Placement
+=======================
+
+2.1 Outline
+-----------
+
+The outline and area of the database of f72a1a6 are listed below.
+Coordinates in this document count from the die's south-west corner.
+
+=================  ==============================================================
+Item               Value
+=================  ==============================================================
+Die                2,602.4 x 1,626.5 um (4,232,804 um\ :sup:`2`), 1.6:1
+Core               2,582.4 x 1,606.5 um, 10 um inside the die on every side
+Rows               425 rows of ``CoreSite`` (0.48 x 3.78 um), 5,380 sites each
+SRAMs              seven ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the north-west
+Placed cells       95,981 (1,506,520 um\ :sup:`2`), filler and SRAMs aside
+Utilization        52.57% at the start, 61.64% as built, filler aside
+Filler             ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
+                   no decoupling cells
+=================  ==============================================================
+
+2.2 Placement in the chip
+-------------------------
+
+The block is placed in R0 beside the ADC front end and the clock generator,
+which face its west edge. The clock and sample input sit there within
+310 um of the south-west corner. Data and estimates leave the east edge in
+its south quarter, and the register port and scan ports enter the south edge.
+The north edge has no pin. Any other orientation moves the pins off the
+sides that the front end and the register bus expect, and a rotation would
+turn the TopMetal1 straps parallel to the chip's TopMetal2 straps.
+
+The chip must keep a halo of 10 um around the die free of its own cells. It
+matches the block's own margin between die and core, and leaves room for the
+chip's router to reach the closely spaced pins straight on their own layer.
+
+The pins lie on the block's tracks, which run from 0.40 um at a 0.48 um
+pitch in x (Metal2 and Metal4) and from 0.34 um at a 0.42 um pitch in y
+(Metal3 and Metal5), counted from the die's origin. The chip places the
+origin where these tracks meet its own.
+
+3 Pins
+======
+
+The signal pins are listed below by edge. A bus is written in the order of
+its bits along the edge, so ``smp_data[0:31]`` has bit 0 at the first
+position. Positions are pin centres, northward on the west and east edges and
+eastward on the south edge. The table is generated from the database of
+f72a1a6 by ``scripts/pin_table.tcl``::
+
+    PIN_DB=build/flow/final.odb PIN_TABLE=build/flow/pins.rst \
+        openroad -exit -no_init scripts/pin_table.tcl
+
+=====  ===================  =====  ======  ==========  =========  =======  ==========
+Edge   Pins                 Count  Layer   Shape (um)  From (um)  To (um)  Pitch (um)
+=====  ===================  =====  ======  ==========  =========  =======  ==========
+west   ``clk``              1      Metal3  0.8 x 0.3   99.88      99.88
+west   ``rst_n``            1      Metal3  0.8 x 0.3   120.04     120.04
+west   ``smp_valid``        1      Metal3  0.72 x 0.2  277.96     277.96
+west   ``smp_sof``          1      Metal3  0.72 x 0.2  278.80     278.80
+west   ``smp_data[0:31]``   32     Metal3  0.72 x 0.2  279.64     305.68   0.84
+south  ``scan_en``          1      Metal2  0.2 x 0.72  40.24      40.24
+south  ``test_mode``        1      Metal2  0.2 x 0.72  41.20      41.20
+south  ``scan_in[0:8]``     9      Metal2  0.2 x 0.72  42.16      49.84    0.96
+south  ``scan_out[0:8]``    9      Metal2  0.2 x 0.72  50.80      58.48    0.96
+south  ``reg_wdata[0:31]``  32     Metal2  0.2 x 0.72  1342.00    1371.76  0.96
+south  ``reg_addr[0:15]``   16     Metal2  0.2 x 0.72  1372.72    1387.12  0.96
+south  ``reg_clk``          1      Metal2  0.2 x 0.72  1388.08    1388.08
+south  ``reg_rst_n``        1      Metal2  0.2 x 0.72  1389.04    1389.04
+south  ``reg_req``          1      Metal2  0.2 x 0.72  1390.00    1390.00
+south  ``reg_we``           1      Metal2  0.2 x 0.72  1390.96    1390.96
+south  ``reg_ack``          1      Metal2  0.2 x 0.72  1391.92    1391.92
+south  ``reg_rdata[0:31]``  32     Metal2  0.2 x 0.72  1392.88    1422.64  0.96
+east   ``out_valid``        1      Metal3  0.72 x 0.2  270.40     270.40
+east   ``out_byte[0:7]``    8      Metal3  0.72 x 0.2  271.24     277.12   0.84
+east   ``est_valid``        1      Metal3  0.72 x 0.2  277.96     277.96
+east   ``est_data[0:63]``   64     Metal3  0.72 x 0.2  278.80     331.72   0.84
+=====  ===================  =====  ======  ==========  =========  =======  ==========
+
+Every input is timed as driven by an ``sg13g2_buf_4`` and every output as
+loaded with 20 fF. A stronger load on an output is timed by the Liberty
+views of section 7.
+
+4 Power Grid
+============
+
+The supply pins are the block's TopMetal1 straps, which run upright from the
+south die edge to the north one. The same script generates their table from
+the database of f72a1a6.
+
+===  =========  =========  ======  ==========  ==========  =========  ==========
+Net  Layer      Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)
+===  =========  =========  ======  ==========  ==========  =========  ==========
+VDD  TopMetal1  vertical   34      2.20        61.40       2556.20    75.60
+VSS  TopMetal1  vertical   34      2.20        23.60       2518.40    75.60
+===  =========  =========  ======  ==========  ==========  =========  ==========
+
+Below the straps, via stacks reach every Metal1 rail, and Metal5 straps
+over each SRAM join its supply pins (``doc/specification.rst``, section
+10.4). Both SRAM supplies are tied to ``VDD``. There is no ring and no shape
+on TopMetal2.
+
+The chip's grid runs horizontal straps on TopMetal2 across the block and
+joins every TopMetal1 strap with TopVia2 wherever the two cross. Every one of
+the 68 straps must be joined, since the block's IR drop in section 10 was
+computed with each strap held at the supply along its whole length. The
+drop along the straps between the chip's TopMetal2 crossings therefore
+belongs to the chip's share of the limit.
+
+5 Keep-outs
+===========
+
+The block uses every layer up to TopMetal1 over its whole area, as listed
+below. The chip routes over it on TopMetal2 alone.
+
+==================  ==============================================  ========================
+Layers              Use in the block                                Use by the chip
+==================  ==============================================  ========================
+Metal1              rails, cell wiring, SRAM obstructions           none
+Metal2 to Metal4    signal routing over the whole core, pins on     none, pins reached from
+                    the die edges, SRAM obstructions                outside the die
+Metal5              signal routing, SRAM supply straps              none
+TopMetal1           supply straps, which are the supply pins        TopVia2 landings only
+TopMetal2           none                                            free, chip grid
+==================  ==============================================  ========================
+
+The LEF abstract that ``make views`` writes blocks every layer that the
+block uses over the whole outline.
+
+6 Clocks
+========
+
+``clk`` enters the west edge and drives 9,099 clock pins
+(9,092 registers and the seven SRAMs). ``reg_clk`` enters the south edge and
+drives 87 registers. Each tree is the block's own, and
+``doc/specification.rst`` (section 10.5) describes it.
+
+The insertion delay and skew from the block's clock pins, taken midway between early
+and late arrival, are listed below from the clock check of f72a1a6. The
+chip balances the front end's clock against these arrivals, and the port
+budgets of section 7 count from the mean.
+
+===========  ======  =================  =========  =========
+Clock        Corner  Insertion (ns)     Mean (ns)  Skew (ns)
+===========  ======  =================  =========  =========
+``clk``      slow    2.065 to 2.612     2.377      0.547
+``clk``      typ     1.362 to 1.800     1.545      0.438
+``clk``      fast    0.957 to 1.314     1.075      0.357
+``reg_clk``  slow    0.390 to 0.417     0.402      0.028
+``reg_clk``  typ     0.250 to 0.277     0.261      0.027
+``reg_clk``  fast    0.170 to 0.195     0.181      0.025
+===========  ======  =================  =========  =========
+
+The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner,
+SRAM clock pins included. The sign-off run of f72a1a6 found every register
+on a port path within 0.166 ns of the mean.
+
+7 Port Budgets and Timing Views
+===============================
+
+7.1 Budgets
+-----------
+
+Each port budget counts from the mean clock arrival at the block's registers,
+at every corner. A chip register clocked at that same arrival therefore sees
+the budget as it stands. If the front end's launch registers are clocked
+earlier than the block's mean, the difference adds to the sample input's
+setup budget and is taken from its hold margin, and the reverse if later.
+
+The input budgets in mode ``func`` are listed below with the times at the
+pins that follow from the mean arrivals of section 6. Times count from the
+clock edge at the block's clock pin. An input must be valid by its "valid
+by" time, and the next value may arrive from its "changes from" time.
+
+===========  ==================================  =========  ==========================  ==========================
+Clock        Inputs                              Max / min  Valid by (ns),              Changes from (ns),
+                                                 (ns)       slow / typ / fast           slow / typ / fast
+===========  ==================================  =========  ==========================  ==========================
+``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.877 / 5.045 / 4.575       2.377 / 1.545 / 1.075
+             ``smp_sof``
+``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.402 / 9.261 / 9.181       0.402 / 0.261 / 0.181
+             ``reg_addr``, ``reg_wdata``
+===========  ==================================  =========  ==========================  ==========================
+
+The output budgets are listed below in the same way. An output is valid at
+the latest from its "valid from" time after the edge that launches it, and
+holds until its "changes from" time after the next edge.
+
+===========  ==================================  =========  ==========================  ==========================
+Clock        Outputs                             Max / min  Valid from (ns),            Changes from (ns),
+                                                 (ns)       slow / typ / fast           slow / typ / fast
+===========  ==================================  =========  ==========================  ==========================
+``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.757 / 5.925 / 5.455       2.377 / 1.545 / 1.075
+             ``est_data``, ``est_valid``
+``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.402 / 11.261 / 11.181    0.402 / 0.261 / 0.181
+===========  ==================================  =========  ==========================  ==========================
+
+In ``func`` the scan ports carry no function. ``scan_in[0:7]``, ``scan_en``
+and ``test_mode`` take the sample budget, ``scan_out[0:7]`` the data budget,
+and ``scan_in[8]`` and ``scan_out[8]`` the register port's. In mode
+``shift`` both clocks run at 25 MHz and every port has 20 ns each way from
+the mean arrival of its clock. ``rst_n`` and ``reg_rst_n`` have no budget.
+Each is bounded to 8.68 ns from its pin to the registers it reaches, and
+section 8 gives their sequence.
+
+7.2 Liberty views
+-----------------
+
+``make views`` builds the hand-off views: GDS, LEF abstract, netlist, SPEF
+and SDC by mode, and a Liberty model at each corner below. Each model is
+written by OpenROAD's ``write_timing_model`` from the final database with
+the sign-off extraction of that corner and the ``func`` constraints, without
+the driving cells. It holds the block as one cell with every pin, the setup
+and hold arcs of each clocked input against its clock pin, and the
+clock-to-output arcs of each output. All are counted at the block's pins, so
+they contain the insertion delay of section 6 and the block's own input and
+output paths.
+The chip times the block with these models, and the budgets above are the
+targets they were built against. This document quotes no figure from them.
+
+==================  ============================  ================================
+Model corner        Cells                         SRAM view
+==================  ============================  ================================
+slow_1p08V_125C     slow, 1.08 V, 125 C           slow, 1.08 V, 125 C
+typ_1p20V_25C       typical, 1.20 V, 25 C         typical, 1.20 V, 25 C
+fast_1p32V_m40C     fast, 1.32 V, -40 C           fast, 1.32 V, -55 C
+==================  ============================  ================================
+
+The kit's SRAM has no fast view at -40 C, so the fast model rests on its
+view at -55 C. The models cover mode ``func`` only. The scan shift mode is
+given by its SDC.
+
+8 Resets
+========
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage ``reset_synchronizer`` clocked by that domain's clock.
+What each reset does at the ports is specified in ``doc/interface.rst``,
+section 6. The sequence at the pins is listed below.
+
+==============================  ================================================
+Step                            Requirement
+==============================  ================================================
+Power-up                        ``rst_n`` and ``reg_rst_n`` low together for at
+                                least three cycles of each clock while both
+                                clocks run
+Reset of one domain             its reset low for at least three cycles of its
+                                own clock
+Assertion                       takes effect without a clock edge
+Release of ``rst_n``            the main domain leaves reset on the second
+                                ``clk`` edge after ``rst_n`` rises, and the
+                                first sample is accepted at the third
+Release of ``reg_rst_n``        a request may be made in the first ``reg_clk``
+                                cycle after the release
+==============================  ================================================
+
+``reg_rst_n`` also clears the ``clk`` side of the register port's
+handshake, through a two-flop ``synchronizer`` in ``clk``, which is why the
+power-up reset needs both clocks running. ``rst_n`` holds off the start of a
+register access, through a two-flop synchronizer of its own, until the main
+domain is out of reset. Neither reset has a clock-relative budget, and the chip may
+drive them from any clock, but each must be free of glitches. With
+``test_mode`` high both resets bypass their synchronizers and act directly
+on the registers.
+
+9 Scan
+======
+
+Test uses full scan with muxed scan flops and nine chains, each inside one
+clock domain. ``scan_en`` selects shift, and ``test_mode`` opens every clock
+gate and bypasses the reset synchronizers. Both must be low in normal
+operation. The chains of the database of f72a1a6, as traced by the scan
+flush of f72a1a6, are listed below.
+
+======================  ===========  ==========  =============
+Chains                  Clock        Flops each  Flops in all
+======================  ===========  ==========  =============
+0 to 6                  ``clk``      1,137       7,959
+7                       ``clk``      1,133       1,133
+8                       ``reg_clk``  87          87
+Total                                            9,179
+======================  ===========  ==========  =============
+
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]`` with no inverter in
+it. Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode``
+high and both resets held high, so the longest chain loads in 1,137 cycles
+(45.48 us). The scan flush of f72a1a6 shifted a pattern through every chain
+and passed on all nine. In the sign-off run of f72a1a6 mode ``shift`` met
+setup with 5.179 ns and hold with 0.052 ns to spare.
+
+10 Power and IR Drop
+====================
+
+The power below comes from the sign-off run of f72a1a6, at the typical
+corner, with the activity of the testbench's workload run (548.9 us of
+samples at the full rate). The static IR drop of the same run was computed
+with each TopMetal1 strap held at the supply.
+
+==============================  ==============
+Figure                          Value
+==============================  ==============
+Total power                     87.9 mW
+Clock network                   41.7 mW
+Registers                       33.7 mW
+Combinational cells             10.4 mW
+SRAMs                           2.1 mW
+Leakage, included above         0.02 mW
+Mean supply current at 1.2 V    73 mA
+IR drop, VDD                    0.10% (1.25 mV)
+IR drop, VSS                    0.11% (1.30 mV)
+==============================  ==============
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The limit of 3% of the supply per rail covers the chip's drop and
+the block's together, since they add, so the chip's grid may drop at most
+2.89% (34.7 mV at 1.2 V) down to the block's TopMetal1 straps.
+
+11 Open Items and Unchecked Rules
+=================================
+
+The sign-off run of f72a1a6 left the items below open. Each stands in
+``signoff/pending`` with its figure.
+
+==============================  ===========================================================
+Item                            Figure
+==============================  ===========================================================
+Setup, slow corner              -2.068 ns, 62 of 18,997 endpoints, -16.6 ns in all. The
+                                worst path runs from the bank-mux select registers in the
+                                south band (``buffer/c_select_low[4]``) to
+                                ``buffer/read_data[6]``, and repair could not buffer its
+                                nets.
+Slew and capacitance, slow      17 pins over the slew limit (worst 3.698 ns against
+                                2.507 ns, the bank mux's gates in the SRAM channels) and
+                                56 over the capacitance limit (worst 409 fF against
+                                300 fF, a hold buffer and the bank capture registers)
+Electrical, typical and fast    SRAM address pins over the slew limit by up to 30 ps,
+                                and 26 pins (typical) and 12 (fast) over the
+                                capacitance limit, worst the same hold buffer at 367 and
+                                324 fF
+Port buffers                    12 scan ports (``scan_in[2]`` to ``scan_in[6]`` and 7
+                                more) meet logic with no buffer between
+Clock slew, typical             511 ps against 150 ps at 6 of 9,179 clock pins, on the
+                                leaf net of bank 3's capture clock, which reaches four
+                                capture registers 465 um away
+Global route overflow           31 cells (Metal3 6, Metal4 2, Metal5 23) at the mouths
+                                of the SRAM channels. Detailed routing ended with no
+                                violation.
+==============================  ===========================================================
+
+The following were not checked, and the chip's own checks must cover them.
+
+- The kit's extra DRC rules. The sign-off run ran the main rules only, since
+  one of the extra decks had not finished in 180 minutes on this die.
+- Density. No metal fill is inserted on any layer, and the TopMetal1 straps
+  cover 5.8% of the area against the kit's minimum of 25%. The chip's fill
+  must cover the block's area on every layer, on the merged layout.
+- The inside of the SRAMs, which DRC and LVS took as black boxes.
+- Scan capture. Only the shift mode is timed for test, so a capture cycle
+  with ``test_mode`` high and ``scan_en`` low is timed by neither mode.
+- Equivalence with ``scan_en`` or ``test_mode`` high.
+- Dynamic IR drop. The IR drop of section 10 is static.
