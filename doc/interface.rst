@@ -165,11 +165,18 @@ fill count is cleared, so positions older than the first sample after the
 reset read as zero. After the reset, detection starts from the first mark.
 
 A register request made while the main domain is in reset waits without
-acknowledge and is performed after the reset ends. An access that was
-already started when ``rst_n`` falls is acknowledged within the normal
-access time. A write of such an
-access may or may not take effect, and a read returns either the register's
-value or its reset value.
+acknowledge and is performed after the reset ends. An access whose request
+was sampled at a rising edge of ``reg_clk`` at least two ``clk`` periods
+(17.36 ns) before ``rst_n`` falls is acknowledged within the normal access
+time. A write of such an access may or may not take effect, and a read
+returns either the register's value or its reset value.
+
+A request sampled less than two ``clk`` periods before ``rst_n`` falls is
+either handled in that way or waits like a request made during the reset.
+This is because the request and ``rst_n`` reach the ``clk`` side through
+two-flop synchronizers of their own. A request that waits is acknowledged
+at most 8 ``reg_clk`` cycles after the rising edge of ``reg_clk`` after
+which ``rst_n`` rises.
 
 6.2 Register port reset alone
 -----------------------------

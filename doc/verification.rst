@@ -68,51 +68,60 @@ Each run is one entry of the bench's plusargs, to which ``+period_ns=8.68``
 is added. ``reg_clk`` runs at 20 ns in every run. The runs and the review
 findings (``doc/design_review.rst``) that they cover are listed below.
 
-==================================================================  ==================================================  ========
-Run                                                                 Checks                                              Finding
-==================================================================  ==================================================  ========
-``+test=workload``                                                  workload case at the full rate, bit-exact, the      R1, R8,
-                                                                    counters, and the three figures of section 4.       R10, R14
-                                                                    Its activity gives the power figure.
-``+test=pauses +seed=1``                                            workload case with random pauses, a pause of        R7
-                                                                    1,500 to 3,000 cycles at frame positions 200 (in
-                                                                    the first pass) and 256 (right after the pilot),
-                                                                    and frequent pauses from position 160 to 600
-``+test=overrun +seed=2 +case=mark_odd``                            a valid one or two cycles after a quarter of the    R2
-                                                                    samples each, with a mark and random data, which
-                                                                    must be dropped and counted in ``OVERRUN_COUNT``
-``+test=registers``                                                 register reset values, every ``SCRATCH`` bit,       R5
-                                                                    field masks, read-only and unmapped addresses,
-                                                                    ``STATUS`` during a pilot and a block, coefficient
-                                                                    writes during a block, counter clears, a clear
-                                                                    among events and saturation at 0xFFFF
-``+test=resets``                                                    ``rst_n`` alone in traffic and during accesses,     R4, R5,
-                                                                    a request during ``rst_n``, ``reg_rst_n`` cutting   S3
-                                                                    that request, ``reg_rst_n`` alone during accesses
-                                                                    in traffic, and an access in the first cycle
-                                                                    after each reset
-``+test=marks +case=mark_late,mark_early,mark_extra,mark_abort``    late, early and extra marks, and an abnormal mark   R3, S4
-                                                                    166 samples after a mark, in the first pass
-``+test=marks +case=mark_missing,frame_6655_6657``                  a missing mark, then a second one, and frames of    R2, R3
-                                                                    6,655 and 6,657 samples
-``+test=marks +case=drift,mark_after_reset,wrap_high``              delays drifting 3 samples per frame, then a first   R6, R7
-                                                                    mark 5 samples after a reset, with the buffer
-                                                                    still holding the previous case, then a block
-                                                                    whose first tap passes the buffer's last address
-``+test=marks +case=bounds_normal,bounds_short,bounds_expiry``      intervals of 6,648 and 6,664 samples (normal),      R3
-                                                                    6,647 and 6,665 samples (abnormal)
-``+test=marks +case=low_snr,drift_fast,strong_signal``              13% bit errors (Eb/N0 1.8 dB), delays ramping       R7
-                                                                    11 samples per frame with a block whose first tap
-                                                                    lies before address 0, and gains that clip the
-                                                                    samples and saturate the amplitude ``A``
-``+test=settings +case=loop_settings``                              ``LOOP_GAIN`` with ``KP`` = 12 and ``KI`` = 3,      none
-                                                                    ``TRELLIS_C0`` = 0x7000 and ``TRELLIS_C1`` =
-                                                                    0x2000, whose sums saturate the expected values
-``+test=block_write +case=gain_change``                             ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1``    none
-                                                                    written 20 bytes into the first block, which
-                                                                    keeps the reset values, while the second block
-                                                                    uses the new ones
-==================================================================  ==================================================  ========
+===========================================================================================  ==================================================  ========
+Run                                                                                          Checks                                              Finding
+===========================================================================================  ==================================================  ========
+``+test=workload``                                                                           workload case at the full rate, bit-exact, the      R1, R8,
+                                                                                             counters, and the three figures of section 4. Its   R10, R14
+                                                                                             activity gives the power figure.
+``+test=pauses +seed=1``                                                                     workload case with random pauses, a pause of 1,500  R7
+                                                                                             to 3,000 cycles at frame positions 200 (in the
+                                                                                             first pass) and 256 (right after the pilot), and
+                                                                                             frequent pauses from position 160 to 600
+``+test=overrun +seed=2 +case=mark_odd``                                                     a valid one or two cycles after a quarter of the    R2
+                                                                                             samples each, with a mark and random data, which
+                                                                                             must be dropped and counted in ``OVERRUN_COUNT``
+``+test=registers``                                                                          register reset values, every ``SCRATCH`` bit,       R5
+                                                                                             field masks, read-only and unmapped addresses,
+                                                                                             ``STATUS`` during a pilot and a block, coefficient
+                                                                                             writes during a block, counter clears, a clear
+                                                                                             among events and saturation at 0xFFFF
+``+test=resets``                                                                             ``rst_n`` alone in traffic and during accesses, a   R4, R5,
+                                                                                             request during ``rst_n``, ``reg_rst_n`` cutting     S3
+                                                                                             that request, ``reg_rst_n`` alone during accesses
+                                                                                             in traffic, and an access in the first cycle after
+                                                                                             each reset
+``+test=main_reset``                                                                         ``rst_n`` alone, 13 times, in back-to-back          R4
+                                                                                             register traffic and in the workload stream, at
+                                                                                             every stage of an access and of the first frames,
+                                                                                             with the first sample at the third edge after each
+                                                                                             release
+``+test=port_reset +case=loop_settings``                                                     ``reg_rst_n`` alone, sixteen times, at every stage  R5, S3
+                                                                                             of an access while the case streams with its own
+                                                                                             register values, with a request in the first
+                                                                                             ``reg_clk`` cycle after each release
+``+test=marks +case=mark_late,mark_early,mark_extra,mark_abort``                             late, early and extra marks, and an abnormal mark   R3, S4
+                                                                                             166 samples after a mark, in the first pass
+``+test=marks +case=mark_missing,frame_6655_6657,bounds_normal,bounds_short,bounds_expiry``  a missing mark, then a second one, frames of 6,655  R2, R3
+                                                                                             and 6,657 samples, intervals of 6,648 and 6,664
+                                                                                             samples (normal), 6,647 and 6,665 samples
+                                                                                             (abnormal)
+``+test=marks +case=drift,mark_after_reset,wrap_high,low_snr,drift_fast,strong_signal``      delays drifting 3 samples per frame, a first mark   R6, R7
+                                                                                             5 samples after a reset with the buffer still
+                                                                                             holding the previous case, a block whose first tap
+                                                                                             passes the buffer's last address, 13% bit errors
+                                                                                             (Eb/N0 1.8 dB), delays ramping 11 samples per
+                                                                                             frame with a block whose first tap lies before
+                                                                                             address 0, and gains that clip the samples and
+                                                                                             saturate the amplitude ``A``
+``+test=settings +case=loop_settings``                                                       ``LOOP_GAIN`` with ``KP`` = 12 and ``KI`` = 3,      none
+                                                                                             ``TRELLIS_C0`` = 0x7000 and ``TRELLIS_C1`` =
+                                                                                             0x2000, whose sums saturate the expected values
+``+test=block_write +case=gain_change``                                                      ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1``    none
+                                                                                             written 20 bytes into the first block, which keeps
+                                                                                             the reset values, while the second block uses the
+                                                                                             new ones
+===========================================================================================  ==================================================  ========
 
 2.1 Registers
 -------------
@@ -150,8 +159,9 @@ The resets run plays the workload case and asserts ``rst_n`` 300 samples
 after the third mark, while a block is being detected and the third pilot
 is being estimated. A ``SCRATCH`` write has been requested four ``reg_clk``
 cycles earlier. The bytes and estimates sent before the reset may be any
-prefix of the expected ones. The access must be acknowledged, and
-``SCRATCH`` must read zero or the written value afterwards. Valids with a
+prefix of the expected ones. The access must be acknowledged within 6 to 8
+cycles of its request, and ``SCRATCH`` must read zero or the written value
+afterwards. Valids with a
 mark are presented in every cycle of the reset and at the first two edges
 after it, and ``STATUS`` and ``OVERRUN_COUNT`` must read zero afterwards.
 
@@ -178,7 +188,211 @@ alone cuts twelve accesses (eight writes and four reads of ``SCRATCH``), 0 to
 each release, and the read must return the old or the new value, the same
 on a second read, while the stream continues unaffected.
 
-2.3 Noise, delay and register settings
+2.3 Main reset in register traffic
+----------------------------------
+
+``+test=main_reset`` plays the workload case and asserts ``rst_n`` 13
+times while samples stream and the register port runs back-to-back accesses
+(a write of ``SCRATCH`` with a new value, a read of ``SCRATCH`` and a read of
+``ID``, in turn). ``reg_rst_n`` stays high. Each reset falls at a chosen
+sample, from the first one to 300 samples after the third mark, so that it
+meets the first pass, the solve, ``est_valid``, the start of a block and a
+block in detection. It also falls at a chosen time after a ``SCRATCH``
+request rises, from 0.3 to 10.4 ``reg_clk`` cycles, which covers the
+request before and after the edge that samples it, the wait for the
+acknowledge and the release. Four of these requests are sampled 2.4, 6.0,
+11.0 and 16.0 ns before ``rst_n`` falls, inside the window of section 2.3.1,
+and one is sampled 18.0 ns before, just outside it. The resets last 4 to
+100 ``clk`` cycles and are released at 0.02 to 0.98 of a ``clk`` period
+after a rising edge. Valids with a mark are presented in every cycle of a
+reset and at the first two edges after it, and the case starts again from
+its first sample at the third edge. ``LOOP_GAIN`` and both coefficients
+are written away from their reset values before the first reset, which
+comes before any byte, so every byte checked later must have been detected
+with the reset values.
+
+The outcomes checked, as ``doc/interface.rst`` section 6.1 states them, are
+listed below. A request belongs to the reset that is low at the rising edge
+of ``reg_clk`` that samples it.
+
+========================================  =================================================
+Case                                      Outcome checked
+========================================  =================================================
+Request sampled while ``rst_n`` is low    no ``reg_ack`` while ``rst_n`` is low, then
+                                          performed, and acknowledged at most 8 cycles
+                                          after the edge after which ``rst_n`` rises
+Request sampled at least 17.36 ns         acknowledged 6 to 8 ``reg_clk`` cycles after
+before ``rst_n`` falls and not yet        the request, a write leaves ``SCRATCH`` at zero
+acknowledged                              or the written value, a read returns the value
+                                          or the reset value
+Request sampled less than 17.36 ns        as the case above, or as a request sampled while
+before ``rst_n`` falls                    ``rst_n`` is low, so a read of ``SCRATCH`` then
+                                          returns zero
+Access ended before ``rst_n`` falls       ``SCRATCH`` reads zero after the reset
+Access outside a reset                    6 to 8 cycles, ``SCRATCH`` holds the last value
+First two accesses after a release        ``STATUS`` shows the sequence running and no
+(``STATUS``, ``OVERRUN_COUNT``)           block, and ``OVERRUN_COUNT`` is zero, so the
+                                          mark at the third edge was taken, the block in
+                                          flight was dropped and the valids at the first
+                                          two edges were neither taken nor counted
+Stream after a release                    estimates and bytes bit-exact from the case's
+                                          start, and after the last reset the whole case
+                                          with the counters at its values
+========================================  =================================================
+
+The run fails when no access was cut, none was sampled in reset, none was
+sampled less than 17.36 ns before ``rst_n`` fell, or fewer than six of the
+probes after a release ran without a reset falling inside them. On the RTL
+it passes, with 6 accesses cut outside the window, 4 inside it (one
+acknowledged on time and three held over the reset), 6 sampled in reset and
+13 probes. Every access held over a reset, including those sampled in reset,
+was acknowledged 6 cycles after the edge after which ``rst_n`` rose.
+
+2.3.1 Window before a main reset
+................................
+
+The first version of the run failed on the RTL. It took an access as
+started once a rising edge of ``reg_clk`` had sampled its request, and
+``doc/interface.rst`` section 6.1 then said that an access already started
+when ``rst_n`` falls is acknowledged within the normal access time. Three
+``SCRATCH`` accesses broke that statement and a fourth kept it. They are
+listed below, before and after the correction.
+
+=================================  ===========================  ==================================
+Request sampled before ``rst_n``   First version                Corrected check
+=================================  ===========================  ==================================
+2.4 ns                             ``reg_ack`` after 33 cycles  held, ``reg_ack`` 6 cycles after
+                                   of the request, error        the release, passes
+6.0 ns                             25 cycles, error             held, 6 cycles, passes
+11.0 ns                            51 cycles, error             held, 6 cycles, passes
+16.0 ns                            6 cycles                     6 cycles, passes
+=================================  ===========================  ==================================
+
+The cause lies in the ``clk`` side of the handshake. Let R be the rising
+edge of ``reg_clk`` that samples the request. The request synchronizer takes
+it at the first two rising edges of ``clk`` after R (C1 and C2), the
+handshake enters its wait state at C3, and at C4 it starts the access only
+if its own synchronized copy of ``rst_n`` is still high. ``rst_n`` clears
+the main domain's reset synchronizer at once, and that copy falls at the
+second ``clk`` edge after ``rst_n`` falls. The access therefore starts when
+``rst_n`` falls after C2, and otherwise waits for the end of the reset. C2
+comes one to two ``clk`` periods after R, depending on the phase of the two
+clocks. A request sampled at least two periods (17.36 ns) before ``rst_n``
+falls is always taken, one sampled less than one period before always
+waits, and one in between waits or not with the phase, as the accesses at
+11.0 and 16.0 ns show.
+
+The RTL agrees with the specification's rule that no port accepts a
+transfer while the logic behind it is in reset. The statement of section
+6.1 was imprecise about when an access counts as started. It now gives the
+window of two ``clk`` periods, in which a request is either acknowledged
+within the normal access time or held like a request made during the
+reset, and it bounds the acknowledge of a held request at 8 cycles after
+the rising edge of ``reg_clk`` after which ``rst_n`` rises. The check
+follows that statement, and the RTL is unchanged. A 13th cut samples its
+request 18.0 ns before ``rst_n`` falls, just outside the window, and is
+acknowledged after 6 cycles. Inside the window the check accepts either
+outcome, and it does not predict from the phase of the clocks which one
+comes.
+
+2.4 Port reset while samples stream
+-----------------------------------
+
+``+test=port_reset`` plays ``loop_settings`` with its register values
+written after the main reset, so that every register that ``reg_rst_n``
+must leave alone holds a value other than its reset value. ``SCRATCH`` is
+written with a known value. At sixteen points spread over the stream a
+request is raised and ``reg_rst_n`` is asserted 0.3 to 9.9 ``reg_clk``
+cycles later, and held for 3 to 8 whole cycles. A requester that sees
+``reg_ack`` first lowers ``reg_req`` as usual, and ``reg_req`` falls with
+the reset in every case. The cut access is a write of the complement of
+``SCRATCH``, a read of ``SCRATCH`` or a counter read. ``reg_rst_n`` is
+released at 0 to 0.49 of a ``reg_clk`` period after a falling edge, and the
+next request rises with it, so the port samples it at the first rising edge
+after the release. The checks, from ``doc/interface.rst`` section 6.2, are
+listed below.
+
+========================================  =================================================
+Case                                      Outcome checked
+========================================  =================================================
+During the reset                          ``reg_ack`` low (``interface_monitor``)
+Cut access                                never acknowledged: ``reg_ack`` never rises
+                                          while ``reg_req`` is low, and the first access
+                                          after the release takes 6 to 8 cycles
+Cut write                                 ``SCRATCH`` reads its old value or the
+                                          complement, never a mix, and the complement
+                                          alone when ``reg_ack`` came before the reset
+First access after the release            acknowledged in 6 to 8 cycles and performed (a
+                                          write is read back)
+Registers                                 ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1``
+                                          keep the case's values, ``SCRATCH`` its value,
+                                          and the counters never fall nor pass their
+                                          final values
+Main domain                               bytes and estimates bit-exact to the end, and
+                                          the counters at the case's values
+========================================  =================================================
+
+The run passes on the RTL. Of the eight writes cut, the six cut before
+their acknowledge took effect in four cases and not in the two cut within
+one cycle of the request, the two cut after it took effect, and every first
+access after a release took 8 cycles.
+
+2.5 Reset checks on faulty copies
+---------------------------------
+
+Every check of the two reset runs, and the handshake bounds of section 3,
+was seen to fail on a copy of the RTL with one fault, built and run outside
+the repository with all twelve runs. The faults and the runs that failed are
+listed below.
+
+========================================  =================================================
+Fault                                     Runs that fail, and the first error of the new run
+========================================  =================================================
+``SCRATCH`` not reset by ``rst_n``        ``main_reset`` (``SCRATCH`` holds a written value
+                                          after a reset), ``resets``
+``TRELLIS_C0``, ``TRELLIS_C1`` not        ``main_reset`` (zero bytes after the first reset)
+reset                                     and every run that relies on the reset values
+``clk`` side not waiting for the end of   ``main_reset`` (``reg_ack`` while ``rst_n`` is
+``rst_n``                                 low for a request sampled in reset), ``resets``
+Fill count not cleared by ``rst_n``       ``main_reset`` (first estimate after a reset),
+                                          ``resets``, three ``marks`` runs
+Main reset released one edge later        ``main_reset`` (``STATUS`` shows no sequence
+                                          after a release) and every other run that
+                                          presents its first sample at the third edge
+Register file also reset by               ``port_reset`` (``LOOP_GAIN`` at its reset
+``reg_rst_n``                             value, ``SCRATCH`` zero), ``resets``
+Port reset released one edge later        ``port_reset`` (first access after a release
+                                          takes 9 cycles)
+``reg_ack`` not reset by ``reg_rst_n``    ``port_reset`` and ``resets`` (``reg_ack`` high
+                                          while ``reg_rst_n`` is low)
+Acknowledge synchronizer of three flops   every run (``reg_ack`` falls 6 cycles after
+                                          ``reg_req``)
+``clk`` side not cleared by               ``resets`` only
+``reg_rst_n``
+Request synchronizer of three flops on    ``main_reset`` (``reg_ack`` 13 cycles after a
+the ``clk`` side                          request sampled 18.0 ns before ``rst_n`` fell),
+                                          ``port_reset`` (first access after a release
+                                          takes 9 cycles)
+Acknowledge withheld while the main       ``main_reset`` (``SCRATCH`` reads zero after a
+domain is in reset                        write sampled 16.0 ns before ``rst_n`` fell)
+========================================  =================================================
+
+With ``rst_n`` high the ``clk`` side finishes a cut handshake on its own,
+because the request it sees falls with the port reset, so only the request
+that waits for the end of a main reset in ``+test=resets`` shows the last
+fault. The acknowledge bound on the access that ``rst_n`` cuts in
+``+test=resets`` was seen to fail on the RTL with that cut moved into the
+window of section 2.3.1, in a copy of the testbench.
+
+The last two faults test the window of section 2.3.1 from outside. With a
+third flop the request sampled 18.0 ns before ``rst_n`` falls is held over
+the reset. With the acknowledge withheld, the write sampled 16.0 ns before
+is performed before the reset but acknowledged after it, as if it had been
+held, so the read that follows finds ``SCRATCH`` cleared. The same copy
+also acknowledges the accesses sampled 24 and 34 ns before after 42 and 9
+cycles.
+
+2.6 Noise, delay and register settings
 --------------------------------------
 
 The cases near 20 dB Eb/N0 decide every bit with a wide margin, so a change
@@ -247,12 +461,15 @@ Bytes of one block at least 48 cycles apart        every byte but the first of e
                                                    ``reg_rst_n`` low
 ``reg_ack`` rises only with ``reg_req`` high       every rising ``reg_ack``
 ``reg_ack`` falls only after ``reg_req``           every falling ``reg_ack``
-Acknowledge 6 to 12 ``reg_clk`` cycles             every access outside a reset
+Acknowledge 6 to 8 ``reg_clk`` cycles              every access outside a reset
+``reg_ack`` falls within 5 ``reg_clk`` cycles      every access outside a reset
 =================================================  ==========================================
 
 The acknowledge time is counted as for a requester that raises ``reg_req``
 just after a rising edge of ``reg_clk``, from that edge to the edge that
-raises ``reg_ack``.
+raises ``reg_ack``, and the release time in the same way from the fall of
+``reg_req``. The last two rules are checked by the testbench's access task
+rather than by ``interface_monitor``.
 
 4 Figures
 =========
@@ -330,8 +547,12 @@ Target                        Result
 ``signoff run --only coverage`` over the runs of section 2 gives 99.3% of
 lines (1,858 of 1,872) and 97.8% of branches (745 of 762), against 90% for
 each, on the RTL of commit fead2bf, with or without ``block_write``. It takes
-about 45 s and runs in CI (``make ci``) beside the mutants. The points not
-reached are listed below with the reason.
+about 45 s and runs in CI (``make ci``) beside the mutants. With the reset
+runs of sections 2.3 and 2.4 added, the check stopped at the failing
+``main_reset`` run and gave no figure until the correction of section
+2.3.1. It now gives the same 99.3% of lines (1,858 of 1,872) and 97.8% of
+branches (745 of 762), in 219 s. The points not reached are listed below
+with the reason.
 
 ========================================  ================================================
 Point                                     Reason
@@ -373,6 +594,7 @@ Same bench, estimator reworked                         24 of 30         16 of 20
 Runs of section 2, loop and combiner reworked          26 of 30         16 of 20
 Operand registers and lane copies (fead2bf)            28 of 30         15 of 20
 ``block_write`` added, same RTL                        28 of 30         16 of 20
+Reset runs added, ``marks`` runs merged, same RTL      28 of 30         16 of 20
 =====================================================  ===============  ===============
 
 ``low_snr`` catches the mutants of the loop's error path, its remainders
@@ -383,66 +605,105 @@ pass. ``block_write`` catches ``start`` stuck at 1 in the load of ``ki`` in
 ``delay_tracking_loop``, with which the loop takes a new ``LOOP_GAIN``
 within a block instead of from the next block on. Its first wrong byte is
 byte 39 of the first block of ``gain_change``, as the model predicts
-(section 2.3).
+(section 2.6).
 
 The draw on the RTL of commit fead2bf is the same with and without
-``block_write``, and its six survivors are described in section 7.1.
-``signoff run --only bench,mutants`` takes 4 to 5 minutes, of which the
-bench takes 30 s.
+``block_write``, and its six survivors (two over all modules, four in
+control logic) are described in section 7.1. ``signoff run --only
+bench,mutants`` takes 4 to 5 minutes, of which the bench takes 30 s.
+
+The first sign-off run with ``main_reset`` and ``port_reset`` added and
+the ``marks`` runs merged, on the same RTL, took no count, because the
+mutant check needs every run to pass without a mutant and ``main_reset``
+then failed on the RTL (section 2.3.1). With the corrected check the same
+six mutants survive, and the mutant check took 692 s.
 
 7.1 Surviving mutants
 ---------------------
 
-The mutants below survived a draw, and no test at the ports can catch
-them, for the reasons given. They stay listed as survivors.
+The loop copies ``KP`` and ``KI`` from ``LOOP_GAIN`` into the registers of
+each mode only in its start state, at the first strobe of a block, while the
+register file takes a write at once. That copy is what makes a write take
+effect at the next block. Each survivor of the latest draw was applied by
+hand to a copy of the RTL and played with all twelve runs, and so were the
+four forms of that copy which take the register in every cycle. For the
+survivors only ``+test=main_reset`` failed, with the same three errors as the
+RTL gave before the correction of section 2.3.1, so no run catches them, for
+the reasons given below.
+The number in brackets is the mutant's number in the sign-off output.
 
-- ``delay_tracking_loop``, bit 0 of ``w2_scaled`` stuck at 1 in the test
-  ``w2_scaled != 0``. The test only selects the rounding offset of the error
-  product. When ``w2_scaled`` is zero the product is zero, and both offsets
-  (127 and 128) round it to zero.
-- ``delay_tracking_loop``, bit 13 of ``common_step`` inverted in the sum of
-  ``delay_step0``. Only bits 9 to 0 of a delay step reach the fraction and
-  the sample count of a path, and bits 23 to 8 of ``delay0`` drive nothing,
-  so a change in bit 13 reaches no output.
-- ``estimate_solver``, ``numerator_negative`` not reset. It is written at
-  every solve start before it is used. One run proved it equivalent, and
-  another, on a loaded machine, ran out of time.
-- ``gain_interpolator``, polarity of the saturation in the combiner's
-  instance. For Alamouti blocks 0 to 799 the accumulator lies between the
-  two estimates, so the rounded gain never leaves 16 bits, and the combiner
-  does not advance past block 799.
-- ``trellis_detector``, ``expected_issue`` not reset. It is a shift register
-  of ``first_of_block``, which is low during a reset of the specified width,
-  so it is empty after four cycles. A stale bit would only write an expected
-  value that is written again before it is used.
-- ``trellis_detector``, ``sample_odd`` not reset. Every block starts with
-  ``block_start``, which clears it before the block's first combined
-  sample.
-- ``frame_sequencer``, ``sequence_stop`` stuck at 0 in the clear of
-  ``estimating``. A stop comes 6,665 samples after a placed mark, while the
-  placed mark's estimate is complete within 1,200 cycles of its position
-  255, so ``estimating`` is already low at every stop.
-- ``estimate_solver``, ``solving`` held at 1 after the solve. The extra
-  ``done`` cycles come while the estimator is no longer in its solve state,
-  which alone passes ``done`` on, and the next start clears them.
-- ``pilot_estimator``, the position test of ``position_reached`` inverted.
-  The first pass then starts at the mark instead of position 165, and the
-  buffer holds each read until its sample is written, so only the timing of
-  the pass changes, not its sums.
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
 
-The draw on commit fead2bf left one further survivor in control logic.
-
-- ``pilot_estimator``, the start test ``written_position >= START_POSITION``
-  inverted. As for ``position_reached`` above, only the timing of the first
-  pass changes, since the buffer holds each read until its sample is
-  written.
-
-Two survivors were not fully analysed. The combiner's ``emit_parity``
-toggled at every sample feeds the trellis the amplitude of the previous
-Alamouti block in odd blocks. A trial case at 1.8 dB with a 10 dB fade
-across each frame did not catch it and was not kept. ``phase2`` stuck at 1
-in the enable of the interpolator's product clock gate adds loads in the
-strobe cycle, which may be overwritten before use.
+   * - Mutant
+     - Caught by, or the reason no port shows it
+   * - ``delay_tracking_loop``, ``start`` stuck at 1 in the load of ``kp``
+       or ``ki``, common or differential mode (90 and earlier draws)
+     - ``+test=block_write +case=gain_change``. The four hand copies fail
+       with their first wrong byte at byte 34 (common ``KP``) or byte 39 (the
+       other three) of the first block.
+   * - ``estimate_solver``, ``numerator_negative`` never reset (3)
+     - It is cleared in the denominator state, which every solve passes
+       before the delay is formed, and the fraction state machine is itself
+       reset, so a value left from before a reset is never used. One earlier
+       proof found it equivalent, and later ones ran out of time.
+   * - ``delay_interpolator`` of path 0, ``phase2`` stuck at 1 in the enable
+       of ``product_gate`` (10)
+     - The coefficient registers then also load in every cycle outside the
+       two phases. The phase-1 select is low there, so they load the Q
+       coefficients of taps that change only at a strobe, and at a strobe
+       the taps and these registers load together. Every extra load writes
+       the value already held, so the fault only costs power.
+   * - ``trellis_detector``, ``sample_odd`` never reset (92)
+     - ``block_start`` clears it. No combined sample comes between a reset
+       and the next block start, because the valid chain from the loop
+       through the interpolators to the combiner starts only in the loop's
+       fill state after a block start.
+   * - ``frame_sequencer``, ``sequence_stop`` stuck at 0 in the clear of
+       ``estimating`` (93)
+     - A stop comes 6,665 samples after a placed mark. The placed mark's
+       estimate is complete once 262 positions are written and the solver
+       has run, within 1,200 cycles, so ``estimating`` is already low at
+       every stop.
+   * - ``estimate_solver``, ``solving`` held at 1 after the solve (105)
+     - The extra ``done`` cycles come after the estimator has left its
+       solve state, and ``pilot_estimator`` passes ``done`` on only in that
+       state. The next start clears ``solving``, ``done`` and both finished
+       flags before a new solve can end.
+   * - ``pilot_estimator``, the test ``written_position >= START_POSITION``
+       inverted in ``position_reached`` (109, and the start test of an
+       earlier draw)
+     - The first pass starts at the mark instead of position 165. The
+       buffer holds each read until its sample is written, so the sums are
+       unchanged and only ``est_valid`` moves, 2 to 3 cycles earlier in the
+       workload run (953 and 955 cycles after position 255 against 955 and
+       958). ``doc/interface.rst`` bounds that latency at 1,200 cycles and
+       does not fix it.
+   * - ``delay_tracking_loop``, bit 0 of ``w2_scaled`` stuck at 1 in the
+       test ``w2_scaled != 0`` (earlier draw)
+     - The test only selects the rounding offset of the error product. When
+       ``w2_scaled`` is zero the product is zero, and both offsets (127 and
+       128) round it to zero.
+   * - ``delay_tracking_loop``, bit 13 of ``common_step`` inverted in the
+       sum of ``delay_step0`` (earlier draw)
+     - Only bits 9 to 0 of a delay step reach the fraction and the sample
+       count of a path, and bits 23 to 8 of ``delay0`` drive nothing.
+   * - ``gain_interpolator`` of the combiner, polarity of the saturation
+       (earlier draw)
+     - For Alamouti blocks 0 to 799 the accumulator lies between the two
+       estimates, so the rounded gain never leaves 16 bits, and the combiner
+       does not advance past block 799.
+   * - ``trellis_detector``, ``expected_issue`` never reset (earlier draw)
+     - It is a shift register of ``first_of_block``, which is low during a
+       reset of the specified width, so it is empty after four cycles. A
+       stale bit would only write an expected value that is written again
+       before it is used.
+   * - ``alamouti_combiner``, ``emit_parity`` toggled at every sample
+       (earlier draw)
+     - Not fully analysed. It feeds the trellis the amplitude of the
+       previous Alamouti block in odd blocks. A trial case at 1.8 dB with a
+       10 dB fade across each frame did not catch it and was not kept.
 
 8 Layout Checks
 ===============

@@ -545,8 +545,9 @@ module stc_detector_tb;
   // Register port
   // ==========================================================================
 
-  localparam int ACK_MINIMUM = 6;
-  localparam int ACK_MAXIMUM = 12;
+  localparam int ACK_MINIMUM     = 6;
+  localparam int ACK_MAXIMUM     = 8;
+  localparam int RELEASE_MAXIMUM = 5;
 
   int ack_fastest = 1000;
   int ack_slowest = 0;
@@ -554,9 +555,9 @@ module stc_detector_tb;
   // Four-phase access, driven and sampled on falling edges. The request
   // rises at the next falling edge of reg_clk, or at once when now is set.
   // wait_limit is the longest wait for reg_ack in reg_clk cycles. The 6 to
-  // 12 cycle rule is checked when check_time is set, counted as for a
+  // 8 cycle rule is checked when check_time is set, counted as for a
   // requester that raises reg_req just after a rising edge, from that edge to
-  // the edge that raises reg_ack.
+  // the edge that raises reg_ack. The release is counted the same way.
   task automatic register_access(input logic write, input logic [15:0] address,
                                  input logic [31:0] data, output logic [31:0] read_data,
                                  input int wait_limit = ACK_MAXIMUM + 4,
@@ -600,6 +601,9 @@ module stc_detector_tb;
     while (reg_ack !== 1'b0 && reg_cycle - request_cycle <= 64);
     if (reg_ack !== 1'b0)
       report_error($sformatf("reg_ack still high 64 cycles after reg_req fell, address %04h", address));
+    else if (reg_cycle - request_cycle > longint'(RELEASE_MAXIMUM))
+      report_error($sformatf("reg_ack fell %0d reg_clk cycles after reg_req, address %04h",
+                             reg_cycle - request_cycle, address));
   endtask
 
   task automatic register_write(input logic [15:0] address, input logic [31:0] data);
@@ -1079,18 +1083,20 @@ module stc_detector_tb;
   // ==========================================================================
 
   // Starts an access and cuts it with rst_n after hold_cycles reg_clk cycles
-  // of the request. The request stays up until it is acknowledged. When no
-  // acknowledge comes within 60 cycles the reset is released, and the
-  // acknowledge is awaited after it.
+  // of the request. The request stays up until it is acknowledged, which
+  // must come within the normal access time. When no acknowledge comes
+  // within 60 cycles the reset is released, so that the run can go on.
   task automatic cut_by_main_reset(input logic write, input logic [15:0] address,
                                    input logic [31:0] data, input int hold_cycles,
                                    output logic [31:0] read_data, output bit released);
     longint request_cycle;
+    longint raise_cycle;
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
     @(negedge reg_clk);
     reg_req = 1'b1;
+    raise_cycle = reg_cycle;
     repeat (hold_cycles) @(negedge reg_clk);
     #(reg_period_ns * 0.35);
     rst_n = 1'b0;
@@ -1101,8 +1107,11 @@ module stc_detector_tb;
     request_cycle = reg_cycle;
     while (reg_ack !== 1'b1 && reg_cycle - request_cycle < 60)
       @(negedge reg_clk);
+    if (reg_ack === 1'b1 && reg_cycle - raise_cycle > longint'(ACK_MAXIMUM))
+      report_error($sformatf("access cut by rst_n acknowledged after %0d reg_clk cycles",
+                             reg_cycle - raise_cycle));
     if (reg_ack !== 1'b1) begin
-      $display("note: the access cut by rst_n is acknowledged after the reset");
+      report_error("access cut by rst_n not acknowledged during the reset");
       release_main_reset_idle(1'b1);
       released = 1'b1;
       while (reg_ack !== 1'b1 && reg_cycle - request_cycle < 200)
@@ -1134,7 +1143,7 @@ module stc_detector_tb;
     reg_rst_n = 1'b1;
   endtask
 
-  // Reads in the first reg_clk cycle after a reset, so the 6 to 12 cycle
+  // Reads in the first reg_clk cycle after a reset, so the 6 to 8 cycle
   // rule is not applied. With now set the request rises with the call.
   task automatic register_read_first(input logic [15:0] address, output logic [31:0] data,
                                      input bit now);
@@ -1286,6 +1295,501 @@ module stc_detector_tb;
   endtask
 
   // ==========================================================================
+  // Register traffic across resets
+  // ==========================================================================
+
+  localparam int  TRAFFIC_WAIT   = 400;
+  localparam int  RESET_RECORDS  = 64;
+  localparam real WINDOW_PERIODS = 2.0;
+
+  int     main_reset_falls = 0;
+  bit     main_released = 1'b0;
+  int     release_probes = 0;
+  bit     traffic_stop = 1'b0;
+  int     traffic_accesses = 0;
+  int     traffic_cut = 0;
+  int     traffic_waited = 0;
+  int     window_on_time = 0;
+  int     window_waited = 0;
+
+  // Reset history, by number of the fall
+  real    reset_fall_time [RESET_RECORDS];
+  longint reset_release_cycle [RESET_RECORDS];
+
+  always @(negedge rst_n) begin
+    main_reset_falls++;
+    reset_fall_time[main_reset_falls % RESET_RECORDS] = $realtime;
+    reset_release_cycle[main_reset_falls % RESET_RECORDS] = -1;
+  end
+
+  always @(posedge rst_n)
+    reset_release_cycle[main_reset_falls % RESET_RECORDS] = reg_cycle;
+
+  // Last timed access
+  real    access_sample_time = 0.0;
+  longint access_ack_cycle = 0;
+  bit     ack_rose_in_reset = 1'b0;
+
+  always @(posedge reg_ack)
+    ack_rose_in_reset = !rst_n;
+
+  // One access that returns its acknowledge time for the caller to judge.
+  // The request is sampled at the first rising edge of reg_clk after it
+  // rises, and the state of rst_n at that edge decides whether the request
+  // was made in reset. The sample time, the acknowledge cycle and whether
+  // reg_ack rose with rst_n low are left in the variables above.
+  task automatic timed_access(input logic write, input logic [15:0] address,
+                              input logic [31:0] data, output logic [31:0] read_data,
+                              output int ack_cycles, output int release_cycles,
+                              output bit sampled_in_reset, output int falls_at_sample,
+                              output int falls_at_ack, input bit now);
+    longint request_cycle;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    if (!now)
+      @(negedge reg_clk);
+    reg_req = 1'b1;
+    request_cycle = reg_cycle;
+    read_data = 32'd0;
+    ack_cycles = 0;
+    release_cycles = 0;
+    ack_rose_in_reset = 1'b0;
+
+    @(posedge reg_clk);
+    access_sample_time = $realtime;
+    sampled_in_reset = !rst_n;
+    falls_at_sample = main_reset_falls;
+
+    // Acknowledge
+    do begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1 && sampled_in_reset && !rst_n)
+        report_error($sformatf("reg_ack while rst_n is low for a request made in reset, address %04h",
+                               address));
+    end while (reg_ack !== 1'b1 && reg_cycle - request_cycle <= longint'(TRAFFIC_WAIT));
+    falls_at_ack = main_reset_falls;
+    if (reg_ack !== 1'b1) begin
+      report_error($sformatf("no reg_ack within %0d cycles, address %04h", TRAFFIC_WAIT, address));
+      reg_req = 1'b0;
+      ack_cycles = -1;
+      return;
+    end
+    ack_cycles = int'(reg_cycle - request_cycle);
+    access_ack_cycle = reg_cycle;
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+
+    // Release
+    request_cycle = reg_cycle;
+    do
+      @(negedge reg_clk);
+    while (reg_ack !== 1'b0 && reg_cycle - request_cycle <= 64);
+    release_cycles = int'(reg_cycle - request_cycle);
+    if (reg_ack !== 1'b0)
+      report_error($sformatf("reg_ack still high 64 cycles after reg_req fell, address %04h", address));
+    else if (release_cycles > RELEASE_MAXIMUM)
+      report_error($sformatf("reg_ack fell %0d reg_clk cycles after reg_req, address %04h",
+                             release_cycles, address));
+  endtask
+
+  // ==========================================================================
+  // Test: main reset in register traffic
+  // ==========================================================================
+
+  localparam int MAIN_RESET_TRIALS = 13;
+
+  // Cut points in samples of the case (an entry of -n stands for n samples
+  // after the third mark), rst_n fall after the chosen request in reg_clk
+  // cycles, reset length in clk cycles (at least 3.5 with the release phase)
+  // and release phase in clk periods after a rising edge. The request is
+  // sampled half a reg_clk cycle after it rises. The last cut samples its
+  // request 18 ns before rst_n falls, just before the two clk periods in
+  // which a request may wait for the end of the reset.
+  localparam int  MAIN_CUT_SAMPLE [MAIN_RESET_TRIALS] = '{230, -300, 100, 400, 575, 7356,
+                                                        1, 3000, 8, 576, 260, 165, 30};
+  localparam real MAIN_CUT_OFFSET [MAIN_RESET_TRIALS] = '{0.3, 0.62, 0.8, 1.05, 1.3, 1.7,
+                                                        2.2, 3.1, 4.4, 5.6, 7.2, 10.4, 1.4};
+  localparam int  MAIN_HOLD [MAIN_RESET_TRIALS]       = '{70, 60, 40, 100, 45, 80,
+                                                        4, 25, 4, 50, 10, 30, 12};
+  localparam real MAIN_RELEASE [MAIN_RESET_TRIALS]    = '{0.5, 0.98, 0.1, 0.7, 0.3, 0.9,
+                                                        0.02, 0.55, 0.8, 0.2, 0.65, 0.4, 0.45};
+
+  // Releases rst_n at a chosen phase while valids with a mark go on. They
+  // are driven for the first and second rising edges after the release, and
+  // a sample driven at the next falling edge is taken at the third.
+  task automatic release_main_reset_at(input real phase);
+    @(posedge clk);
+    #(clk_period_ns * phase);
+    rst_n = 1'b1;
+    stream_abort = 1'b0;
+    main_released = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.1);
+    junk_enable = 1'b0;
+    @(negedge clk);
+    drive_junk();
+  endtask
+
+  // Reads STATUS and OVERRUN_COUNT a few samples after a main reset. The
+  // stream's first sample is a mark, so the sequence must run, no block may
+  // be detected, and the valids at the first two edges must not be counted.
+  // A reset that falls during the probe voids it.
+  task automatic probe_after_main_reset();
+    logic [31:0] status;
+    logic [31:0] overruns;
+    int          ack_cycles;
+    int          release_cycles;
+    bit          sampled_in_reset;
+    int          falls_at_sample;
+    int          falls_at_ack;
+    int          falls_at_release;
+
+    falls_at_release = main_reset_falls;
+    timed_access(1'b0, STATUS_ADDRESS, 32'd0, status, ack_cycles, release_cycles,
+                 sampled_in_reset, falls_at_sample, falls_at_ack, 1'b0);
+    timed_access(1'b0, COUNTER_ADDRESS + 16'(OVERRUN_COUNT), 32'd0, overruns, ack_cycles,
+                 release_cycles, sampled_in_reset, falls_at_sample, falls_at_ack, 1'b0);
+    if (main_reset_falls != falls_at_release || !rst_n)
+      return;
+    release_probes++;
+    if (status[0] !== 1'b1 || status[2] !== 1'b0)
+      report_error($sformatf("STATUS %08h after rst_n, expected the sequence running and no block", status));
+    if (overruns !== 32'd0)
+      report_error($sformatf("OVERRUN_COUNT %0d after rst_n, expected 0", overruns));
+  endtask
+
+  // Acknowledge of the last timed access in reg_clk cycles, counted from
+  // the rising edge of reg_clk after which rst_n rose for the given fall.
+  // It is negative when that reset had not been released.
+  function automatic int cycles_after_release(input int fall);
+    longint release_cycle;
+    release_cycle = reset_release_cycle[fall % RESET_RECORDS];
+    if (release_cycle < 0)
+      return -1;
+    return int'(access_ack_cycle - release_cycle);
+  endfunction
+
+  // Back-to-back accesses (write SCRATCH, read SCRATCH, read ID) while the
+  // main resets come and go. The set of values that SCRATCH may hold is kept
+  // in two entries.
+  task automatic traffic_beside_main_reset();
+    logic [31:0] options [2];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic        write;
+    logic [15:0] address;
+    int          ack_cycles;
+    int          release_cycles;
+    bit          sampled_in_reset;
+    int          falls_at_sample;
+    int          falls_at_ack;
+    int          falls_after_last;
+    int          index;
+    int          after_release;
+    real         lead;
+    bit          on_time;
+    bit          waited;
+
+    options = '{32'd0, 32'd0};
+    falls_after_last = main_reset_falls;
+    index = 0;
+    while (!traffic_stop) begin
+      if (main_released) begin
+        main_released = 1'b0;
+        probe_after_main_reset();
+      end
+
+      write = index % 3 == 0;
+      address = (index % 3 == 2) ? ID_ADDRESS : SCRATCH_ADDRESS;
+      data = {8'h5C, 24'(index)};
+      timed_access(write, address, data, value, ack_cycles, release_cycles,
+                   sampled_in_reset, falls_at_sample, falls_at_ack, 1'b0);
+      traffic_accesses++;
+      index++;
+      if (ack_cycles < 0)
+        continue;
+
+      // A reset between two accesses clears SCRATCH
+      if (falls_at_sample != falls_after_last)
+        options = '{32'd0, 32'd0};
+
+      on_time = ack_cycles >= ACK_MINIMUM && ack_cycles <= ACK_MAXIMUM;
+      after_release = cycles_after_release(falls_at_ack);
+      waited = !ack_rose_in_reset && after_release >= 0 && after_release <= ACK_MAXIMUM;
+
+      // Time from the sample to the next fall of rst_n
+      lead = 0.0;
+      if (!sampled_in_reset && falls_at_ack != falls_at_sample)
+        lead = reset_fall_time[(falls_at_sample + 1) % RESET_RECORDS] - access_sample_time;
+
+      if (sampled_in_reset) begin
+        traffic_waited++;
+        $display("access to %04h made in reset: reg_ack %0d cycles after the release", address, after_release);
+        if (!waited)
+          report_error($sformatf("access to %04h made in reset acknowledged %0d cycles after the release",
+                                 address, after_release));
+        if (write)
+          options = '{data, data};
+        else if (address == SCRATCH_ADDRESS && value !== options[0] && value !== options[1])
+          report_error($sformatf("SCRATCH reads %08h for a read made in reset, expected %08h or %08h",
+                                 value, options[0], options[1]));
+      end else if (falls_at_ack != falls_at_sample && lead < WINDOW_PERIODS * clk_period_ns && !on_time) begin
+        window_waited++;
+        $display("access to %04h sampled %0.1f ns before rst_n fell: reg_ack %0d cycles after the release",
+                 address, lead, after_release);
+        if (!waited)
+          report_error($sformatf("access to %04h sampled %0.1f ns before rst_n fell: reg_ack after %0d, %s",
+                                 address, lead, ack_cycles,
+                                 ack_rose_in_reset ? "with rst_n low" : "too late after the release"));
+        if (write)
+          options = '{data, data};
+        else if (address == ID_ADDRESS && value !== ID_VALUE)
+          report_error($sformatf("ID reads %08h for a read held over rst_n", value));
+        else if (address == SCRATCH_ADDRESS && value !== 32'd0)
+          report_error($sformatf("SCRATCH reads %08h for a read held over rst_n, expected 0", value));
+      end else if (falls_at_ack != falls_at_sample) begin
+        if (lead < WINDOW_PERIODS * clk_period_ns)
+          window_on_time++;
+        else
+          traffic_cut++;
+        $display("access to %04h sampled %0.1f ns before rst_n fell: reg_ack after %0d cycles",
+                 address, lead, ack_cycles);
+        if (!on_time)
+          report_error($sformatf("access to %04h sampled %0.1f ns before rst_n fell: reg_ack after %0d cycles",
+                                 address, lead, ack_cycles));
+        if (write) begin
+          options = '{32'd0, data};
+        end else begin
+          if (address == ID_ADDRESS && value !== ID_VALUE)
+            report_error($sformatf("ID read cut by rst_n returns %08h", value));
+          if (address == SCRATCH_ADDRESS && value !== options[0] && value !== options[1] && value !== 32'd0)
+            report_error($sformatf("SCRATCH read cut by rst_n returns %08h, expected %08h, %08h or 0",
+                                   value, options[0], options[1]));
+          options = '{32'd0, 32'd0};
+        end
+      end else begin
+        if (ack_cycles < ACK_MINIMUM || ack_cycles > ACK_MAXIMUM)
+          report_error($sformatf("reg_ack after %0d reg_clk cycles, address %04h", ack_cycles, address));
+        if (write)
+          options = '{data, data};
+        else if (address == ID_ADDRESS && value !== ID_VALUE)
+          report_error($sformatf("ID reads %08h beside main resets", value));
+        else if (address == SCRATCH_ADDRESS && value !== options[0] && value !== options[1])
+          report_error($sformatf("SCRATCH reads %08h beside main resets, expected %08h or %08h",
+                                 value, options[0], options[1]));
+      end
+      falls_after_last = falls_at_ack;
+    end
+  endtask
+
+  // Waits for a write or a read of SCRATCH to be requested.
+  task automatic wait_for_request(input logic write);
+    do
+      @(posedge reg_req);
+    while (reg_we !== write || reg_addr !== SCRATCH_ADDRESS);
+  endtask
+
+  task automatic test_main_reset();
+    int cut_sample;
+
+    idle_junk = 1'b1;
+    reset_both();
+    load_case("workload");
+    arm_watchdog(longint'(sample_count) * 8 + 400000);
+    repeat (4) @(negedge clk);
+    release_main_reset_idle(1'b1);
+
+    // Coefficients away from their reset values. The first cut comes before
+    // any byte, so every byte checked is detected with the reset values.
+    register_write(LOOP_GAIN_ADDRESS, 32'h0000_0305);
+    register_write(TRELLIS_C0_ADDRESS, 32'd0);
+    register_write(TRELLIS_C1_ADDRESS, 32'd0);
+
+    traffic_stop = 1'b0;
+    fork
+      traffic_beside_main_reset();
+      begin
+        for (int trial = 0; trial < MAIN_RESET_TRIALS; trial++) begin
+          cut_sample = MAIN_CUT_SAMPLE[trial];
+          if (cut_sample < 0 && mark_count >= 3 && mark_count <= MARK_CAPACITY)
+            cut_sample = mark_sample[2] - cut_sample;
+          else if (cut_sample < 0)
+            cut_sample = sample_count / 2;
+          frame_start = 0;
+          fork
+            stream_samples(0, sample_count);
+            begin
+              wait (stream_position >= cut_sample);
+              wait_for_request(trial % 2 == 0);
+              #(reg_period_ns * MAIN_CUT_OFFSET[trial]);
+              rst_n = 1'b0;
+              stream_abort = 1'b1;
+              junk_enable = 1'b1;
+            end
+          join
+          $display("rst_n %0d after %0d samples and %0.2f reg_clk cycles of a request, %0d bytes and %0d words sent",
+                   trial, cut_sample, MAIN_CUT_OFFSET[trial], bytes_before_reset, estimate_words_before_reset);
+          repeat (MAIN_HOLD[trial]) @(negedge clk);
+          release_main_reset_at(MAIN_RELEASE[trial]);
+        end
+        stream_samples(0, sample_count);
+        drain_case();
+        traffic_stop = 1'b1;
+      end
+    join
+    check_counters(0);
+    $display("main resets: %0d accesses, %0d cut by rst_n, %0d made in reset, %0d probes after a release",
+             traffic_accesses, traffic_cut, traffic_waited, release_probes);
+    $display("main resets: %0d accesses sampled less than %0.2f ns before rst_n fell, %0d on time, %0d held",
+             window_on_time + window_waited, WINDOW_PERIODS * clk_period_ns, window_on_time, window_waited);
+    if (traffic_cut == 0 || traffic_waited == 0 || window_on_time + window_waited == 0 ||
+        release_probes < MAIN_RESET_TRIALS / 2)
+      report_error("main resets: too few accesses cut, made in reset, in the window or probing a release");
+  endtask
+
+  // ==========================================================================
+  // Test: port reset while samples stream
+  // ==========================================================================
+
+  localparam int PORT_RESET_TRIALS = 16;
+
+  // Port reset fall after the request in reg_clk cycles, its length in whole
+  // reg_clk cycles, and the release phase in reg_clk periods after a falling
+  // edge. The first request after the release rises with it.
+  localparam real PORT_CUT_OFFSET [PORT_RESET_TRIALS] = '{0.3, 0.62, 1.1, 1.7, 2.4, 3.3, 4.2, 5.1,
+                                                        5.8, 6.3, 6.8, 7.4, 8.6, 9.9, 0.95, 3.9};
+  localparam int  PORT_HOLD [PORT_RESET_TRIALS]       = '{3, 4, 6, 3, 5, 3, 8, 3,
+                                                        4, 3, 6, 3, 5, 3, 3, 4};
+  localparam real PORT_RELEASE [PORT_RESET_TRIALS]    = '{0.0, 0.3, 0.45, 0.1, 0.0, 0.2, 0.49, 0.35,
+                                                        0.0, 0.4, 0.15, 0.25, 0.0, 0.45, 0.05, 0.3};
+
+  // Raises a request and asserts reg_rst_n offset cycles later. A requester
+  // that sees reg_ack first lowers reg_req as usual, so the reset may also
+  // come in the release of the handshake. The request falls with the reset.
+  task automatic port_reset_cut(input logic write, input logic [15:0] address,
+                                input logic [31:0] data, input real offset,
+                                output bit acknowledged);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    acknowledged = 1'b0;
+    fork
+      begin
+        #(reg_period_ns * offset);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+      end
+    join_none
+    while (reg_rst_n) begin
+      @(negedge reg_clk or negedge reg_rst_n);
+      if (reg_rst_n && reg_ack === 1'b1 && reg_req) begin
+        acknowledged = 1'b1;
+        reg_req = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic port_resets_beside_stream();
+    logic [31:0] scratch;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] last_count [COUNTERS];
+    logic [15:0] address;
+    logic        write;
+    bit          acknowledged;
+    string       outcome;
+    int          ack_cycles;
+    int          release_cycles;
+    bit          sampled_in_reset;
+    int          falls_at_sample;
+    int          falls_at_ack;
+
+    foreach (last_count[index])
+      last_count[index] = 32'd0;
+    wait (stream_position > 0);
+    scratch = 32'h3C3C_5AA5;
+    register_write(SCRATCH_ADDRESS, scratch);
+
+    for (int trial = 0; trial < PORT_RESET_TRIALS; trial++) begin
+      wait (stream_done || stream_position >= (trial + 1) * sample_count / (PORT_RESET_TRIALS + 1));
+      if (stream_done) begin
+        report_error($sformatf("port resets: stream ended before trial %0d", trial));
+        return;
+      end
+
+      // Cut a write of the complement, a read of SCRATCH or a counter read
+      write = trial % 4 == 0 || trial % 4 == 2;
+      address = (trial % 4 == 3) ? COUNTER_ADDRESS + 16'(trial % COUNTERS) : SCRATCH_ADDRESS;
+      data = ~scratch;
+      port_reset_cut(write, address, data, PORT_CUT_OFFSET[trial], acknowledged);
+      repeat (PORT_HOLD[trial] + 1) @(negedge reg_clk);
+      #(reg_period_ns * PORT_RELEASE[trial]);
+      reg_rst_n = 1'b1;
+
+      // First access, in the first reg_clk cycle after the release
+      if (write) begin
+        timed_access(1'b0, SCRATCH_ADDRESS, 32'd0, value, ack_cycles, release_cycles,
+                     sampled_in_reset, falls_at_sample, falls_at_ack, 1'b1);
+        if (acknowledged ? value !== data : (value !== scratch && value !== data))
+          report_error($sformatf("SCRATCH reads %08h after reg_rst_n cut a write of %08h over %08h",
+                                 value, data, scratch));
+        scratch = value;
+      end else begin
+        data = {8'hA5, 24'(trial)};
+        timed_access(1'b1, SCRATCH_ADDRESS, data, value, ack_cycles, release_cycles,
+                     sampled_in_reset, falls_at_sample, falls_at_ack, 1'b1);
+        register_expect(SCRATCH_ADDRESS, data, "SCRATCH written in the first cycle after reg_rst_n");
+        scratch = data;
+      end
+      if (ack_cycles >= 0 && (ack_cycles < ACK_MINIMUM || ack_cycles > ACK_MAXIMUM))
+        report_error($sformatf("first access after reg_rst_n acknowledged after %0d reg_clk cycles",
+                               ack_cycles));
+      outcome = acknowledged ? "acknowledged before the reset" : "cut";
+      if (write)
+        outcome = {outcome, (scratch == data) ? ", written" : ", not written"};
+      $display("reg_rst_n %0d at sample %0d, %0.2f cycles after the request, %s: first access after %0d cycles",
+               trial, stream_position, PORT_CUT_OFFSET[trial], outcome, ack_cycles);
+
+      // Registers keep their values
+      register_expect(LOOP_GAIN_ADDRESS, setting_values[0][31:0], "LOOP_GAIN after reg_rst_n");
+      register_expect(TRELLIS_C0_ADDRESS, setting_values[1][31:0], "TRELLIS_C0 after reg_rst_n");
+      register_expect(TRELLIS_C1_ADDRESS, setting_values[2][31:0], "TRELLIS_C1 after reg_rst_n");
+      register_expect(SCRATCH_ADDRESS, scratch, "SCRATCH read again after reg_rst_n");
+      for (int index = 0; index < COUNTERS; index++) begin
+        register_read(COUNTER_ADDRESS + 16'(index), value);
+        if (value < last_count[index] || value > counter_values[index][31:0])
+          report_error($sformatf("%s reads %0d after reg_rst_n, last %0d, final %0d",
+                                 counter_names[index], value, last_count[index],
+                                 counter_values[index][31:0]));
+        last_count[index] = value;
+      end
+    end
+  endtask
+
+  // The case must carry settings.hex, whose values the port resets must not
+  // disturb, in the registers or in the bytes.
+  task automatic test_port_reset();
+    string names [$];
+    settings_enable = 1'b1;
+    idle_junk = 1'b1;
+    case_list(names);
+    reset_both();
+    foreach (names[index]) begin
+      stream_done = 1'b0;
+      fork
+        begin
+          play_case(names[index], 1'b1);
+          stream_done = 1'b1;
+        end
+        port_resets_beside_stream();
+      join
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1306,6 +1810,8 @@ module stc_detector_tb;
       "registers":   test_registers();
       "block_write": test_block_write();
       "resets":      test_resets();
+      "main_reset":  test_main_reset();
+      "port_reset":  test_port_reset();
       default:       report_error({"unknown test ", test});
     endcase
     $display("reg_ack came %0d to %0d reg_clk cycles after reg_req", ack_fastest, ack_slowest);
