@@ -532,12 +532,22 @@ module sample_buffer (
     assign mux_term[bank] = bank_capture[bank] & {{32{c_select_high[bank]}}, {32{c_select_low[bank]}}};
   end
 
-  always_comb begin
-    mux_data = {32'd0, c_bypass ? low_half : 32'd0};
-    for (int bank = 0; bank < BANKS; bank++) begin
-      mux_data = mux_data | mux_term[bank];
-    end
-  end
+  // Banks that face each other across a pin channel are ORed there first,
+  // and only these partial words leave the channels. The kept nets stop
+  // synthesis from mixing terms of different channels, which had drawn the
+  // mux across the SRAM rows into nets three times their estimated length.
+  (* keep *) logic [63:0] upper_west_data;
+  (* keep *) logic [63:0] upper_east_data;
+  (* keep *) logic [63:0] lower_west_data;
+  (* keep *) logic [63:0] lower_east_data;
+
+  assign upper_west_data = mux_term[0] | mux_term[2];
+  assign upper_east_data = mux_term[1] | mux_term[3];
+  assign lower_west_data = mux_term[4] | mux_term[6];
+  assign lower_east_data = mux_term[5];
+
+  assign mux_data = {32'd0, c_bypass ? low_half : 32'd0} | upper_west_data | upper_east_data
+                    | lower_west_data | lower_east_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
