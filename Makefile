@@ -46,8 +46,10 @@ $(BUILD_DIR)/%.sum: FORCE
 
 # The repair on the routed database reads the parasitics that sign-off
 # extracts from the final views of that database (make eco-parasitics).
-PRE_DIR := $(abspath build/flow_pre)
-export ECO_SPEF_DIR ?= $(abspath build/signoff_pre/parasitics)
+PRE_NAME     ?= flow_pre
+PRE_DIR      := $(abspath build/$(PRE_NAME))
+PRE_SIGNOFF  ?= build/signoff_pre
+export ECO_SPEF_DIR ?= $(abspath $(PRE_SIGNOFF)/parasitics)
 
 FLOW_SCRIPTS := flow/config.mk flow/common.tcl $(SDC_FILE) $(SHIFT_SDC)
 
@@ -68,10 +70,16 @@ $(BUILD_DIR)/gds.sum:       $(BUILD_DIR)/final.odb
 # SRAM views
 # ============================================================================
 
+# The SRAM's input slew limit is 0.595 ns at the slow corner but 0.476 ns at
+# typical and 0.38 ns at fast, and repair works at the slow corner. Fast
+# slews run at about 0.7 of slow ones on these nets, so the flow's copy of the
+# slow view holds the inputs to 0.45 ns.
 $(SRAM_VIEW_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(@D)
-	sed -e 's/max_capacitance *: *"6\.4e-14"/max_capacitance : 0.064/' $< > $@
+	sed -e 's/max_capacitance *: *"6\.4e-14"/max_capacitance : 0.064/' \
+	    -e 's/max_transition *: *"0\.5952" *;/max_transition : 0.45 ;/' $< > $@
 	grep -q "max_capacitance : 0.064" $@
+	if [[ $@ == *slow* ]]; then grep -q "max_transition : 0.45 ;" $@ && ! grep -q '"0.5952"' $@; fi
 
 # ============================================================================
 # Stages
@@ -121,7 +129,7 @@ endef
 # Sign-off's extraction of the routed database, for the repair
 eco-parasitics: $(BUILD_DIR)/route.odb
 	$(call round_views,$(PRE_DIR),$(BUILD_DIR)/route.odb)
-	signoff run signoff/stc_detector.toml -D flow=flow_pre --only parasitics --out build/signoff_pre
+	signoff run signoff/stc_detector.toml -D flow=$(PRE_NAME) --only parasitics --out $(PRE_SIGNOFF)
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl
@@ -189,6 +197,50 @@ signoff-early: $(BUILD_DIR)/place.odb
 ci-flow: place check-floorplan check-floorplan-fails check-outline check-outline-fails
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+
+# The level from RTL to GDS, the repair on the routed database included, then
+# the sign-off run, the project's own checks, the hand-off views with their
+# read-back and the power breakdown. Every one of these runs before the
+# target fails. Threads are pinned: NUM_CORES for the flow, SIGNOFF_JOBS
+# for the sign-off run.
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS_DIR ?= build/checks
+CLOCK_SPEFS    := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: signoff own-checks
+
+signoff:
+	$(MAKE) route
+	rm -rf $(PRE_SIGNOFF)
+	$(MAKE) eco-parasitics || true
+	for corner in $(foreach pair,$(CLOCK_SPEFS),$(word 2,$(subst :, ,$(pair)))); do \
+	    test $(PRE_SIGNOFF)/parasitics/$$corner.spef -nt $(BUILD_DIR)/route.odb; \
+	done
+	$(MAKE) gds
+	$(MAKE) runs/final.png
+	signoff run signoff/stc_detector.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) $(SIGNOFF_RECORD)
+	$(MAKE) own-checks
+
+own-checks:
+	mkdir -p $(OWN_CHECKS_DIR)
+	status=0; \
+	$(MAKE) scan-flush SCAN_ODB=$(BUILD_DIR)/final.odb SCAN_BUILD=$(OWN_CHECKS_DIR)/scan_flush || status=1; \
+	$(MAKE) fourstate FOURSTATE_BUILD=$(OWN_CHECKS_DIR)/fourstate || status=1; \
+	for pair in $(CLOCK_SPEFS); do \
+	    $(MAKE) check-clock CLOCK_CORNERS=$${pair%%:*} CLOCK_DB=$(BUILD_DIR)/final.odb \
+	        CLOCK_SPEF=$(abspath $(SIGNOFF_DIR))/parasitics/$${pair#*:}.spef CHECK_DIR=$(abspath $(OWN_CHECKS_DIR)) || status=1; \
+	done; \
+	$(MAKE) check-outline OUTLINE_DB=$(BUILD_DIR)/final.odb CHECK_DIR=$(abspath $(OWN_CHECKS_DIR)) || status=1; \
+	$(MAKE) views views-check SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) power-breakdown POWER_SIGNOFF_DIR=$(SIGNOFF_DIR) POWER_OUT_DIR=$(OWN_CHECKS_DIR)/power || status=1; \
+	if [ $$status -ne 0 ]; then echo "own checks: at least one failed"; else echo "own checks: all passed"; fi; \
+	exit $$status
+
+# ============================================================================
 # Model, four-state check and CI
 # ============================================================================
 
@@ -197,3 +249,5 @@ include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include ci.mk
 include scripts/checks.mk
+include views.mk
+include power.mk

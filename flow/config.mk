@@ -62,9 +62,12 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map +/choices/han-carlson.v
 # Floorplan
 # ============================================================================
 
-export CORE_UTILIZATION = 53
-export CORE_ASPECT      = 1.6
+# Outline fixed at RTL freeze: the frozen netlist's 1,130,106 um2 of cells
+# and the seven SRAMs at 53% of the core, 1.6:1
+export DIE_WIDTH        = 2602.4
+export DIE_HEIGHT       = 1626.5
 export CORE_MARGIN      = 10
+export FROZEN_CELL_AREA = 1130106
 export PLACE_SITE       = CoreSite
 
 export IO_PLACER_H = Metal3
@@ -80,3 +83,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export PLACE_TNS_END_PERCENT = 100
 export PLACE_MAX_UTILIZATION = 70
+
+# Setup margin of repair before routing. Paths outside the bank mux met
+# timing after the tree and missed by up to 0.25 ns on extracted parasitics.
+export SETUP_MARGIN = 0.3

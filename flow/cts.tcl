@@ -343,9 +343,9 @@ report_clock_arrivals
 # passes over nets under case analysis, so the case is lifted around it.
 source [file join [file dirname [info script]] repair.tcl]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
-repair_setup
+repair_setup $::env(SETUP_MARGIN)
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(PLACE_MAX_UTILIZATION)
 global_connect

@@ -154,12 +154,25 @@ foreach inst $reset_insts { $inst setDoNotTouch 1 }
 # a221oi_1 at 0.28 pF and a slew of 5.4 ns on global routes), which
 # repair_design mends. test_mode's case analysis is lifted around it.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] repair.tcl]
 repair_setup
 repair_timing -hold -hold_margin 0.05 -max_utilization $::env(PLACE_MAX_UTILIZATION)
+
+# Hold repair puts its buffer at the driver, and in the second full run one
+# such buffer drove 409 fF across a channel. The limits are repaired again.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+puts "After repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+foreach corner $::env(CORNERS) {
+    puts [format "Hold worst slack at %s: %.3f ns" $corner \
+        [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]]
+}
 foreach net $reset_nets { $net setDoNotTouch 0 }
 foreach inst $reset_insts { $inst setDoNotTouch 0 }
 

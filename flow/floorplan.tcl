@@ -50,27 +50,24 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set margin $::env(CORE_MARGIN)
-set aspect $::env(CORE_ASPECT)
-set target_core [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-
-# The die is exactly 1.6:1 and the core lies on whole rows and sites, which
-# holds only for some row counts. Take the smallest such core at or below the
-# target utilization.
-set rows [expr {int(ceil(sqrt($target_core / $aspect) / $row_height))}]
-while {1} {
-    set core_height [expr {$rows * $row_height}]
-    set die_height  [expr {$core_height + 2 * $margin}]
-    set die_width   [expr {$aspect * $die_height}]
-    set core_width  [expr {$die_width - 2 * $margin}]
-    set sites [expr {round($core_width / $site_width)}]
-    if {abs($sites * $site_width - $core_width) < 1e-6 && $core_width * $core_height >= $target_core} {
-        break
-    }
-    incr rows
+set die_width  $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set rows  [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    utl::error FLW 3 "The core of $core_width x $core_height um does not lie on whole rows and sites."
 }
-puts [format "Outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# The outline was fixed at RTL freeze from the frozen netlist's cells and the
+# SRAMs at the starting utilization, and no longer follows the netlist.
+set frozen_utilization [expr {100.0 * ($::env(FROZEN_CELL_AREA) + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, macros %.0f um2" \
+    $die_width $die_height $core_width $core_height $macro_area]
+puts [format "Utilization: frozen RTL %.2f%% (cells %.0f um2), this netlist %.2f%% (cells %.0f um2)" \
+    $frozen_utilization $::env(FROZEN_CELL_AREA) $utilization $cell_area]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -92,8 +89,10 @@ for {set index 0} {$index < $rows} {incr index} {
         HORIZONTAL $sites [$site getWidth]
 }
 
-# The starting cell area is kept, so that later checks can size the outline again.
-odb::dbDoubleProperty_create $block start_cell_area_um2 $cell_area
+# The frozen RTL's cell area is kept, so that later checks can size the
+# outline again, and this netlist's beside it.
+odb::dbDoubleProperty_create $block start_cell_area_um2 $::env(FROZEN_CELL_AREA)
+odb::dbDoubleProperty_create $block netlist_cell_area_um2 $cell_area
 odb::dbDoubleProperty_create $block start_macro_area_um2 $macro_area
 
 # ============================================================================

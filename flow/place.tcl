@@ -22,6 +22,37 @@ buffer_ports
 # scan flops included, leaves it unchanged.
 global_placement -routability_driven -timing_driven -keep_resize_below_overflow 0 \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Each bank's capture registers go beside the SRAM output pin that feeds
+# them, two rows into the pin channel. The placer pulled some toward the bank
+# mux, and in the second full run four of bank 3's stood 465 um from their
+# bank, where no clock leaf of that bank reached them within the slew limit.
+set capture_moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^buffer/bank_slice\\?\[\d\\?\]\.captured} [$inst getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin $iterm
+        }
+    }
+    if {$pin eq ""} {
+        utl::error FLW 13 "[$inst getName] is not fed by an SRAM output."
+    }
+    set sram_box [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found x y
+    set row [ord::microns_to_dbu 3.78]
+    if {$y - [$sram_box yMin] < [$sram_box yMax] - $y} {
+        set y [expr {[$sram_box yMin] - 3 * $row}]
+    } else {
+        set y [expr {[$sram_box yMax] + 2 * $row}]
+    }
+    set x [expr {$x - [[$inst getMaster] getWidth] / 2}]
+    $inst setLocation $x $y
+    incr capture_moved
+}
+puts "Capture registers placed beside their SRAM pins: $capture_moved"
 estimate_parasitics -placement
 
 # Scan chains are stitched here, by location, once the flops have places.
@@ -57,9 +88,10 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 # ============================================================================
 
 # The first pass leaves the slew limit of the SRAMs' A_REN pins broken, and a
-# second pass mends it.
-repair_design
-repair_design
+# second pass mends it. Repair keeps a fifth of each limit in hand, which
+# covers the step from placement estimates to extracted parasitics.
+repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_connect
 estimate_parasitics -placement
@@ -91,7 +123,7 @@ report_worst_slack -max -digits 3
 source [file join [file dirname [info script]] repair.tcl]
 set repair_rounds 2
 for {set round 1} {$round <= $repair_rounds} {incr round} {
-    repair_setup
+    repair_setup $::env(SETUP_MARGIN)
     estimate_parasitics -placement
     report_worst_slack -max -digits 3
     detailed_placement

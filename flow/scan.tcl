@@ -148,12 +148,46 @@ foreach {chain order} $chains {
 }
 
 # ============================================================================
+# Scan port buffers
+# ============================================================================
+
+# buffer_ports ran before the chains were stitched, when the scan inputs had
+# no load, and it skips inputs under case analysis. Each scan port gets its
+# own buffer beside its pin.
+proc only_buffer {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+    return [expr {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]}]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_* $name] && $name ne "test_mode"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [only_buffer $net]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set die [$block getDieArea]
+    set x [expr {min(max($x, [$die xMin] + 8000), [$die xMax] - 8000)}]
+    set y [expr {min(max($y, [$die yMin] + 16000), [$die yMax] - 16000)}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name [string map {[ _ ] {}} $name]_buffer
+    incr port_buffers
+}
+puts "Scan ports buffered here: $port_buffers"
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_connect
 detailed_placement
@@ -164,7 +198,7 @@ report_worst_slack -max -digits 3
 # fanout tree of repair_design misses it by over 3 ns. Setup repair sizes
 # that tree on the legal placement.
 source [file join [file dirname [info script]] repair.tcl]
-repair_setup
+repair_setup $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -53,8 +53,8 @@ if {$start_cells eq "NULL" || $start_macros eq "NULL"} {
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set utilization [expr {100.0 * ([$start_cells getValue] + [$start_macros getValue]) / $core_area}]
     puts [format "Starting utilization %.2f%%" $utilization]
-    if {$utilization > $::env(CORE_UTILIZATION) || $utilization < $::env(CORE_UTILIZATION) - 2.0} {
-        fail [format "starting utilization %.2f%% is not within 2 points below %s%%" $utilization $::env(CORE_UTILIZATION)]
+    if {$utilization > 53.0 || $utilization < 51.0} {
+        fail [format "starting utilization %.2f%% is not within 2 points below 53%%" $utilization]
     }
 }
 

@@ -30,12 +30,14 @@ proc um2 {value} {
 # Targets and flow settings
 # ============================================================================
 
-# Figures of the specification
+# Figures of the specification, and the outline fixed at RTL freeze
 set aspect      1.6
 set margin      10.0
 set utilization 53.0
+set die_width   2602.4
+set die_height  1626.5
 
-foreach {name value} [list CORE_ASPECT $aspect CORE_MARGIN $margin CORE_UTILIZATION $utilization] {
+foreach {name value} [list DIE_WIDTH $die_width DIE_HEIGHT $die_height CORE_MARGIN $margin] {
     if {$::env($name) != $value} {
         fail "flow setting $name is $::env($name), expected $value"
     }
@@ -62,6 +64,10 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set margin_dbu [ord::microns_to_dbu $margin]
 puts [format "Die  %.3f x %.3f um at (%.3f, %.3f)" [um [$die dx]] [um [$die dy]] [um [$die xMin]] [um [$die yMin]]]
+if {[$die dx] != [ord::microns_to_dbu $die_width] || [$die dy] != [ord::microns_to_dbu $die_height]} {
+    fail [format "die %.3f x %.3f um is not the frozen outline of %.1f x %.1f um" \
+        [um [$die dx]] [um [$die dy]] $die_width $die_height]
+}
 puts [format "Core %.3f x %.3f um at (%.3f, %.3f)" [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]]]
 
 # The ratio is compared in whole database units.
@@ -192,7 +198,7 @@ while {$smaller_rows > 0} {
 
 puts ""
 puts "Starting utilization"
-puts [format "  %-28s %12.0f um2" "Cells at floorplan" [$start_cells getValue]]
+puts [format "  %-28s %12.0f um2" "Cells of the frozen RTL" [$start_cells getValue]]
 puts [format "  %-28s %12.0f um2" "SRAMs" [$start_macros getValue]]
 puts [format "  %-28s %12.0f um2" "Core" $core_area]
 puts [format "  %-28s %12.2f %%" "Utilization" $start_utilization]
@@ -215,6 +221,16 @@ if {$smaller eq ""} {
 # ============================================================================
 # Present utilization
 # ============================================================================
+
+set netlist_cells [odb::dbDoubleProperty_find $block netlist_cell_area_um2]
+if {$netlist_cells eq "NULL"} {
+    fail "the database holds no netlist_cell_area_um2"
+    finish
+}
+puts ""
+puts "This netlist at the floorplan"
+puts [format "  %-28s %12.0f um2" "Cells" [$netlist_cells getValue]]
+puts [format "  %-28s %12.2f %%" "Utilization" [expr {100.0 * ([$netlist_cells getValue] + $macro_area) / $core_area}]]
 
 puts ""
 puts "Present design"
