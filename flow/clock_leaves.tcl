@@ -11,12 +11,6 @@
 # leaf buffer is less than half as far. Leaves of one root are balanced by
 # the builder, so no level is added and the register's arrival changes
 # little. SRAM clock pins and clock gates stay where they are.
-#
-# A far register with no such leaf goes, with the other far registers of its
-# leaf, to a copy of the leaf buffer placed among them on the same input net,
-# so the copy stands at the same level. In the second full run four capture
-# registers of one bank had no nearer leaf and were clocked 465 um away, at
-# 511 ps of slew at the typical corner.
 
 namespace eval clock_leaves {
     variable far_um 300
@@ -85,8 +79,6 @@ proc clock_leaves::move_far_registers {block} {
 
     set moved 0
     set kept 0
-    set copied 0
-    set far_loads {}
     foreach name [dict keys $leaves] {
         set leaf [dict get $leaves $name]
         set net [dict get $leaf net]
@@ -109,7 +101,9 @@ proc clock_leaves::move_far_registers {block} {
                 }
             }
             if {$best eq ""} {
-                dict lappend far_loads $name [list $iterm $x $y]
+                puts [format "Clock leaf %s: %s stays, %.0f um from its buffer" \
+                    $name [[$iterm getInst] getName] [expr {double($own) / $dbu}]]
+                incr kept
                 continue
             }
             $iterm disconnect
@@ -122,43 +116,5 @@ proc clock_leaves::move_far_registers {block} {
             incr moved
         }
     }
-
-    # Far registers without a nearer leaf
-    dict for {name group} $far_loads {
-        set leaf [dict get $leaves $name]
-        set buffer [[driver [dict get $leaf net]] getInst]
-        set input_net [[$buffer findITerm A] getNet]
-        set input_loads 0
-        foreach iterm [$input_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr input_loads
-            }
-        }
-        if {$input_loads >= 8} {
-            foreach load $group {
-                puts [format "Clock leaf %s: %s stays, its input net is full" $name [[[lindex $load 0] getInst] getName]]
-            }
-            incr kept [llength $group]
-            continue
-        }
-        set copy_name "clock_far_$copied"
-        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        set copy_net [odb::dbNet_create $block $copy_name]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input_net
-        [$copy findITerm X] connect $copy_net
-        foreach load $group {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        puts [format "Clock leaf %s: %d far registers go to %s at (%.1f, %.1f) um" \
-            $name [llength $group] $copy_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        incr copied
-    }
-    puts "Registers moved to a nearer clock leaf: $moved; leaf copies for far registers: $copied; far registers left: $kept"
+    puts "Registers moved to a nearer clock leaf: $moved; far registers left: $kept"
 }

@@ -317,11 +317,17 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$added} break
 }
 
-# A chain that ends after its first capture register loses one buffer.
-dict for {bank arrival} [sram_clock_arrivals] {
-    if {$arrival > [dict get $capture_first $bank] && [llength [dict get $sram_buffers $bank]]} {
-        remove_sram_clock_buffer $bank
+# A chain that ends after its first capture register loses buffers until it
+# leads. In one run a single removal left bank 5's SRAM 0.41 ns late.
+for {set round 0} {$round < 16} {incr round} {
+    set removed 0
+    dict for {bank arrival} [sram_clock_arrivals] {
+        if {$arrival > [dict get $capture_first $bank] && [llength [dict get $sram_buffers $bank]]} {
+            remove_sram_clock_buffer $bank
+            incr removed
+        }
     }
+    if {!$removed} break
 }
 dict for {bank arrival} [sram_clock_arrivals] {
     puts [format "Bank %d: SRAM clock %.3f ns behind %d buffers, first capture register %.3f ns" \

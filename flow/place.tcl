@@ -24,12 +24,14 @@ global_placement -routability_driven -timing_driven -keep_resize_below_overflow 
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Each bank's capture registers go beside the SRAM output pin that feeds
-# them, two rows into the pin channel. The placer pulled some toward the bank
-# mux, and in the second full run four of bank 3's stood 465 um from their
-# bank, where no clock leaf of that bank reached them within the slew limit.
+# them, two rows into the pin channel, and the bank's capture clock gate to
+# the middle of them. The placer pulled some registers toward the bank mux,
+# and in the second full run four of bank 3's stood 465 um from their bank,
+# where no clock leaf of that bank reached them within the slew limit.
 set capture_moved 0
+set capture_places {}
 foreach inst [$block getInsts] {
-    if {![regexp {^buffer/bank_slice\\?\[\d\\?\]\.captured} [$inst getName]]} continue
+    if {![regexp {^buffer/bank_slice\\?\[(\d)\\?\]\.captured} [$inst getName]]} continue
     set net [[$inst findITerm D] getNet]
     set pin ""
     foreach iterm [$net getITerms] {
@@ -50,7 +52,17 @@ foreach inst [$block getInsts] {
     }
     set x [expr {$x - [[$inst getMaster] getWidth] / 2}]
     $inst setLocation $x $y
+    regexp {bank_slice\\?\[(\d)} [$inst getName] -> bank
+    dict lappend capture_places $bank [list $x $y]
     incr capture_moved
+}
+dict for {bank places} $capture_places {
+    set gate [$block findInst "buffer/bank_slice\\\[$bank\\\].capture_gate/gate"]
+    if {$gate eq "NULL"} {
+        utl::error FLW 14 "The capture clock gate of bank $bank was not found."
+    }
+    set xs [lsort -integer [lmap place $places {lindex $place 0}]]
+    $gate setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $places 0 1]
 }
 puts "Capture registers placed beside their SRAM pins: $capture_moved"
 estimate_parasitics -placement
