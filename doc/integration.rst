@@ -298,7 +298,12 @@ Release of ``reg_rst_n``        a request may be made in the first ``reg_clk``
 handshake, through a two-flop ``synchronizer`` in ``clk``, which is why the
 power-up reset needs both clocks running. ``rst_n`` holds off the start of a
 register access, through a two-flop synchronizer of its own, until the main
-domain is out of reset. Neither reset has a clock-relative budget, and the chip may
+domain is out of reset. A request that ``reg_clk`` samples at least two
+``clk`` periods (17.36 ns) before ``rst_n`` falls is acknowledged within the
+normal access time, one sampled later may wait for the end of the reset,
+and a waiting request is acknowledged at most 8 ``reg_clk`` cycles after
+the release (``doc/interface.rst``, section 6.1). Neither reset has a
+clock-relative budget, and the chip may
 drive them from any clock, but each must be free of glitches. With
 ``test_mode`` high both resets bypass their synchronizers and act directly
 on the registers.

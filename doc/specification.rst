@@ -472,7 +472,10 @@ When the input pauses, the schedule holds in an estimator cycle until the
 next strobe. Estimator cycles without a pass serve the interpolators'
 prefetch. A read returns three cycles after its slot: the addressed bank's
 output is captured in that bank's own register beside its pins, and a
-one-hot AND-OR mux selects it into the read-data register. ``A_MEN`` is low
+one-hot AND-OR mux selects it into the read-data register. The mux first ORs
+the two banks that face each other across a pin channel, and only these
+four partial words leave the channels, so no net of the mux crosses an SRAM
+row. ``A_MEN`` is low
 in every idle cycle. Its register is part of a scan chain, so an AND gate
 with ``scan_en`` after the register holds it low during shift.
 
