@@ -1,0 +1,123 @@
+Closure of the misses of f72a1a6
+================================
+
+The sign-off run of f72a1a6 ended in SIGNOFF OPEN with setup, slew,
+capacitance, port buffers, clock slew at the typical corner and 31
+overflowed global cells open. This record gives the cause found for each
+class, the runs that tested a fix, and the figures before and after.
+Setup figures are at the slow corner with 5% OCV. Trial runs were made in
+build folders of their own from the stage that a change touched.
+
+1. The bank mux and the estimates
+---------------------------------
+
+The worst path of f72a1a6 ran from ``buffer/c_select_low[4]`` to
+``buffer/read_data[6]`` through five weak cells on long nets::
+
+   3  166.8 fF  1.052  1.048  ^ buffer/c_select_low[4]$_DFF_PN0_/Q (sdfrbpq_1)
+   8  352.3 fF  2.210  1.824  ^ fanout56894/X (sg13g2_buf_1)
+   1  172.2 fF  2.574  2.314  ^ buffer/_06595_/Y (sg13g2_o21ai_1)
+   1  305.9 fF  1.069  1.124  ^ buffer/_06601_/Y (sg13g2_nand2_2)
+                                 -2.068 slack (VIOLATED)
+
+The cells stood at x 102, 456, 603 and 882 um in the lower channel and at
+(883, 1170) um in the column gap, and ``read_data[6]`` at (1989, 1244) um.
+Synthesis had mixed the AND-OR terms of banks in different channels, so the
+mux's nets ran between the channels. The SRAM LEF leaves no vertical track
+over a bank, so such a net is routed round the rows. On the sign-off SPEF,
+measured over all 92,610 signal nets against placement estimates on the
+same placement, nets under 400 um carried 3 to 5% more capacitance than
+estimated and nets over 400 um 12 to 16% more. The mux's nets carried two
+to four times more (0.30 to 0.46 pF against 0.08 to 0.13 pF), and the
+estimated worst slack on the final placement was -0.469 ns against
+-2.068 ns extracted. Repair before routing therefore sized these cells for
+nets a third of their length.
+
+The repair on the routed database had reached -0.014 ns, then removed 176
+of its 245 rebuffer cells as chains (every rebuffer cell that drove only
+another), and reported no timing after the removal. Sign-off found
+-2.068 ns on the paths those chains had repaired, so the removal had undone
+the repair of the mux. The removal now takes only chains of more than six
+cells; in the trial runs it removed 8 to 27 such chains with the worst
+slack within 0.012 ns of its value before the removal.
+
+Three fixes were tried, each judged at global routing:
+
+1. Repair on the routed database with sign-off's SPEF (f72a1a6, recorded
+   in ``route.rst``): 62 endpoints, -2.068 ns, the chains removed as above.
+2. Repeaters every 300 um on every net before routing, a fifth of each
+   slew and capacitance limit kept in hand, and 0.3 ns of setup margin
+   (trial 1, flow of 6780612 with ``-max_wire_length 300``, RTL of
+   fead2bf): 11,782 buffers went into 3,341 nets, and the repeaters between
+   the channels drew their nets across the banks. Global routing gave 4,657
+   overflow, 3,922 of it vertical over banks 3, 4, 5 and 6, and
+   ``read_data[1]`` still missed by 2.39 ns on global routes.
+3. The mux ORs the two banks that face each other across a pin channel
+   first, into four kept partial words (``upper_west_data`` and so on), and
+   only those leave the channels; each capture register is placed beside
+   the SRAM output pin that feeds it (trial 3, commit 6780612): no net of
+   the mux crosses a row, and the worst path on global routes moved to the
+   combiner and the estimator.
+
+=======================================  ============  ============  ============
+Figure                                   f72a1a6       Trial 1       Trial 3
+=======================================  ============  ============  ============
+Design area after the tree (um2)         not noted     2,607,704     2,539,595
+Worst setup slack after the tree (ns)    -0.110        -0.351        -0.172
+Global route overflow                    31            4,657         0
+Global wire length (um)                  7,082,884     7,368,487     6,894,619
+Worst setup slack, global routes (ns)    -2.549        -2.386        -0.810
+Total setup slack, global routes (ns)    -318.0        -290.5        -242.8
+Worst path on global routes              read_data     read_data     combiner
+=======================================  ============  ============  ============
+
+The RTL change came after the freeze, with the setup miss as its reason. It
+changes neither the function nor the access schedule, and the bench, run on
+the changed RTL, passed 16 of 16 items.
+
+2. Overflow at the channel mouths
+---------------------------------
+
+The 31 overflowed cells of f72a1a6 all lay in the column of global cells
+from x 777.6 to 784.8 um, under the TopMetal1 strap at x 779.6 um, in both
+channels. Their capacity was 21 horizontal tracks where the cells beside
+them had about 30. Each strap drops a via stack to every Metal1 rail, whose
+2.2 x 0.44 um pads on Metal2 to Metal5 take about a third of the Metal3 and
+Metal5 tracks across the strap, and every net from the west half of a
+channel into the column gap crosses that strap. The pin escape of the
+banks lies further in and was not the cause. Stacks within 30 um of a
+bank's side edge in the pin channels are now taken out (729 vias and pads
+on five straps), and the channel rails are fed by the straps either side.
+With the mux kept in its channels as well, trial 3 routed with no overflow
+on any layer.
+
+3. Clocks
+---------
+
+One leaf of bank 3's capture clock reached four capture registers 465 um
+from its buffer, which the placer had pulled toward the bank mux, and its
+slew at the typical corner was 511 ps. With every capture register beside
+its SRAM pin, and each bank's capture clock gate among them, no capture
+register is far from its leaf. A copy of the leaf buffer for far registers
+was tried in trials 1 and 2 and removed: with the capture registers at
+their pins only loop registers were left for it, and one copy serving five
+registers 300 um apart raised the latest arrival to 2.798 ns at the slow
+corner (placement estimate).
+
+The SRAM clock chains are built at the capture gate. In trial 2, with the
+gate left where the placer had put it, bank 5's chain grew to 11 buffers and
+arrived 0.43 ns after its capture registers; the gate now moves with its
+registers, and a late chain loses buffers until it leads.
+
+4. Electrical limits and ports
+------------------------------
+
+- The SRAM's input slew limit is 0.595 ns at slow, 0.476 ns at typical and
+  0.38 ns at fast. The flow's copy of the slow view holds the inputs to
+  0.45 ns, since fast slews on these nets run at about 0.7 of slow ones.
+- Hold repair puts its buffer at the driver, and in f72a1a6 one such buffer
+  drove 409 fF across a channel. The routed repair repairs the limits again
+  after hold repair.
+- Scan ports and ``test_mode`` get a buffer beside their pin once the chains
+  are stitched, because ``buffer_ports`` ran before the scan inputs had
+  loads.

@@ -28,13 +28,20 @@ of this size leaves them out, since one of their decks had not finished in
 
 ## RTL freeze
 
-The RTL is frozen at commit fead2bf (files under `rtl/` and the RTL list
+The RTL was frozen at commit fead2bf (files under `rtl/` and the RTL list
 of `design.json`). Synthesis of the frozen RTL gives 79,173 logic cells
 (buffers aside) and 1,130,106 um2 of cells with the synthesis buffers,
 which with the seven SRAMs (1,050,717 um2) at 53% utilization and a 1.6:1
 die give a die of 2,602.4 x 1,626.5 um (4,232,804 um2) and a core of
-2,582.4 x 1,606.5 um (4,148,626 um2) 10 um inside it. Later changes that
-the open timing misses call for are listed under Open.
+2,582.4 x 1,606.5 um (4,148,626 um2) 10 um inside it. This outline is now
+fixed in `flow/config.mk`, and the floorplan no longer sizes it from the
+netlist.
+
+One RTL change followed the freeze, at ff4f742, with the setup miss of the
+bank mux as its reason (`runs/closure.rst`, section 1): the mux ORs the
+banks that face each other across a pin channel first, so that only four
+partial words leave the channels. Function and access schedule are
+unchanged.
 
 ## Targets and results
 
@@ -85,26 +92,27 @@ Closed:
 - Scan flush, four-state, clock, outline and floorplan checks, each seen
   to fail on a bad input.
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, from the sign-off run of
+f72a1a6):
 
 - Setup: the buffer's bank-mux read path misses by up to 2.07 ns at the
-  slow corner, at 62 endpoints. The select registers of the bank mux sit in
-  the south band and drive both SRAM channels through the column gap, and
-  repair could not buffer their nets (RSZ-0075). The next RTL change is a
-  copy of the select registers for each channel, after the freeze.
+  slow corner, at 62 endpoints.
 - Slew and capacitance at the slow corner on the bank mux's gates in the
   SRAM channels, on a hold buffer and on the bank capture registers; SRAM
   address pins over by up to 30 ps at the typical and fast corners.
 - 12 scan ports (`scan_in[2]` to `scan_in[6]` and 7 more) meet logic
   with no buffer between.
 - Clock slew at the typical corner: one leaf of bank 3's capture clock
-  reaches four registers 465 um away (511 ps against 150 ps). Splitting
-  such nets in the repair broke insertion delay and skew, so the fix
-  belongs to the clock stage, as a bound on the leaf clusters' diameter.
+  reaches four registers 465 um away (511 ps against 150 ps).
 - 31 global-route overflows at the mouths of the SRAM channels; detailed
   routing ends clean.
 - Not checked: the kit's extra DRC rules (left out, as above) and its
   density rules (no metal fill is inserted).
+
+The causes of these misses and the fixes now in the flow and RTL are in
+`runs/closure.rst`. In trial runs the fixes routed with no overflow and
+moved the worst path on global routes off the bank mux; the table keeps
+the figures of f72a1a6 until a sign-off run of the new flow is recorded.
 
 The records of these runs are in `runs/route.rst` (section 7 for this
 pass).
@@ -137,13 +145,20 @@ simulation and its deliberate failure, the flow through global placement
 with the floorplan and outline checks and their deliberate failures, and
 `signoff run --early` on that placed database.
 
-The layout is built in this order, since the repair on the routed database
-reads sign-off's parasitics of that database:
+The level is built and judged by one command, at a pinned thread count
+(`NUM_CORES` = 4 for the flow, `SIGNOFF_JOBS` = 8 for the sign-off run):
 
-    make route
-    make eco-parasitics
-    make gds
-    signoff run signoff/stc_detector.toml
+    make signoff
+
+It builds the routed database (`make route`), has the sign-off command
+extract it (`make eco-parasitics`), repairs it on those parasitics and
+streams the GDS (`make gds`), draws `runs/final.png`, runs `signoff run
+signoff/stc_detector.toml --record` into `build/signoff/stc_detector`, and
+then the project's own checks (`make own-checks`): the scan flush through
+every chain, the four-state simulation, clock insertion, skew and SRAM
+clock order at the slow, typical and fast corners on the sign-off SPEF, the
+outline and utilization, the hand-off views with their read-back, and the
+power breakdown. Every own check runs before the target fails.
 
 | Target | Result |
 |---|---|
@@ -155,6 +170,8 @@ reads sign-off's parasitics of that database:
 | `make scan-flush`, `scan-flush-fails` | flush of every scan chain of `final.odb` |
 | `make check-clock`, `check-clock-fails` | insertion, skew and SRAM clock order per corner |
 | `make check-outline`, `check-outline-fails` | outline and starting utilization |
+| `make views`, `views-check`, `views-check-fails` | hand-off views in `build/flow/views` and their read-back |
+| `make power-breakdown`, `power-breakdown-fails` | workload power by unit, group and clock gate |
 | `make -f model/model.mk cases` | test cases from the reference model |
 
 ## Contents
