@@ -109,6 +109,25 @@ gate left where the placer had put it, bank 5's chain grew to 11 buffers and
 arrived 0.43 ns after its capture registers; the gate now moves with its
 registers, and a late chain loses buffers until it leads.
 
+The tree of the closing run (770def6) is built as follows. ``clk`` enters
+at the west edge, 100 um above the south-west corner, and its root buffer
+drives two trees that the builder balances. The register tree takes the
+6,285 register clock pins and gate-tree roots, clustered by eight within
+50 um into 935 leaf buffers, under an H-tree of depth 5 to 6 whose
+repeaters stand 500 um apart, so that a ``buf_16`` stage is mostly its own
+delay. The macro tree takes the 107 clock gates (one a bank for the
+capture registers, the rest in the interpolators, loop, combiner and
+trellis) and, while it is built, the seven SRAM clock pins, in an H-tree of
+depth 4 with 29 leaf buffers, and each gate drives a small tree of its
+own. The builder put 83 delay buffers on the shorter branches to balance
+the register tree against the gated trees. Each SRAM clock pin hangs on its bank's
+capture gate net behind a chain of six ``buf_8`` cells, so that it leads
+that bank's capture registers. Every tree buffer is a ``buf_16``; the
+kit's fanout limit of 8 holds on clock nets too, so 43 leaf copies split
+larger loads. The latest clock pin arrives at 2.631 ns and the earliest at
+2.230 ns at the slow corner on placement estimates, against the limits of
+2.7 ns and 0.6 ns.
+
 4. Electrical limits and ports
 ------------------------------
 
@@ -121,3 +140,96 @@ registers, and a late chain loses buffers until it leads.
 - Scan ports and ``test_mode`` get a buffer beside their pin once the chains
   are stitched, because ``buffer_ports`` ran before the scan inputs had
   loads.
+
+5. Closing run
+--------------
+
+``make signoff`` ran at commit 770def6 (RTL of ff4f742) in a build folder
+that began empty, with the flow on four threads and the sign-off run on
+eight. It built the level from synthesis to GDS, the repair on the routed
+database included, and the sign-off run (``runs/signoff.txt``, figures in
+``runs/signoff.csv``) ended in SIGNOFF OPEN with 25 checks passed and
+setup, clock slew and the electrical limits open. DRC (the kit's main
+rules), LVS, routing, antennas, hold, recovery and removal in both modes at
+every corner, IR drop, power, equivalence, crossings, gate-level simulation,
+mutants and coverage passed.
+
+The table below follows the stages of that run. Slack before routing is
+from placement estimates, at global routing from global routes, in the
+repair from sign-off's SPEF of the routed database, and at sign-off from
+sign-off's own extraction of the final database.
+
+=====================================  ==============  ==============
+Figure                                 f72a1a6         770def6
+=====================================  ==============  ==============
+Logic cells, synthesis                 79,173          79,013
+Design area, routed (um2)              2,557,237       2,562,199
+Worst setup slack after the tree (ns)  -0.110          -0.170
+Global route overflow                  31              0
+Worst setup slack, global routes (ns)  -2.549          -0.811
+Worst setup slack before repair (ns)   -3.933          -0.565
+Worst setup slack after repair (ns)    -0.014          -0.107
+Setup at sign-off, slow (ns)           -2.068          -0.207
+Endpoints missing, total (ns)          62, -16.6       48, -5.1
+Hold at sign-off (ns)                  +0.052          +0.046
+Slew and capacitance pins over, slow   17 and 56       43 and 2
+Clock slew at typical (ps)             511 at 6 pins   168 at 4 pins
+Ports without a buffer                 12              0
+IR drop                                0.11%           0.15%
+Power from the workload (mW)           87.9            87.8
+=====================================  ==============  ==============
+
+The own checks of the run passed: the scan flush through all nine chains,
+the four-state simulation, the outline, the hand-off views' read-back, and
+the clock check on sign-off's SPEF at every corner, given below with the
+same check on f72a1a6. The latest clock pin is now a capture register of
+bank 2, 26 ps inside the 2.7 ns limit at the slow corner, where f72a1a6 had
+88 ps; the skew fell by 50 ps.
+
+==========  =======================  =======================  ================
+Corner      Insertion, f72a1a6 (ns)  Insertion, 770def6 (ns)  Skew (ns)
+==========  =======================  =======================  ================
+slow        2.065 to 2.612           2.177 to 2.674           0.547 to 0.497
+typical     1.362 to 1.800           1.393 to 1.830           0.438 to 0.437
+fast        0.957 to 1.314           0.958 to 1.322           0.357 to 0.365
+==========  =======================  =======================  ================
+
+Each SRAM clock pin leads its bank's first capture register by 0.048 to
+0.087 ns at the slow corner, 0.043 to 0.072 ns at typical and 0.024 to
+0.046 ns at fast.
+
+Chains of more than six rebuffer cells were removed four times, with the
+worst slack before and after each removal as follows: placement -0.593 and
+-0.593 ns (8 chains), -0.176 and -0.142 ns (28), clock tree -0.133 and
+-0.145 ns (37), repair on the routed database -0.093 and -0.107 ns (11).
+No removal cost more than 0.014 ns. The repair of f72a1a6 reported no
+slack after its removal, and sign-off found it 2.05 ns worse.
+
+The 48 endpoints that still miss are 43 in the estimator's solver and
+lanes, 3 in the loop and 2 in the trellis, none in the buffer. The worst,
+``loop/error_negative[1]`` to ``loop/mode[0].mode_value[14]``, misses by
+0.207 ns. These are arithmetic paths that the repair on the routed
+database left up to 0.11 ns short on its own estimates, and sign-off's
+extraction adds about 0.1 ns.
+
+The slew misses at the slow corner lie on the bank mux's last OR level.
+The placer put the four-input OR gates of several bits in the upper
+channel, beside two of their inputs, and the lower channel's partial word
+reaches them across the SRAM rows: an ``o21ai_1`` at (1227, 900) um drives
+an ``or4_1`` at (1223, 1373) um through 0.26 pF, at 3.8 ns of slew. The
+next fix places these gates beside the read-data registers east of the
+stack, as the capture registers are placed beside their pins, so that all
+four partial words run along their channels. The SRAM ``A_DIN`` pins are
+over their slew limits at the typical and fast corners (0.705 ns against
+0.476 ns), since each write-data bit drives the same pin of all seven
+banks in both channels. The loop's ``take0`` and ``take1`` registers stand
+up to 1,333 um from the leaf buffer of the loop's phase2 clock, which is
+the clock slew miss at the typical corner.
+
+Each remaining class has had three fixes tried and recorded: setup in
+f72a1a6, trial 1 and this run; the electrical limits in f72a1a6 (repair on
+SPEF), trial 1 (repeaters and margins) and this run (channel partial
+words, capture placement and margins); clock slew in f72a1a6 (registers to
+a nearer leaf), the split of slow clock nets in the repair (``route.rst``,
+section 7) and this run (capture placement, leaf copies tried in trials 1
+and 2).

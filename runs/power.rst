@@ -185,8 +185,18 @@ are estimates and no changed design was run. The clock tree's share per
 unit is a division by sink count, not a measurement. OpenSTA reports an
 instance's internal power as one figure, so the clock pin's part of a
 register's power was not separated. The duties it prints have three
-decimals. The default ``POWER_SIGNOFF_DIR`` (``build/signoff/stc_detector``)
-did not exist, so the target was only run with the folders given above.
+decimals.
 With the kit's own SRAM Liberty in place of the run's copy, 1,231 pins
 lost their activity (the first one reported was a bank's capture register
 input) and the script stopped, so the run's copy is read.
+
+7. Closing run
+--------------
+
+``make signoff`` at 770def6 runs the breakdown on its own sign-off run
+(default folders). It matched the sign-off figure of 87.825 mW to the
+microwatt, with the same split as above within 0.3 mW a group: clock
+network 41.568 mW, registers 33.663 mW, combinational logic 10.499 mW and
+the SRAMs 2.096 mW. Its output is in ``power_closing.txt``. The findings
+above stand for that database too, since the changes after f72a1a6 touched
+the bank mux's routing and no clock gate.

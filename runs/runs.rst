@@ -328,6 +328,47 @@ violations.
      - 2,557,237 (62%)
      - RTL fead2bf, scripts f72a1a6
 
+   * - Trial 1: repeaters every 300 um, margins, mouths without stacks
+     - grt
+     - 79,173
+     - -2.386
+     - -290.5
+     - -0.001, -0.207
+     - 4,657
+     - not run
+     - 2,607,704 (63%)
+     - RTL fead2bf, scripts of 6780612 with ``-max_wire_length 300``
+   * - Trial 3: channel partial words, capture registers at their pins
+     - grt
+     - 79,013
+     - -0.810
+     - -242.8
+     - -0.162, -0.142
+     - 0
+     - not run
+     - 2,539,595 (61%)
+     - 6780612
+   * - Closing run, ``make signoff`` from an empty build folder
+     - grt
+     - 79,013
+     - -0.811
+     - -271.9
+     - -0.162, -0.160
+     - 0
+     - not run
+     - 2,539,231 (61%)
+     - 770def6
+   * - Same run, repair on sign-off's parasitics and sign-off
+     - eco
+     - 79,013
+     - -0.207 (sign-off)
+     - -5.1 (sign-off)
+     - pass (sign-off)
+     -
+     - 0
+     - 2,562,199 (62%)
+     - 770def6
+
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
 the runs from 5077f16 on are those of this folder's records, not yet
@@ -348,6 +389,10 @@ The runs that decided something have a record each:
   repeater spacing and fanout, timing on global routes, the repair on the
   routed database and the sign-off runs; section 7 for the second pass
   (reset trees, clock leaves, DRC without the extra rules).
+- ``closure.rst``: the causes of f72a1a6's misses, the trial runs of their
+  fixes, the clock tree as built and the closing run of ``make signoff``.
+- ``power.rst`` and ``views.rst``: the workload power breakdown and the
+  hand-off views with their read-back.
 
 ``signoff run --early`` on the placed database of ``make ci-flow`` (RTL of
 a445450) gave SIGNOFF PARTIAL, with lock, exceptions, constrained and sdc

@@ -10,21 +10,21 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 
 ![Routed design, cells coloured by unit](runs/final.png)
 
-The picture shows the routed and repaired design of commit f72a1a6 (RTL of
-fead2bf): the SRAM rows at the north-west with the 150 um column gap
-between them, the estimator (green) in the middle, and the buffer's
-channel logic (yellow) between the SRAM rows.
+The picture shows the routed and repaired design that `make signoff` built
+at commit 770def6 (RTL of ff4f742): the SRAM rows at the north-west with
+the 150 um column gap between them, each bank's capture registers in a row
+along its pins, the estimator (green) in the middle, and the buffer's
+channel logic (yellow) in the channels and the gap.
 
-The design is **not signed off**. A full sign-off run on the GDS that
-`make gds` builds at commit f72a1a6 ended in SIGNOFF OPEN: every check that
-failed is on the pending list (`signoff/pending`), and all the others,
-DRC and LVS among them, passed (`runs/signoff.txt`, main figures in
-`runs/signoff.csv`). The misses are setup timing at the slow corner, slew
-and capacitance on long nets out of the SRAM channels, 12 scan ports
-without a buffer, and clock slew at the typical corner on one leaf net.
-DRC runs the kit's main rules; its extra rules are left out, as a release
-of this size leaves them out, since one of their decks had not finished in
-180 minutes on this die.
+The design is **not signed off**. `make signoff` at commit 770def6, in a
+build folder that began empty, ended in SIGNOFF OPEN: 25 checks passed,
+DRC (the kit's main rules) and LVS among them, and the three open checks,
+setup at the slow corner, clock slew at the typical corner and the
+electrical limits, stand on the pending list (`signoff/pending`) with their
+figures (`runs/signoff.txt`, main figures in `runs/signoff.csv`, record in
+`runs/closure.rst`). DRC runs the kit's main rules; its extra rules are left
+out, as a release of this size leaves them out, since one of their decks
+had not finished in 180 minutes on this die.
 
 ## RTL freeze
 
@@ -46,8 +46,9 @@ unchanged.
 ## Targets and results
 
 The targets of the specification are listed below with the results and the
-run that gave them. Layout figures are those of the database that `make gds`
-builds at commit f72a1a6, judged by `signoff run` on it.
+run that gave them. Every figure comes from `make signoff` at commit 770def6
+(RTL ff4f742), that is its sign-off run and its own checks, except the
+synthesis count of the frozen RTL.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -57,21 +58,22 @@ builds at commit f72a1a6, judged by `signoff run` on it.
 | Bench runs, bit-exact against the model | 12 of 12 pass | 12 of 12, and on both netlists | `signoff` bench, gatesim |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | `signoff` mutants |
 | Coverage of lines and branches | 90% | 99.25%, 97.77% | `signoff` coverage |
-| Synthesized cells (buffers aside) | <= 96,000 (1.5 x 64,000 planned) | 79,173 | `make synth` |
-| Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% | `make check-outline` |
-| Global route overflow | 0 | 31 (detailed routing clean) | `make grt` |
+| Synthesized cells (buffers aside) | <= 96,000 (1.5 x 64,000 planned) | 79,013 (79,173 at the freeze) | `signoff` size |
+| Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% of the frozen RTL, 52.55% of this netlist (61.76% routed, filler aside) | `make check-outline` |
+| Global route overflow | 0 | 0 | `make grt` |
 | Routing violations, antennas | 0 | 0, 0 | `make eco`, `signoff` routing and antenna |
 | DRC (kit's main rules), LVS | pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.065 to 2.612 ns | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included, slow | <= 0.6 ns | 0.547 ns | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.038 to 0.144 ns | `make check-clock` |
-| Clock slew, typical corner | <= 150 ps | 511 ps at 6 of 9,179 pins | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -2.068 ns (62 endpoints, -16.6 ns in all) | `signoff` slack |
-| Recovery slack, slow | >= 0 ns | pass | `signoff` slack |
-| Hold slack, every mode and corner | >= 0 ns | pass | `signoff` slack |
-| Slew, capacitance, slow | Liberty and SDC limits | 17 and 56 pins over | `signoff` electrical |
-| A buffer at each switching port | every port | 12 scan ports without | `signoff` electrical |
-| Power from the workload, IR drop | IR drop <= 3% | 87.9 mW, 0.11% | `signoff` power, ir |
+| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included, slow | <= 0.6 ns | 0.497 ns (typ 0.437 ns, fast 0.365 ns) | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns (fast to slow) | `make check-clock` |
+| Clock slew, typical corner | <= 150 ps | 168 ps at 4 of 9,179 pins | `signoff` clocks |
+| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints, -5.1 ns in all) | `signoff` slack |
+| Recovery and removal slack | >= 0 ns | pass | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | `signoff` slack |
+| Slew, capacitance, slow | Liberty and SDC limits | 43 and 2 pins over | `signoff` electrical |
+| SRAM input slew, typical and fast | 0.476 ns, 0.38 ns | 0.705 ns, 0.579 ns | `signoff` electrical |
+| A buffer at each switching port | every port | pass | `signoff` electrical |
+| Power from the workload, IR drop | IR drop <= 3% | 87.8 mW, 0.15% | `signoff` power, ir |
 | Scan flush through every chain | 9 chains | 9 of 9 pass | `make scan-flush` |
 
 ## Status
@@ -79,43 +81,42 @@ builds at commit f72a1a6, judged by `signoff run` on it.
 Closed:
 
 - Specification, interface, review table and bit-exact reference model.
-- Full RTL of every unit at full size, with `LANES` = 4, frozen at fead2bf.
-- Self-checking testbench, mutants and coverage, all in CI.
-- Floorplan, power grid, placement, scan, clock tree, global and detailed
-  routing, repair on sign-off's parasitics, filler and GDS, each a Tcl
-  stage with a content stamp, rebuilt from an empty build folder.
-- A full sign-off run in both modes on the routed GDS, recorded in
-  `runs/signoff.csv`: DRC (main rules), LVS, routing, antennas, hold and
-  recovery at every corner, power and IR drop pass.
+- Full RTL of every unit at full size, with `LANES` = 4, frozen at fead2bf
+  and changed once after, at ff4f742, for the bank mux.
+- Self-checking testbench, mutants and coverage, all in CI. Each reset is
+  tested alone in mid-traffic with an access in the first cycle after it
+  (`doc/verification.rst`, section 2.3).
+- Floorplan on the fixed outline, power grid, placement, scan, clock tree,
+  global and detailed routing, repair on sign-off's parasitics, filler and
+  GDS, each a Tcl stage with a content stamp, built by `make signoff` from
+  an empty build folder.
+- Sign-off in both modes on the routed GDS: DRC (main rules), LVS,
+  routing, antennas, hold, recovery and removal at every corner, power, IR
+  drop, equivalence and crossings pass.
+- No global-route overflow, and every port behind a buffer.
 - Clock insertion delay, skew and SRAM clock order on the routed and
   extracted design at every corner.
 - Scan flush, four-state, clock, outline and floorplan checks, each seen
   to fail on a bad input.
+- Hand-off views (`make views`) with their read-back (`runs/views.rst`),
+  the integration datasheet (`doc/integration.rst`) and the workload power
+  breakdown (`runs/power.rst`).
 
-Open (each in `signoff/pending` with its figure, from the sign-off run of
-f72a1a6):
+Open (each in `signoff/pending` with its figure and cause; three fixes of
+each are recorded in `runs/closure.rst`):
 
-- Setup: the buffer's bank-mux read path misses by up to 2.07 ns at the
-  slow corner, at 62 endpoints.
-- Slew and capacitance at the slow corner on the bank mux's gates in the
-  SRAM channels, on a hold buffer and on the bank capture registers; SRAM
-  address pins over by up to 30 ps at the typical and fast corners.
-- 12 scan ports (`scan_in[2]` to `scan_in[6]` and 7 more) meet logic
-  with no buffer between.
-- Clock slew at the typical corner: one leaf of bank 3's capture clock
-  reaches four registers 465 um away (511 ps against 150 ps).
-- 31 global-route overflows at the mouths of the SRAM channels; detailed
-  routing ends clean.
+- Setup at the slow corner: -0.207 ns at 48 endpoints, 43 of them in the
+  estimator's arithmetic, none in the bank mux.
+- Slew at the slow corner on the bank mux's last OR level (43 pins, worst
+  3.8 ns against 2.5 ns), where the placer put the OR gates in the upper
+  channel and the lower channel's partial words cross the SRAM rows to
+  them; capacitance on 2 pins (354 fF against 300 fF); the SRAMs' `A_DIN`
+  slew at the typical and fast corners (0.705 ns against 0.476 ns), since
+  each write-data bit drives all seven banks.
+- Clock slew at the typical corner: 168 ps against 150 ps at four loop
+  registers up to 1,333 um from their leaf buffer.
 - Not checked: the kit's extra DRC rules (left out, as above) and its
   density rules (no metal fill is inserted).
-
-The causes of these misses and the fixes now in the flow and RTL are in
-`runs/closure.rst`. In trial runs the fixes routed with no overflow and
-moved the worst path on global routes off the bank mux; the table keeps
-the figures of f72a1a6 until a sign-off run of the new flow is recorded.
-
-The records of these runs are in `runs/route.rst` (section 7 for this
-pass).
 
 The detector cancels the second antenna only for gain phases within about
 50 degrees of 0 or 180 degrees (specification section 4.11). This is a
