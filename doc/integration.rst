@@ -18,23 +18,26 @@ supply on TopMetal1 straps that the chip's grid joins from TopMetal2. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/specification.rst``.
 
-The block is not signed off. Its last full sign-off run ended in SIGNOFF
-OPEN, with the misses listed in section 11.
+The block is not signed off. Its last full sign-off run, part of
+``make signoff`` at commit 770def6, ended in SIGNOFF OPEN, with the misses
+listed in section 11.
 
-Every figure below comes from one of the runs listed here, all of commit
-f72a1a6 (RTL of fead2bf). A later run replaces the tables that name it.
+Every figure below comes from one of the runs listed here, all steps of
+``make signoff`` at commit 770def6 (RTL of ff4f742), which built the level
+in a build folder that began empty. A later run replaces the tables that
+name it.
 
 =========================  ===============================================  ========================
 Run                        Content                                          Record
 =========================  ===============================================  ========================
-Database of f72a1a6        routed and repaired database that ``make gds``   ``runs/route.rst``,
-                           builds                                           section 7
-Sign-off run of f72a1a6    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
+Database of 770def6        routed and repaired database that ``make gds``   ``runs/closure.rst``,
+                           builds                                           section 5
+Sign-off run of 770def6    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
                            that database                                    ``runs/signoff.csv``
-Clock check of f72a1a6     ``make check-clock`` at the slow, typical and    ``runs/route.rst``,
-                           fast corners on the sign-off run's parasitics    section 7
-Scan flush of f72a1a6      ``make scan-flush`` on that database             ``runs/route.rst``,
-                                                                            section 7
+Clock check of 770def6     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``,
+                           fast corners on the sign-off run's parasitics    section 5
+Scan flush of 770def6      ``make scan-flush`` on that database             ``runs/closure.rst``,
+                                                                            section 5
 =========================  ===============================================  ========================
 
 2 Outline and Placement
@@ -43,7 +46,7 @@ Scan flush of f72a1a6      ``make scan-flush`` on that database             ``ru
 2.1 Outline
 -----------
 
-The outline and area of the database of f72a1a6 are listed below.
+The outline and area of the database of 770def6 are listed below.
 Coordinates in this document count from the die's south-west corner.
 
 =================  ==============================================================
@@ -51,10 +54,11 @@ Item               Value
 =================  ==============================================================
 Die                2,602.4 x 1,626.5 um (4,232,804 um\ :sup:`2`), 1.6:1
 Core               2,582.4 x 1,606.5 um, 10 um inside the die on every side
-Rows               425 rows of ``CoreSite`` (0.48 x 3.78 um), 5,380 sites each
+Rows               425 rows of ``CoreSite`` (0.48 x 3.78 um), 5,380 sites wide,
+                   211 of them cut by the SRAMs
 SRAMs              seven ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the north-west
-Placed cells       95,981 (1,506,520 um\ :sup:`2`), filler and SRAMs aside
-Utilization        52.57% at the start, 61.64% as built, filler aside
+Placed cells       95,865 (1,511,482 um\ :sup:`2`), filler and SRAMs aside
+Utilization        52.57% at the start, 61.76% as built, filler aside
 Filler             ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
                    no decoupling cells
 =================  ==============================================================
@@ -86,7 +90,7 @@ The signal pins are listed below by edge. A bus is written in the order of
 its bits along the edge, so ``smp_data[0:31]`` has bit 0 at the first
 position. Positions are pin centres, northward on the west and east edges and
 eastward on the south edge. The table is generated from the database of
-f72a1a6 by ``scripts/pin_table.tcl``::
+770def6 by ``scripts/pin_table.tcl``::
 
     PIN_DB=build/flow/final.odb PIN_TABLE=build/flow/pins.rst \
         openroad -exit -no_init scripts/pin_table.tcl
@@ -126,7 +130,7 @@ views of section 7.
 
 The supply pins are the block's TopMetal1 straps, which run upright from the
 south die edge to the north one. The same script generates their table from
-the database of f72a1a6.
+the database of 770def6.
 
 ===  =========  =========  ======  ==========  ==========  =========  ==========
 Net  Layer      Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)
@@ -135,10 +139,13 @@ VDD  TopMetal1  vertical   34      2.20        61.40       2556.20    75.60
 VSS  TopMetal1  vertical   34      2.20        23.60       2518.40    75.60
 ===  =========  =========  ======  ==========  ==========  =========  ==========
 
-Below the straps, via stacks reach every Metal1 rail, and Metal5 straps
+Below the straps, via stacks reach the Metal1 rails, and Metal5 straps
 over each SRAM join its supply pins (``doc/specification.rst``, section
-10.4). Both SRAM supplies are tied to ``VDD``. There is no ring and no shape
-on TopMetal2.
+10.4). Where a strap crosses an SRAM channel within 30 um of a bank's side
+edge, its stack is left out to free routing tracks (729 vias and pads in
+all), and those channel rails are fed by the straps on either side. Both
+SRAM supplies are tied to ``VDD``. There is no ring and no shape on
+TopMetal2.
 
 The chip's grid runs horizontal straps on TopMetal2 across the block and
 joins every TopMetal1 strap with TopVia2 wherever the two cross. Every one of
@@ -176,24 +183,24 @@ drives 87 registers. Each tree is the block's own, and
 ``doc/specification.rst`` (section 10.5) describes it.
 
 The insertion delay and skew from the block's clock pins, taken midway between early
-and late arrival, are listed below from the clock check of f72a1a6. The
+and late arrival, are listed below from the clock check of 770def6. The
 chip balances the front end's clock against these arrivals, and the port
 budgets of section 7 count from the mean.
 
 ===========  ======  =================  =========  =========
 Clock        Corner  Insertion (ns)     Mean (ns)  Skew (ns)
 ===========  ======  =================  =========  =========
-``clk``      slow    2.065 to 2.612     2.377      0.547
-``clk``      typ     1.362 to 1.800     1.545      0.438
-``clk``      fast    0.957 to 1.314     1.075      0.357
-``reg_clk``  slow    0.390 to 0.417     0.402      0.028
-``reg_clk``  typ     0.250 to 0.277     0.261      0.027
-``reg_clk``  fast    0.170 to 0.195     0.181      0.025
+``clk``      slow    2.177 to 2.674     2.362      0.497
+``clk``      typ     1.393 to 1.830     1.539      0.437
+``clk``      fast    0.958 to 1.322     1.076      0.365
+``reg_clk``  slow    0.405 to 0.440     0.426      0.035
+``reg_clk``  typ     0.257 to 0.296     0.279      0.039
+``reg_clk``  fast    0.173 to 0.211     0.193      0.038
 ===========  ======  =================  =========  =========
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner,
-SRAM clock pins included. The sign-off run of f72a1a6 found every register
-on a port path within 0.166 ns of the mean.
+SRAM clock pins included. The sign-off run of 770def6 found every register
+on a port path within 0.161 ns of the mean.
 
 7 Port Budgets and Timing Views
 ===============================
@@ -216,9 +223,9 @@ by" time, and the next value may arrive from its "changes from" time.
 Clock        Inputs                              Max / min  Valid by (ns),              Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.877 / 5.045 / 4.575       2.377 / 1.545 / 1.075
+``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.862 / 5.039 / 4.576       2.362 / 1.539 / 1.076
              ``smp_sof``
-``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.402 / 9.261 / 9.181       0.402 / 0.261 / 0.181
+``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.426 / 9.279 / 9.193       0.426 / 0.279 / 0.193
              ``reg_addr``, ``reg_wdata``
 ===========  ==================================  =========  ==========================  ==========================
 
@@ -230,9 +237,9 @@ holds until its "changes from" time after the next edge.
 Clock        Outputs                             Max / min  Valid from (ns),            Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.757 / 5.925 / 5.455       2.377 / 1.545 / 1.075
+``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.742 / 5.919 / 5.456       2.362 / 1.539 / 1.076
              ``est_data``, ``est_valid``
-``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.402 / 11.261 / 11.181    0.402 / 0.261 / 0.181
+``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.426 / 11.279 / 11.193    0.426 / 0.279 / 0.193
 ===========  ==================================  =========  ==========================  ==========================
 
 In ``func`` the scan ports carry no function. ``scan_in[0:7]``, ``scan_en``
@@ -314,8 +321,8 @@ on the registers.
 Test uses full scan with muxed scan flops and nine chains, each inside one
 clock domain. ``scan_en`` selects shift, and ``test_mode`` opens every clock
 gate and bypasses the reset synchronizers. Both must be low in normal
-operation. The chains of the database of f72a1a6, as traced by the scan
-flush of f72a1a6, are listed below.
+operation. The chains of the database of 770def6, as traced by the scan
+flush of 770def6, are listed below.
 
 ======================  ===========  ==========  =============
 Chains                  Clock        Flops each  Flops in all
@@ -329,14 +336,15 @@ Total                                            9,179
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]`` with no inverter in
 it. Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode``
 high and both resets held high, so the longest chain loads in 1,137 cycles
-(45.48 us). The scan flush of f72a1a6 shifted a pattern through every chain
-and passed on all nine. In the sign-off run of f72a1a6 mode ``shift`` met
-setup with 5.179 ns and hold with 0.052 ns to spare.
+(45.48 us). The scan flush of 770def6 shifted a pattern through every chain
+and passed on all nine. In the sign-off run of 770def6 mode ``shift`` met
+setup with 6.420 ns, recovery with 5.416 ns and hold with 0.054 ns to
+spare.
 
 10 Power and IR Drop
 ====================
 
-The power below comes from the sign-off run of f72a1a6, at the typical
+The power below comes from the sign-off run of 770def6, at the typical
 corner, with the activity of the testbench's workload run (548.9 us of
 samples at the full rate). The static IR drop of the same run was computed
 with each TopMetal1 strap held at the supply.
@@ -344,60 +352,64 @@ with each TopMetal1 strap held at the supply.
 ==============================  ==============
 Figure                          Value
 ==============================  ==============
-Total power                     87.9 mW
-Clock network                   41.7 mW
+Total power                     87.8 mW
+Clock network                   41.6 mW
 Registers                       33.7 mW
-Combinational cells             10.4 mW
+Combinational cells             10.5 mW
 SRAMs                           2.1 mW
 Leakage, included above         0.02 mW
 Mean supply current at 1.2 V    73 mA
-IR drop, VDD                    0.10% (1.25 mV)
-IR drop, VSS                    0.11% (1.30 mV)
+IR drop, VDD                    0.15% (1.84 mV)
+IR drop, VSS                    0.10% (1.25 mV)
 ==============================  ==============
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The limit of 3% of the supply per rail covers the chip's drop and
 the block's together, since they add, so the chip's grid may drop at most
-2.89% (34.7 mV at 1.2 V) down to the block's TopMetal1 straps.
+2.84% (34.1 mV at 1.2 V) down to the block's TopMetal1 straps.
 
 11 Open Items and Unchecked Rules
 =================================
 
-The sign-off run of f72a1a6 left the items below open. Each stands in
+The sign-off run of 770def6 left the items below open. Each stands in
 ``signoff/pending`` with its figure.
 
 ==============================  ===========================================================
 Item                            Figure
 ==============================  ===========================================================
-Setup, slow corner              -2.068 ns, 62 of 18,997 endpoints, -16.6 ns in all. The
-                                worst path runs from the bank-mux select registers in the
-                                south band (``buffer/c_select_low[4]``) to
-                                ``buffer/read_data[6]``, and repair could not buffer its
-                                nets.
-Slew and capacitance, slow      17 pins over the slew limit (worst 3.698 ns against
-                                2.507 ns, the bank mux's gates in the SRAM channels) and
-                                56 over the capacitance limit (worst 409 fF against
-                                300 fF, a hold buffer and the bank capture registers)
-Electrical, typical and fast    SRAM address pins over the slew limit by up to 30 ps,
-                                and 26 pins (typical) and 12 (fast) over the
-                                capacitance limit, worst the same hold buffer at 367 and
-                                324 fF
-Port buffers                    12 scan ports (``scan_in[2]`` to ``scan_in[6]`` and 7
-                                more) meet logic with no buffer between
-Clock slew, typical             511 ps against 150 ps at 6 of 9,179 clock pins, on the
-                                leaf net of bank 3's capture clock, which reaches four
-                                capture registers 465 um away
-Global route overflow           31 cells (Metal3 6, Metal4 2, Metal5 23) at the mouths
-                                of the SRAM channels. Detailed routing ended with no
-                                violation.
+Setup, slow corner              -0.207 ns, 48 of 18,997 endpoints, -5.145 ns in all. The
+                                worst path runs from ``loop/error_negative[1]`` to
+                                ``loop/mode[0].mode_value[14]``. Of the 48 endpoints 43
+                                lie in the estimator's solver and lanes, 3 in the loop
+                                and 2 in the trellis, on arithmetic paths that the repair
+                                on the routed database left up to 0.21 ns short. The bank
+                                mux meets setup.
+Electrical limits               At the slow corner 43 pins are over the slew limit (worst
+                                3.817 ns against 2.507 ns) and 2 over the capacitance
+                                limit (worst 354 fF against 300 fF). Of the slew misses,
+                                22 pins lie on 10 nets of the bank mux's last OR level,
+                                whose ``or4_1`` gates were placed in the upper channel,
+                                so the lower channel's partial words reach them across
+                                the SRAM rows (0.24 to 0.26 pF on an ``o21ai_1``). The
+                                other 21 are SRAM inputs, mostly ``A_DIN``, which miss at
+                                the typical and fast corners too (21 and 23 pins, worst
+                                0.705 ns against 0.476 ns and 0.579 ns against 0.38 ns),
+                                since each write-data bit drives all seven banks in both
+                                channels. At the typical corner one pin is over the
+                                capacitance limit (318 fF against 300 fF).
+Clock slew, typical             168 ps against 150 ps at 4 of 9,179 clock pins. The
+                                loop's ``take0`` and ``take1`` registers stand 984 to
+                                1,333 um from the leaf buffer of the loop's phase2 clock.
 ==============================  ===========================================================
 
 The following were not checked, and the chip's own checks must cover them.
 
-- The kit's extra DRC rules. The sign-off run ran the main rules only, since
-  one of the extra decks had not finished in 180 minutes on this die.
+- The kit's extra DRC rules. The sign-off run of 770def6 ran the main rules
+  only. The extra rules are left out because one of their decks had not
+  finished in 180 minutes on this die in an earlier run, and they were not
+  run again.
 - Density. No metal fill is inserted on any layer, and the TopMetal1 straps
-  cover 5.8% of the area against the kit's minimum of 25%. The chip's fill
+  cover 5.7% of the area against the kit's minimum of 25%. The chip's fill
   must cover the block's area on every layer, on the merged layout.
 - The inside of the SRAMs, which DRC and LVS took as black boxes.
 - Scan capture. Only the shift mode is timed for test, so a capture cycle
