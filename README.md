@@ -26,6 +26,18 @@ figures (`runs/signoff.txt`, main figures in `runs/signoff.csv`, record in
 out, as a release of this size leaves them out, since one of their decks
 had not finished in 180 minutes on this die.
 
+## Release 1.0
+
+Release 1.0 is commit 770def6, the commit that `make signoff` built from an
+empty build folder. It is **not signed off**. `signoff run --release` on
+that build (`runs/release.txt`) ended in SIGNOFF FAIL, since the release
+bars admit no open item: 26 checks passed, and setup, clock slew and the
+electrical limits, the three items of `signoff/pending`, failed with the
+figures given below. The hand-off views (`make views`) of that database
+passed their read-back, and `doc/integration.rst` gives the chip team its
+outline, pins, budgets, clocks, power and open items. Later commits change
+only documents and the pending list's wording.
+
 ## RTL freeze
 
 The RTL was frozen at commit fead2bf (files under `rtl/` and the RTL list
