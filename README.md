@@ -36,7 +36,7 @@ electrical limits, the three items of `signoff/pending`, failed with the
 figures given below. The hand-off views (`make views`) of that database
 passed their read-back, and `doc/integration.rst` gives the chip team its
 outline, pins, budgets, clocks, power and open items. Later commits change
-only documents and the pending list's wording.
+only documents, run records and the pending list's wording.
 
 ## RTL freeze
 
