@@ -19,7 +19,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/stc_detector.sdc
 export SHIFT_SDC     = $(PROJECT_ROOT)/constraints/stc_detector_shift.sdc
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # Buffer SRAM, with its views at the three corners beside the cells'. Its
 # Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which no cell meets

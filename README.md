@@ -211,7 +211,7 @@ with the floorplan and outline checks and their deliberate failures, and
 `signoff run --early` on that placed database.
 
 The level is built and judged by one command, at a pinned thread count
-(`NUM_CORES` = 4 for the flow, `SIGNOFF_JOBS` = 8 for the sign-off run):
+(`NUM_CORES` = 8 for the flow, `SIGNOFF_JOBS` = 8 for the sign-off run):
 
     make signoff
 
