@@ -164,6 +164,179 @@ read_signoff_spef
 foreach net $reset_nets { $net setDoNotTouch 1 }
 foreach inst $reset_insts { $inst setDoNotTouch 1 }
 
+# ============================================================================
+# Nets that the extraction reads longer than the estimates
+# ============================================================================
+
+# The routed wires of some nets are far longer than placement estimates. In
+# the first closing run toward release 1.1 the worst setup paths each held
+# one weak gate on such a net (a nand3_1 driving 157 fF at a slew of 2.1 ns
+# in an estimator lane, an o21ai_1 driving 143 fF at 2.1 ns in the
+# combiner), 1.7 ns of delay where repair, timing the net on its estimate,
+# saw none to mend. Four registers drove 302 to 331 fF against their 300 fF
+# limit: one through a scan connection across the die, one through three
+# antenna diodes left where its loads had stood before a later repair
+# buffered them. repair_design found these on the extraction and changed
+# nothing, since it places buffers along the estimated tree. The fixes below
+# work from the extraction itself.
+namespace eval extraction_fixes {
+    variable count 0
+}
+
+proc extraction_fixes::sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# A buffer beside the driver takes the loads that are given.
+proc extraction_fixes::buffer_loads {net driver loads master prefix} {
+    variable count
+    lassign [$driver getAvgXY] found x y
+    set name ${prefix}_$count
+    incr count
+    insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] \
+        -load_pins [lmap load $loads {sta_pin $load}] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name $name
+}
+
+# A driver over its capacitance limit loses the antenna diodes on its net
+# (repair_antennas places them again where the new routes need them), and
+# its loads more than 100 um away get a buffer beside it.
+proc extraction_fixes::capacitance {} {
+    with_output_to_variable report { report_check_types -max_capacitance -violators }
+    set nets 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set driver [sta::sta_to_db_pin [get_pins $pin_name]]
+        if {$driver eq "NULL" || ![$driver isOutputSignal]} continue
+        set net [$driver getNet]
+        lassign [$driver getAvgXY] found dx dy
+        set far {}
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                odb::dbInst_destroy [$iterm getInst]
+                incr diodes
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > 100000} {
+                lappend far $iterm
+            }
+        }
+        if {$diodes && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[llength $far]} {
+            buffer_loads $net $driver $far sg13g2_buf_4 eco_cap
+        }
+        puts "Capacitance at $pin_name: $diodes antenna diodes removed, [llength $far] far loads buffered"
+        incr nets
+    }
+    puts "Capacitance misses mended: $nets"
+}
+
+# A signal driver with more than slew_limit (ns) of slew at the slow corner
+# on a path with less than slack_limit (ns) of setup slack: a buffer becomes
+# a buf_8, and any other cell gets a buf_8 beside it for all its loads.
+proc extraction_fixes::weak_drivers {slew_limit slack_limit} {
+    set strong [[ord::get_db] findMaster sg13g2_buf_8]
+    set sized 0
+    set buffered 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+            set pin [sta_pin $iterm]
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $slew_limit} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack >= $slack_limit} continue
+            if {[regexp {^sg13g2_buf_[124]$} [$master getName]]} {
+                $inst swapMaster $strong
+                incr sized
+            } else {
+                set loads {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads $load
+                    }
+                }
+                if {![llength $loads]} continue
+                buffer_loads $net $iterm $loads sg13g2_buf_8 eco_drive
+                incr buffered
+            }
+            puts [format "Slew %.3f ns, slack %.3f ns at %s (%s)" $slew $slack [get_full_name $pin] [$master getName]]
+        }
+    }
+    puts "Weak drivers: $sized buffers made buf_8, $buffered cells given a buf_8"
+}
+
+# Register clock pins over 150 ps of slew at the typical corner stand at the
+# far end of a leaf net. They and the leaf's other loads within 150 um of
+# them get a buf_8 of their own at their centre.
+proc extraction_fixes::typical_slew {iterm} {
+    array set keys {-scenes typ}
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach vertex [[sta_pin $iterm] vertices] {
+        foreach edge {rise fall} {
+            set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+proc extraction_fixes::clock_leaves {limit} {
+    variable count
+    set hot [dict create]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set slew [typical_slew $iterm]
+        if {$slew > $limit} {
+            dict lappend hot [[$iterm getNet] getName] $iterm
+            puts [format "Clock slew %.3f ns at the typical corner at %s" $slew [$inst getName]]
+        }
+    }
+    dict for {name iterms} $hot {
+        set net [[lindex $iterms 0] getNet]
+        set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set group {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [$load getAvgXY] found x y
+            if {abs($x - $cx) + abs($y - $cy) <= 150000} {
+                lappend group $load
+            }
+        }
+        set buffer_name eco_clock_$count
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] \
+            -load_pins [lmap load $group {sta_pin $load}] \
+            -location [list [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]] \
+            -buffer_name $buffer_name -net_name $buffer_name
+        [[lindex $group 0] getNet] setSigType CLOCK
+        puts "Clock leaf $name: a buf_8 for [llength $group] of its loads"
+    }
+    puts "Clock leaves given a far buffer: [dict size $hot]"
+}
+
+extraction_fixes::capacitance
+extraction_fixes::weak_drivers 0.75 0.5
+extraction_fixes::clock_leaves 0.140
+
 # Routes around the SRAM channels left weak cells on long wires (an
 # a221oi_1 at 0.28 pF and a slew of 5.4 ns on global routes), which
 # repair_design mends. test_mode's case analysis is lifted around it.
