@@ -277,8 +277,13 @@ proc extraction_fixes::weak_drivers {slew_limit slack_limit} {
 }
 
 # Register clock pins over 150 ps of slew at the typical corner stand at the
-# far end of a leaf net. They and the leaf's other loads within 150 um of
-# them get a buf_8 of their own at their centre.
+# far ends of a leaf net, whose loads can lie 600 um apart (the buffer's
+# per-bank control registers beside their SRAMs). Hot pins within 150 um of
+# each other form a group, and each group, with the leaf's other loads
+# within 150 um of its centre, gets a buf_8 of its own at that centre. Sign-off
+# judges the clock slew at register and clock gate pins. In trial 10 one
+# buffer at the centre of all hot pins of a leaf took none of them, and the
+# worst pin went from 234 to 262 ps.
 proc extraction_fixes::typical_slew {iterm} {
     array set keys {-scenes typ}
     set scenes [sta::parse_scenes_or_all keys]
@@ -307,30 +312,50 @@ proc extraction_fixes::clock_leaves {limit} {
             puts [format "Clock slew %.3f ns at the typical corner at %s" $slew [$inst getName]]
         }
     }
+    set buffers 0
     dict for {name iterms} $hot {
         set net [[lindex $iterms 0] getNet]
-        set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-        set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set group {}
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            lassign [$load getAvgXY] found x y
-            if {abs($x - $cx) + abs($y - $cy) <= 150000} {
-                lappend group $load
+        set groups {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            set placed 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [[lindex $groups $i 0] getAvgXY] found gx gy
+                if {abs($x - $gx) + abs($y - $gy) <= 150000} {
+                    lset groups $i [concat [lindex $groups $i] [list $iterm]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $iterm]
             }
         }
-        set buffer_name eco_clock_$count
-        incr count
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] \
-            -load_pins [lmap load $group {sta_pin $load}] \
-            -location [list [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]] \
-            -buffer_name $buffer_name -net_name $buffer_name
-        [[lindex $group 0] getNet] setSigType CLOCK
-        puts "Clock leaf $name: a buf_8 for [llength $group] of its loads"
+        set taken {}
+        foreach group $groups {
+            set cx [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [$iterm getAvgXY] 1}]] / [llength $group]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [$iterm getAvgXY] 2}]] / [llength $group]}]
+            set loads $group
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [lsearch -exact $loads $load] >= 0 || [lsearch -exact $taken $load] >= 0} continue
+                lassign [$load getAvgXY] found x y
+                if {abs($x - $cx) + abs($y - $cy) <= 150000} {
+                    lappend loads $load
+                }
+            }
+            lappend taken {*}$loads
+            set buffer_name eco_clock_$count
+            incr count
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] \
+                -load_pins [lmap load $loads {sta_pin $load}] \
+                -location [list [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]] \
+                -buffer_name $buffer_name -net_name $buffer_name
+            [[lindex $loads 0] getNet] setSigType CLOCK
+            incr buffers
+            puts "Clock leaf $name: a buf_8 for [llength $group] far pins and [expr {[llength $loads] - [llength $group]}] other loads"
+        }
     }
-    puts "Clock leaves given a far buffer: [dict size $hot]"
+    puts "Clock leaves given far buffers: [dict size $hot], buffers: $buffers"
 }
 
 extraction_fixes::capacitance
