@@ -280,10 +280,14 @@ proc extraction_fixes::weak_drivers {slew_limit slack_limit} {
 # far ends of a leaf net, whose loads can lie 600 um apart (the buffer's
 # per-bank control registers beside their SRAMs). Hot pins within 150 um of
 # each other form a group, and each group, with the leaf's other loads
-# within 150 um of its centre, gets a buf_8 of its own at that centre. Sign-off
-# judges the clock slew at register and clock gate pins. In trial 10 one
-# buffer at the centre of all hot pins of a leaf took none of them, and the
-# worst pin went from 234 to 262 ps.
+# within 150 um of its centre, gets a copy of the leaf's buffer at that
+# centre, on the leaf buffer's own input net, so that no level is added and
+# the far pins are clocked no later than before. Where the leaf is driven by
+# a clock gate, or its input net has eight loads, a buf_8 is added below
+# the leaf instead. Sign-off judges the clock slew at register and clock
+# gate pins. In trial 10 one added buffer at the centre of all hot pins of
+# a leaf took none of them (234 to 262 ps at the worst pin), and skew rose
+# from 0.611 to 0.687 ns.
 proc extraction_fixes::typical_slew {iterm} {
     array set keys {-scenes typ}
     set scenes [sta::parse_scenes_or_all keys]
@@ -297,6 +301,25 @@ proc extraction_fixes::typical_slew {iterm} {
         }
     }
     return $worst
+}
+
+proc extraction_fixes::leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc extraction_fixes::input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 proc extraction_fixes::clock_leaves {limit} {
@@ -346,13 +369,34 @@ proc extraction_fixes::clock_leaves {limit} {
             lappend taken {*}$loads
             set buffer_name eco_clock_$count
             incr count
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] \
-                -load_pins [lmap load $loads {sta_pin $load}] \
-                -location [list [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]] \
-                -buffer_name $buffer_name -net_name $buffer_name
-            [[lindex $loads 0] getNet] setSigType CLOCK
+            set driver [leaf_driver $net]
+            set input [expr {$driver eq "" ? "NULL" : [$driver findITerm A]}]
+            if {$input ne "NULL" && [$input getNet] ne "NULL" && [input_count [$input getNet]] < 8} {
+                set copy [odb::dbInst_create $::block [$driver getMaster] $buffer_name]
+                $copy setLocation $cx $cy
+                $copy setPlacementStatus PLACED
+                set copy_net [odb::dbNet_create $::block $buffer_name]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect [$input getNet]
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $copy_net
+                }
+                [$copy findITerm X] connect $copy_net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                set kind "a copy of [[$driver getMaster] getName] on [[$input getNet] getName]"
+            } else {
+                insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net $name] \
+                    -load_pins [lmap load $loads {sta_pin $load}] \
+                    -location [list [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]] \
+                    -buffer_name $buffer_name -net_name $buffer_name
+                [[lindex $loads 0] getNet] setSigType CLOCK
+                set kind "a buf_8 below the leaf"
+            }
             incr buffers
-            puts "Clock leaf $name: a buf_8 for [llength $group] far pins and [expr {[llength $loads] - [llength $group]}] other loads"
+            puts "Clock leaf $name: $kind for [llength $group] far pins and [expr {[llength $loads] - [llength $group]}] other loads"
         }
     }
     puts "Clock leaves given far buffers: [dict size $hot], buffers: $buffers"
