@@ -452,5 +452,75 @@ capacitance pins stayed (330.9 fF at ``bank_slice[3].captured[30]``), and
 so did clock slew at typical (234 ps at 6 pins): the round does not touch
 the tree, and its electrical repair left those four nets as they were. It
 was not found why. A second round thus
-mends hold and gains 0.02 ns of setup, which confirms that setup is set by
-the tree.
+mends hold and gains 0.02 ns of setup, which was read here as showing
+that setup is set by the tree. Section 10 shows that reading to be wrong.
+
+10. Extraction fixes in the repair rounds
+-----------------------------------------
+
+The worst paths of trial 9, read again in sign-off's setup report at the
+slow corner, each hold one weak gate on a long routed net. Their skew is
+0.26 to 0.39 ns, but this gate costs far more:
+
+================================================  ====================================
+Path (slack on sign-off's extraction)             Gate on the path
+================================================  ====================================
+``lanes[3].lane/k2[26]`` to ``carry[4]``          ``nand3_1`` driving 157 fF, slew
+(-0.570 ns)                                       2.11 ns, 1.70 ns of delay
+``combiner/sum_imag[9]`` to                       ``o21ai_1`` driving 143 fF, slew
+``result_store[5].value[2]`` (-0.421 ns)          2.13 ns, 1.72 ns of delay, and a
+                                                  ``buf_8`` behind it 0.55 ns
+================================================  ====================================
+
+The repair times each net it changes on its placement estimate, which for
+these nets is a fraction of the routed wire, so it saw nothing to mend at
+these gates. The four capacitance pins have the same cause: repair_design
+found them on the extraction and changed nothing, since it places buffers
+along the estimated tree. ``bank_slice[3].captured[30]`` drives a scan
+connection 450 um across the die (331 fF), and ``b_zero_high`` drives three
+antenna diodes still standing where its loads were before a later repair
+buffered them (314 fF).
+
+From e6baf15 each repair round mends these from the extraction itself,
+before its repair (``flow/eco.tcl``, "Nets that the extraction reads longer
+than the estimates"):
+
+- a signal driver with more than 0.75 ns of slew at the slow corner on a
+  path with less than 0.5 ns of setup slack gets a ``buf_8`` beside it for
+  all its loads (a ``buf_1`` to ``buf_4`` becomes a ``buf_8``);
+- a driver over its capacitance limit loses the antenna diodes on its net
+  (antenna repair places them again where the new routes need them), and
+  its loads over 100 um away get a ``buf_4`` beside it;
+- register clock pins over 140 ps of slew at the typical corner get a
+  buffer of their own near them (below).
+
+Trial 10 ran a third round with these fixes, by hand, on trial 9's
+database and sign-off's extraction of it, and then sign-off's parasitics,
+slack, electrical and clocks checks on the result.
+
+==========================================  ====================  ====================
+Figure                                      Trial 9 (round 2)     Trial 10 (round 3)
+==========================================  ====================  ====================
+Weak drivers given a ``buf_8``              none                  66, and 1 buffer
+                                                                  made a ``buf_8``
+Repair's own estimate after sizing          -0.353 ns             +0.101 ns
+Setup, slow (sign-off's extraction)         -0.570 ns             +0.060 ns
+Hold, every corner                          +0.016 ns (fast)      +0.030 ns (fast)
+Slew and capacitance misses, all corners    4 capacitance pins    none
+Clock slew at typical                       234 ps at 6 pins      262 ps at 3 pins
+Clock skew at slow (sign-off's figure)      0.611 ns (ef64913)    0.687 ns
+==========================================  ====================  ====================
+
+Setup, hold, slew and capacitance are met on sign-off's extraction. The
+cause of the setup miss was the weak drivers, not the tree. Clock slew got
+worse: the trial's clock fix put one ``buf_8`` below a leaf, at the centre
+of that leaf's hot pins, and took loads within 150 um of that centre. The
+leaf of ``c_select_low[3]`` spans 600 um (the buffer's per-bank control
+registers stand beside their SRAMs), so its two hot pins lay 600 um apart
+and the buffer took neither of them. The added level also clocked the
+pins it took later, and the skew rose to 0.687 ns. From fc804f8 hot pins
+within 150 um of each other form a group, and each group gets a copy of
+its leaf's buffer beside it, on the leaf buffer's own input net, so that no
+level is added; a leaf driven by a clock gate, or whose input net has
+eight loads already, gets a ``buf_8`` below it instead. Trial 10's
+database was not used further, and the trial ran no own check.
