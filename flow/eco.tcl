@@ -199,9 +199,11 @@ proc extraction_fixes::buffer_loads {net driver loads master prefix} {
         -buffer_name $name -net_name $name
 }
 
-# A driver over its capacitance limit loses the antenna diodes on its net
-# (repair_antennas places them again where the new routes need them), and
-# its loads more than 100 um away get a buffer beside it.
+# A driver over its capacitance limit gets the antenna diodes of its net
+# moved beside it, and its loads more than 100 um away get a buffer beside
+# it. Destroying the diodes instead crashed the antenna repair after
+# detailed routing (signal 11 in RepairAntennas::setDiodeLoc) in the third
+# closing run.
 proc extraction_fixes::capacitance {} {
     with_output_to_variable report { report_check_types -max_capacitance -violators }
     set nets 0
@@ -216,7 +218,8 @@ proc extraction_fixes::capacitance {} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                odb::dbInst_destroy [$iterm getInst]
+                [$iterm getInst] setLocation $dx $dy
+                [$iterm getInst] setPlacementStatus PLACED
                 incr diodes
                 continue
             }
@@ -225,22 +228,21 @@ proc extraction_fixes::capacitance {} {
                 lappend far $iterm
             }
         }
-        if {$diodes && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
         if {[llength $far]} {
             buffer_loads $net $driver $far sg13g2_buf_4 eco_cap
         }
-        puts "Capacitance at $pin_name: $diodes antenna diodes removed, [llength $far] far loads buffered"
+        puts "Capacitance at $pin_name: $diodes antenna diodes moved, [llength $far] far loads buffered"
         incr nets
     }
     puts "Capacitance misses mended: $nets"
 }
 
 # A signal driver with more than slew_limit (ns) of slew at the slow corner
-# on a path with less than slack_limit (ns) of setup slack: a buffer becomes
-# a buf_8, and any other cell gets a buf_8 beside it for all its loads.
-proc extraction_fixes::weak_drivers {slew_limit slack_limit} {
+# on a path with less than slack_limit (ns) of setup slack gets a buf_8
+# beside it for all its loads. A buffer becomes a buf_8 from buffer_limit
+# on: in trial 11 a fanout tree of buf_1 cells at 0.29 to 0.59 ns of slew,
+# 0.35 to 0.53 ns a stage, missed setup by 0.079 ns.
+proc extraction_fixes::weak_drivers {slew_limit buffer_limit slack_limit} {
     set strong [[ord::get_db] findMaster sg13g2_buf_8]
     set sized 0
     set buffered 0
@@ -253,10 +255,11 @@ proc extraction_fixes::weak_drivers {slew_limit slack_limit} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
             set pin [sta_pin $iterm]
             set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew <= $slew_limit} continue
+            set buffer [regexp {^sg13g2_buf_[124]$} [$master getName]]
+            if {$slew eq "" || $slew <= ($buffer ? $buffer_limit : $slew_limit)} continue
             set slack [get_property $pin slack_max]
             if {$slack eq "" || $slack >= $slack_limit} continue
-            if {[regexp {^sg13g2_buf_[124]$} [$master getName]]} {
+            if {$buffer} {
                 $inst swapMaster $strong
                 incr sized
             } else {
@@ -403,7 +406,7 @@ proc extraction_fixes::clock_leaves {limit} {
 }
 
 extraction_fixes::capacitance
-extraction_fixes::weak_drivers 0.75 0.5
+extraction_fixes::weak_drivers 0.75 0.4 0.5
 extraction_fixes::clock_leaves 0.140
 
 # Routes around the SRAM channels left weak cells on long wires (an
