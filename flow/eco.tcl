@@ -218,8 +218,8 @@ proc extraction_fixes::capacitance {} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                [$iterm getInst] setLocation $dx $dy
                 [$iterm getInst] setPlacementStatus PLACED
+                [$iterm getInst] setLocation $dx $dy
                 incr diodes
                 continue
             }
