@@ -524,3 +524,29 @@ its leaf's buffer beside it, on the leaf buffer's own input net, so that no
 level is added; a leaf driven by a clock gate, or whose input net has
 eight loads already, gets a ``buf_8`` below it instead. Trial 10's
 database was not used further, and the trial ran no own check.
+
+Trial 11 ran a fourth round, by hand, on trial 10's database with the clock
+fix of fc804f8, its convergence stop lifted (the input met every figure
+that the stop reads, and clock slew is not among them), and then the same
+sign-off checks.
+
+==========================================  ====================  ====================
+Figure                                      Trial 10 (round 3)    Trial 11 (round 4)
+==========================================  ====================  ====================
+Far pins given a copy of their leaf buffer  none                  5 in 4 groups, on one
+                                                                  leaf
+Repair's own estimate after repair          +0.101 ns             +0.088 ns
+Setup, slow (sign-off's extraction)         +0.060 ns             -0.079 ns, 2 endpoints
+Hold, every corner                          +0.030 ns (fast)      +0.028 ns (fast)
+Slew and capacitance misses, all corners    none                  none
+Clock slew at typical                       262 ps at 3 pins      128 ps (met)
+Clock skew at slow (sign-off's figure)      0.687 ns              0.609 ns
+==========================================  ====================  ====================
+
+Clock slew is met at every pin. The two setup misses are new: the round's
+repair, aiming at 0.1 ns, resized cells on ``estimator/read_count[5]`` to
+``delay_line[0].tap_input[34]``, whose path runs through a fanout tree of
+``buf_1`` cells at 0.29 to 0.59 ns of slew and 0.35 to 0.53 ns a stage
+after routing. From d95942c a buffer on a path with less than 0.5 ns of
+slack becomes a ``buf_8`` from 0.4 ns of slew on, and other cells still get
+a ``buf_8`` from 0.75 ns.
