@@ -550,3 +550,70 @@ repair, aiming at 0.1 ns, resized cells on ``estimator/read_count[5]`` to
 after routing. From d95942c a buffer on a path with less than 0.5 ns of
 slack becomes a ``buf_8`` from 0.4 ns of slew on, and other cells still get
 a ``buf_8`` from 0.75 ns.
+
+11. Third closing run
+---------------------
+
+``make signoff`` began at 0de6d60 in an empty build folder, with the flow
+on eight threads. While it placed and routed, the extraction fixes of
+section 10 were committed, and the checkout moved to each new commit before
+the routed database was done; those commits changed ``flow/eco.tcl`` and the
+pending list only, so every stage up to routing has the same inputs at
+f496c50. The first repair round stopped twice. At d95942c's parent it
+crashed in the antenna repair after detailed routing (signal 11 in
+``RepairAntennas::setDiodeLoc``), since the capacitance fix destroyed
+antenna diodes; from d95942c the diodes are moved beside their driver
+instead. Then it stopped with ODB-0359, since a LOCKED diode cannot move;
+f496c50 unlocks it first. Each time ``make signoff`` was started again in
+the same folder and went on from the repair stage. Its figures below are
+those of f496c50 (RTL of 33e45d8).
+
+=======================================  ==============================  ==============================
+Figure                                   ef64913                         f496c50
+=======================================  ==============================  ==============================
+Logic cells (buffers aside), flops       76,209, 9,294                   76,209, 9,294
+Worst setup after placement, scan        +0.195 ns, +0.047 ns            +0.195 ns, +0.047 ns
+Insertion at slow after the tree         2.165 to 2.833 ns               1.988 to 2.500 ns
+Skew at slow after the tree              0.668 ns                        0.512 ns
+Worst setup after the tree               -0.057 ns                       -0.008 ns
+Global route overflow                    0                               0
+Worst setup on global routes             -1.026 ns                       -0.702 ns
+Detailed route violations, antennas      0, 0                            0, 0
+Round 1 input (sign-off's extraction)    -0.708 ns setup, -0.203 ns      -0.668 ns setup, -0.437 ns
+                                         hold, 42 slew and capacitance   hold, 49 slew and capacitance
+                                         misses                          misses
+Round 1 extraction fixes                 none                            19 capacitance misses, 124
+                                                                         buffers made ``buf_8``, 85
+                                                                         weak drivers given a
+                                                                         ``buf_8``, 3 clock copies
+Round 1 repair (its own estimate)        -0.231 ns                       +0.114 ns, hold +0.051 ns
+Round 2 input (sign-off's extraction)    -0.592 ns setup, -0.027 ns      -0.009 ns setup, -0.018 ns
+                                         hold, 4 misses                  hold, 3 capacitance misses
+Round 2 repair (its own estimate)        stopped (GRT-0703)              +0.101 ns, hold +0.050 ns
+=======================================  ==============================  ==============================
+
+The sign-off run ended in SIGNOFF FAIL with 27 checks passed
+(``signoff.txt``). Slack failed on hold alone:
+
+::
+
+    fail hold/func/fast_1p32V_m40C: -0.066079 ns (at least 0), buffer/sram_address[6]$_DFFE_PN0P_/Q
+         to buffer/bank_slice[1].memory/memory/A_ADDR[6]; 2 of 19161 endpoints miss, by 0.1299 ns in all
+    fail hold/func/typ_1p20V_25C: -0.010376 ns (at least 0), ...; 2 of 19161 endpoints miss
+
+=====================================  ==============================  ==============================
+Item                                   ef64913                         f496c50
+=====================================  ==============================  ==============================
+Setup, slow                            -0.591 ns, 129 endpoints        +0.045 ns
+Hold, every corner                     -0.027 ns at fast, 2 endpoints  -0.066 ns at fast, 2 endpoints
+Slew and capacitance, every corner     4 capacitance pins (330 fF)     met
+Clock slew, typical                    234 ps at 6 pins                met
+Power, workload                        41.420 mW                       40.239 mW
+=====================================  ==============================  ==============================
+
+Setup, the electrical limits and clock slew are met. The hold misses are
+the address of bank 1's SRAM at the typical and fast corners. That SRAM,
+with banks 3 and 5, is clocked 0.45 ns later than the other four (own
+clock check below), so its inputs need that much more hold, and the second
+round's repair, which read +0.050 ns at fast on its estimates of the nets
+it changed, left them 0.066 ns short on the extraction.
