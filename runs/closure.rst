@@ -559,7 +559,7 @@ on eight threads. While it placed and routed, the extraction fixes of
 section 10 were committed, and the checkout moved to each new commit before
 the routed database was done; those commits changed ``flow/eco.tcl`` and the
 pending list only, so every stage up to routing has the same inputs at
-f496c50. The first repair round stopped twice. At d95942c's parent it
+f496c50. The first repair round stopped twice. At fc804f8 it
 crashed in the antenna repair after detailed routing (signal 11 in
 ``RepairAntennas::setDiodeLoc``), since the capacitance fix destroyed
 antenna diodes; from d95942c the diodes are moved beside their driver

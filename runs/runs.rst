@@ -428,6 +428,56 @@ violations.
      - not run
      - 2,513,856 (61%)
      - ef64913 with ``flow/clock_trim.tcl``
+   * - Trial 10: third repair round with the extraction fixes, on trial 9's database
+     - eco
+     - 76,174
+     - +0.060 (sign-off)
+     - 0.0
+     - +0.030 at fast (sign-off)
+     -
+     - 0
+     - 2,550,776 (61%)
+     - e6baf15
+   * - Trial 11: fourth round, far clock pins on copies of their leaf buffer
+     - eco
+     - 76,174
+     - -0.079 (sign-off)
+     - -0.133 (sign-off)
+     - +0.028 at fast (sign-off)
+     -
+     - 0
+     - not read
+     - fc804f8
+   * - Third closing run, ``make signoff`` from an empty build folder
+     - cts
+     - 76,209
+     - -0.008
+     - -0.008
+     - 0.107, 0.098
+     - not run
+     - not run
+     - 2,513,856 (61%)
+     - f496c50
+   * - Same run
+     - grt
+     - 76,209
+     - -0.702
+     - -206.1
+     - -0.219, -0.231
+     - 0
+     - not run
+     - 2,513,856 (61%)
+     - f496c50
+   * - Same run, two repair rounds on sign-off's parasitics, and sign-off
+     - eco
+     - 76,209
+     - +0.045 (sign-off)
+     - 0.0 (sign-off)
+     - -0.066 at fast (sign-off)
+     -
+     - 0
+     - 2,542,406 (61%)
+     - f496c50
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -451,8 +501,9 @@ The runs that decided something have a record each:
   (reset trees, clock leaves, DRC without the extra rules).
 - ``closure.rst``: the causes of f72a1a6's misses, the trial runs of their
   fixes, the clock tree as built and the closing run of ``make signoff``;
-  sections 6 to 8 for the closure toward 1.1 (trials 4 to 8 and the run
-  at ef64913).
+  sections 6 to 9 for the closure toward 1.1 (trials 4 to 9 and the run
+  at ef64913), section 10 for the extraction fixes of the repair rounds
+  (trials 10 and 11) and section 11 for the third closing run at f496c50.
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
   hand-off views with their read-back.
 
