@@ -11,38 +11,37 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 ![Routed design, cells coloured by unit](runs/final.png)
 
 The picture shows the routed and repaired database of `make signoff` at
-commit ef64913 (RTL of 33e45d8, clock gating throughout): the SRAM rows at
+commit f496c50 (RTL of 33e45d8, clock gating throughout): the SRAM rows at
 the north-west with the 150 um column gap between them, each bank's capture
 registers in a row along its pins, the estimator (green) in the middle, and
 the buffer's channel logic (yellow) in the channels and the gap.
 
 The design is **not signed off**, and release 1.0 (770def6) is still the
-latest release. `make signoff` at ef64913 began in an empty build folder.
-Its second repair round stopped with an error (GRT-0703), and it was started
-again by hand from the first round's database (`runs/closure.rst`, section
-7). Its sign-off run ended in **SIGNOFF FAIL**: 26 checks passed, DRC (the
-kit's main rules), LVS, equivalence, crossings, gate-level simulation,
-mutants, coverage, IR drop and power among them. Slack and electrical
-failed, and clocks, which the pending list names, stayed open:
+latest release. `make signoff` at f496c50 began in an empty build folder;
+its first repair round stopped twice on faults of the new repair script,
+and after each fix it went on in the same folder from the repair stage
+(`runs/closure.rst`, section 11). Its sign-off run ended in **SIGNOFF
+FAIL** with 27 checks passed. Setup at the slow corner (+0.045 ns), every
+slew and capacitance limit, clock slew, DRC (the kit's main rules), LVS,
+equivalence, crossings, gate-level simulation, mutants, coverage, IR drop
+and power passed. One check failed:
 
-- setup at the slow corner, -0.591 ns at 129 endpoints, where the capture
-  clock of the worst paths arrives 0.25 to 0.39 ns before the launch clock
-  inside the estimator lanes' gated trees and between the free registers'
-  tree and the combiner's result gates;
-- hold at the fast corner, -0.027 ns at two SRAM write-data pins;
-- capacitance at the slow corner on four pins (330 fF against 300 fF);
-- clock slew at the typical corner, 234 ps against 150 ps at 6 of 9,286
-  clock pins.
+- hold at bank 1's SRAM address, -0.066 ns at the fast corner and -0.010 ns
+  at typical, 2 endpoints (`buffer/sram_address[6]` to `A_ADDR[6]`).
 
-The verdict lines are in `runs/signoff.txt` and the main figures in
-`runs/signoff.csv`. Three commits after that run change the flow and were
-not yet run through it: the tree trim of trial 8 (cc6a382), repair rounds
-after the first that leave the rebuffer chains in (8315e35), and own checks
-that run whatever the verdict (0f5a221). The other later commits change
-only documents and run records. Clock gating throughout halved the
-workload power, from 87.8 mW in release 1.0 to 41.4 mW. DRC runs the kit's main rules; its extra
-rules are left out, as a release of this size leaves them out, since one
-of their decks had not finished in 180 minutes on this die.
+The project's own clock check fails on the same database: the latest clock
+pin at the slow corner is 2.832 ns against 2.7 ns, and the skew is 0.944 ns
+at slow and 0.708 ns at typical against 0.6 ns. The capture trees of banks
+1, 3 and 5 and their SRAMs are clocked about 0.45 ns later than the other
+banks', behind a `buf_16` that drives five leaves over 862 fF of wire. The
+setup miss of the earlier closing run (-0.591 ns at ef64913) came from weak
+gates on long routed nets, which repair had timed on estimates; each repair
+round now mends those from sign-off's extraction (`runs/closure.rst`,
+section 10). The verdict lines are in `runs/signoff.txt` and the main
+figures in `runs/signoff.csv`. Clock gating throughout halved the workload
+power, from 87.8 mW in release 1.0 to 40.2 mW. DRC runs the kit's main
+rules; its extra rules are left out, as a release of this size leaves them
+out, since one of their decks had not finished in 180 minutes on this die.
 
 ## Release 1.0
 
@@ -55,8 +54,8 @@ and 2 capacitance pins over at slow, the SRAM inputs' slew at the typical
 and fast corners, 168 ps of clock slew at typical). The hand-off views
 (`make views`) of that database passed their read-back, and
 `doc/integration.rst` gives the chip team its outline, pins, budgets,
-clocks, power and open items. No release 1.1 was made, because the run of
-ef64913 did not pass sign-off.
+clocks, power and open items. No release 1.1 was made, because neither the
+run of ef64913 nor that of f496c50 passed sign-off.
 
 ## RTL freeze
 
@@ -93,11 +92,11 @@ latency are unchanged by each, and the bench passes bit-exact after each.
 
 The targets of the specification are listed below with the results of two
 runs of `make signoff`: at 770def6 (release 1.0, RTL ff4f742) and at
-ef64913 (RTL 33e45d8, clock gating throughout), each from its sign-off run
-and its own checks. The run at ef64913 was started again by hand after its
-second repair round stopped (`runs/closure.rst`, section 7).
+f496c50 (RTL 33e45d8, clock gating throughout), each from its sign-off run
+and its own checks. The run at ef64913, between them, is recorded in
+`runs/closure.rst`, section 9.
 
-| Target | Limit | 770def6 (1.0) | ef64913 | Run |
+| Target | Limit | 770def6 (1.0) | f496c50 | Run |
 |---|---|---|---|---|
 | Sample rate over two frames | >= 38.4 Msample/s | 38.402 | 38.402 | `signoff` bench, `+test=workload` |
 | Dropped samples | 0 | 0 | 0 | `signoff` bench |
@@ -111,23 +110,25 @@ second repair round stopped (`runs/closure.rst`, section 7).
 | Global route overflow | 0 | 0 | 0 | `make grt` |
 | Routing violations, antennas | 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
 | DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 2.056 to 2.667 ns | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included, slow | <= 0.6 ns | 0.497 ns | **0.611 ns** (typ 0.442, fast 0.342) | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.066 to 0.087 ns at slow | `make check-clock` |
+| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | **1.889 to 2.832 ns** | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | **0.944 ns slow, 0.708 ns typ**, 0.551 ns fast | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.025 to 0.084 ns at slow, 0.009 to 0.027 ns at fast | `make check-clock` |
 | Clock cells that reach no clock pin | none | 763 | 0 | `make check-tree` |
-| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | **234 ps at 6 of 9,286 pins** | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | **-0.591 ns (129 endpoints, -27.8 ns)** | `signoff` slack |
-| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | **-0.027 ns (fast, 2 endpoints)** | `signoff` slack |
+| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | `signoff` clocks |
+| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.045 ns | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | **-0.066 ns (fast), -0.010 ns (typ), 2 endpoints** | `signoff` slack |
 | Recovery and removal slack | >= 0 ns | pass | pass | `signoff` slack |
 | Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | `signoff` electrical |
-| Capacitance, slow | Liberty and SDC limits | 2 pins | **4 pins (330 fF)** | `signoff` electrical |
+| Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | `signoff` electrical |
 | A buffer at each switching port | every port | pass | pass | `signoff` electrical |
-| Power from the workload | none set | 87.8 mW | 41.4 mW | `signoff` power |
-| IR drop | <= 3% | 0.15% | 0.13% | `signoff` ir |
+| Power from the workload | none set | 87.8 mW | 40.2 mW | `signoff` power |
+| IR drop | <= 3% | 0.15% | 0.11% | `signoff` ir |
 | Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | `make scan-flush` |
 | Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | `make gate-hold` |
 
 ## Status
+
+Figures below are from `make signoff` at f496c50 unless named otherwise.
 
 Closed:
 
@@ -142,43 +143,44 @@ Closed:
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
   global and detailed routing, repair rounds on sign-off's parasitics,
   filler and GDS, each a Tcl stage with a content stamp.
-- Sign-off in both modes on the routed GDS: DRC (main rules), LVS,
-  routing, antennas, recovery and removal, power, IR drop, equivalence,
-  crossings and gate-level simulation pass.
-- The bank mux and the SRAM inputs run along the channels: no slew miss at
-  any corner, the SRAM inputs within their own limit at each corner.
+- Sign-off in both modes on the routed GDS: setup at every corner, DRC
+  (main rules), LVS, routing, antennas, recovery and removal, every slew
+  and capacitance limit at every corner, clock slew, power, IR drop,
+  equivalence, crossings and gate-level simulation pass.
+- The repair rounds mend from sign-off's extraction what the estimates
+  hide: weak gates on long routed nets, capacitance misses and far clock
+  pins (`runs/closure.rst`, section 10).
 - No global-route overflow, and every port behind a buffer.
-- Scan flush, four-state, clock, tree, outline, floorplan, pin access and
-  clock gate checks, each seen to fail on a bad input.
+- Scan flush, four-state, tree, outline, floorplan, pin access and clock
+  gate checks, each seen to fail on a bad input.
 - Hand-off views (`make views`) with their read-back (`runs/views.rst`)
   and a chip-level run that routes every signal pin of the abstract, the
-  integration datasheet of release 1.0 (`doc/integration.rst`) and the
-  workload power breakdown (`runs/power.rst`).
+  integration datasheet (`doc/integration.rst`) and the workload power
+  breakdown (`runs/power.rst`).
 
-Open (`runs/closure.rst`, sections 6 to 8, gives each cause and the
+Open (`runs/closure.rst`, sections 10 and 11, gives each cause and the
 attempts at it):
 
-- Setup at the slow corner: -0.591 ns at 129 endpoints, set by clock skew
-  inside and between gated trees. The tree trim of trial 8 (committed after
-  the run, not yet routed) reached 0.512 ns of skew on placement estimates
-  against 0.724 ns before it.
-- Clock insertion and skew at the slow corner over their limits of 2.7 ns
-  and 0.6 ns (own clock check), and clock slew at the typical corner over
-  150 ps at six pins on long leaf nets.
-- Hold at the fast corner at two SRAM write-data pins (-0.027 ns), and
-  capacitance at the slow corner on four pins (330 fF). The second repair
-  round stopped with GRT-0703; with its fix (no chain removal after the
-  first round, committed after the run) trial 9 ran it by hand and met
-  hold, but left the four capacitance pins and setup at -0.570 ns.
+- Hold at bank 1's SRAM address, -0.066 ns at the fast corner at 2
+  endpoints. The second repair round read +0.050 ns on its estimates of the
+  nets it changed. Trial 12 runs a third round with a hold margin of
+  0.15 ns on this database (section 11).
+- Clock insertion and skew: the latest pin at the slow corner is 2.832 ns
+  (limit 2.7 ns), skew 0.944 ns at slow and 0.708 ns at typical (limit
+  0.6 ns). The capture trees of banks 1, 3 and 5 and their SRAMs stand
+  behind a `buf_16` (`delaybuf_65_clk`) that drives five leaves over
+  862 fF of wire, and the leaf of bank 1 is reached 0.84 ns after it on
+  the extraction, where the tree builder's estimate saw far less. No fix
+  has yet been aimed at this cause.
 - The trellis branch metrics (100 bits, loaded in 20% of cycles) and the
   loop's gain shifts (16 bits) stay on the free clock against the gating
   rule (specification, section 7.4).
 - The combiner's stores of odd pairs hold samples that the trellis
   discards: registers without a function, which the gate hold test lists
   as eight misses.
-- `make signoff` stopped after the sign-off run's FAIL and ran no own check;
-  they were run by hand with `make own-checks`. The target now runs them
-  whatever the verdict.
+- `make ci` has not been run since 0780d64. The commits after it change
+  the flow's thread count, the repair script and documents; CI runs the
+  flow only to global placement.
 - Not checked: the kit's extra DRC rules (left out, as above) and its
   density rules (no metal fill is inserted).
 
