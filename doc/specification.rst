@@ -773,9 +773,15 @@ builder builds the whole tree with ``sg13g2_buf_16`` repeaters about 500 um
 apart on Metal4 and Metal5 and at most eight loads a driver, without dummy
 loads. It treats the clock gates and the SRAM clock pins as the sinks of a
 top tree, gives each gate a tree of its own, and balances the gated trees
-against the free registers' tree with delay buffers. The tree in the routed
-database of ef64913 (RTL of 33e45d8, clock gating throughout) is made up as
-listed below (``make check-tree``).
+against the free registers' tree with delay buffers. After the builder,
+gates that drive several root buffers get ``sg13g2_buf_8`` roots, gates of
+eight registers or fewer drive them directly, delay buffers above late pins
+are removed where the earliest pin stays first, and late registers move to
+a near leaf of the same root. Each repair round on the routed database
+gives far register pins with more than 140 ps of clock slew at the typical
+corner a copy of their leaf buffer beside them, on that buffer's own input
+net. The tree in the routed database of f496c50 (RTL of 33e45d8, clock
+gating throughout) is made up as listed below (``make check-tree``).
 
 =======================  ==============================================================
 Part                     As built
@@ -787,15 +793,15 @@ Free registers           848 on ``clk``, in a tree of their own behind delay buf
 Fanout                   45 copies of small nets' root buffers, so that no driver has
                          more than eight loads
 Far registers            a register over 300 um from its leaf moves to a nearer leaf of
-                         the same root with room, and 17 leaves were added for those
-                         with none
+                         the same root with room (16 moved), and 17 leaves were
+                         added for those with none
 SRAM clock pins          on the clock input net of their bank's capture gate, behind
                          six ``sg13g2_buf_8``, so that each SRAM leads its capture
                          registers
-Clock pins               9,199 registers and 7 SRAMs on ``clk`` at 9 to 16 cells below
+Clock pins               9,199 registers and 7 SRAMs on ``clk`` at 8 to 14 cells below
                          the pin, 8,351 of the registers behind a gate; 87 registers
                          on ``reg_clk``, 81 behind a gate
-Cells                    2,496 ``sg13g2_buf_16`` and 42 ``sg13g2_buf_8`` on ``clk``,
+Cells                    2,225 ``sg13g2_buf_16`` and 125 ``sg13g2_buf_8`` on ``clk``,
                          32 ``sg13g2_buf_16`` on ``reg_clk``; no cell that reaches no
                          clock pin
 =======================  ==============================================================
@@ -806,19 +812,21 @@ delays below.
 ==========  =================  ==========  ==========================
 Corner      Insertion (ns)     Skew (ns)   SRAM ahead of capture (ns)
 ==========  =================  ==========  ==========================
-slow        2.056 to 2.667     0.611       0.066 to 0.087
-typical     1.341 to 1.783     0.442
-fast        0.927 to 1.269     0.342
+slow        1.889 to 2.832     0.944       0.025 to 0.084
+typical     1.220 to 1.928     0.708       0.025 to 0.057
+fast        0.836 to 1.387     0.551       0.009 to 0.027
 ==========  =================  ==========  ==========================
 
-The skew at the slow corner misses its limit of 0.6 ns by 11 ps, and the
-latest pin (an estimator entry of the buffer) stands 33 ps inside 2.7 ns.
-The builder balances the 140 gated trees to within about 0.4 ns of each
-other, and inside a large gated tree leaves can differ by 0.39 ns, which
-sets the worst setup paths (``runs/closure.rst``, section 7). The mean
-arrival, to which the port budgets count, is 2.383 ns at the slow corner.
-The other corners and ``reg_clk`` of release 1.0 are listed in the
-integration notes, section 6.
+The latest pin misses 2.7 ns at the slow corner by 132 ps, and the skew
+misses its limit of 0.6 ns at the slow and typical corners. The capture
+trees of banks 1, 3 and 5 and their SRAMs are clocked about 0.45 ns later
+than those of the other banks. Their leaves hang on one ``sg13g2_buf_16``
+(``delaybuf_65_clk``) that drives five loads over 862 fF of wire, and the
+extraction reaches the leaf of bank 1 0.84 ns after that buffer, where the
+builder's estimate of the wire saw far less (``runs/closure.rst``,
+section 11). The mean arrival, to which the port budgets count, is
+2.178 ns at the slow corner. The other corners and ``reg_clk`` of release
+1.0 are listed in the integration notes, section 6.
 
 11 Budgets
 ==========
