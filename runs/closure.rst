@@ -617,3 +617,42 @@ with banks 3 and 5, is clocked 0.45 ns later than the other four (own
 clock check below), so its inputs need that much more hold, and the second
 round's repair, which read +0.050 ns at fast on its estimates of the nets
 it changed, left them 0.066 ns short on the extraction.
+
+``make signoff`` then ran the own checks, which all passed except the clock
+check: the scan flush through all nine chains, the four-state simulation,
+the tree check (no clock cell without a clock pin), the outline (52.12%
+for this netlist), the views' read-back, the pin access run and the power
+breakdown (40.239 mW, equal to sign-off's). The clock check failed at the
+slow and typical corners:
+
+==========  =================  ==========  ==========================
+Corner      Insertion (ns)     Skew (ns)   SRAM ahead of capture (ns)
+==========  =================  ==========  ==========================
+slow        1.889 to 2.832     0.944       0.025 to 0.084
+typical     1.220 to 1.928     0.708       0.025 to 0.057
+fast        0.836 to 1.387     0.551       0.009 to 0.027
+==========  =================  ==========  ==========================
+
+The same check on the routed database, before any repair round, read 1.905
+to 2.833 ns at slow, so the rounds did not cause it. The latest pins are
+the capture registers of banks 1 and 3, and the SRAMs of banks 1, 3 and 5
+are clocked at 2.72, 2.72 and 2.53 ns against 2.24 to 2.27 ns for the
+others. Sign-off's timing report shows why:
+
+::
+
+     5    0.862    0.209    0.212    1.369 ^ delaybuf_65_clk/X (sg13g2_buf_16)
+     4    0.048    0.078    0.844    2.214 ^ clkbuf_leaf_5_clk/X (sg13g2_buf_16)
+     2    0.020    0.139    0.245    2.459 ^ buffer/bank_slice[1].capture_gate/gate/GCLK
+
+One ``buf_16`` drives the leaves of the capture gates over 862 fF of wire,
+and the extraction reaches bank 1's leaf 0.84 ns after it (0.39 ns for bank
+0's). The tree stage had timed this net on its estimate, 1.988 to 2.500 ns
+at slow for the whole tree. No fix has been aimed at this cause yet; a
+repeater per far leaf on that net, or a top tree that the builder clusters
+by bank, are the next steps.
+
+Attempts at each open miss's present cause now stand as follows. Hold at
+the SRAM inputs of the late banks: two (the closing run's two rounds, hold
+margin 0.05 ns) and trial 12 below. Clock insertion and skew from the long
+net above the bank capture gates: none.
