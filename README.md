@@ -52,10 +52,12 @@ bars admit no open item: 26 checks passed, and setup, clock slew and the
 electrical limits failed (-0.207 ns of setup at the slow corner, 43 slew
 and 2 capacitance pins over at slow, the SRAM inputs' slew at the typical
 and fast corners, 168 ps of clock slew at typical). The hand-off views
-(`make views`) of that database passed their read-back, and
-`doc/integration.rst` gives the chip team its outline, pins, budgets,
-clocks, power and open items. No release 1.1 was made, because neither the
-run of ef64913 nor that of f496c50 passed sign-off.
+(`make views`) of that database passed their read-back. No release 1.1
+was made, because neither the run of ef64913 nor that of f496c50 passed
+sign-off. The views of f496c50's database also passed their read-back and
+the pin access run, and `doc/integration.rst` now gives the chip team the
+outline, pins, budgets, clocks, power and open items of that database; the
+datasheet of release 1.0 is the file at 770def6.
 
 ## RTL freeze
 
@@ -218,10 +220,11 @@ The level is built and judged by one command, at a pinned thread count
     make signoff
 
 It builds the routed database (`make route`) and repairs it in rounds
-(`make eco`): each round has the sign-off command extract its input and
-repairs on those parasitics, and the rounds stop once that extraction meets
-setup by 0.02 ns with hold and the electrical limits met, or after two
-repairs. It then streams the GDS (`make gds`), draws `runs/final.png`, runs
+(`make eco`): each round has the sign-off command extract its input,
+mends on those parasitics what the estimates hide (weak gates on long
+nets, capacitance misses, far clock pins) and repairs, and the rounds stop
+once that extraction meets setup by 0.02 ns with hold and the electrical
+limits met, or after two repairs. It then streams the GDS (`make gds`), draws `runs/final.png`, runs
 `signoff run signoff/stc_detector.toml --record` into
 `build/signoff/stc_detector`, and then the project's own checks (`make
 own-checks`): the scan flush through every chain, the four-state
