@@ -18,30 +18,42 @@ supply on TopMetal1 straps that the chip's grid joins from TopMetal2. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/specification.rst``.
 
-The block is not signed off. This datasheet describes release 1.0, whose
-sign-off run, part of ``make signoff`` at commit 770def6, ended in SIGNOFF
-OPEN, with the misses listed in section 11. A later database with clock
-gating throughout (``make signoff`` at ef64913, 41.4 mW in the workload)
-failed sign-off on setup, hold and capacitance and is not released. It
-was built on the same outline, floorplan and power grid scripts, its pin
-table was not compared with this one, and its figures are in the README.
+The block is not signed off. This datasheet describes the database of the
+third closing run toward release 1.1, ``make signoff`` at commit f496c50
+(RTL of 33e45d8, with clock gating throughout). Its sign-off run ended in
+SIGNOFF FAIL, with 27 checks passed and one failed. The failed check is
+hold in mode ``func`` at the typical and fast corners, at the address pins
+of two SRAMs. Setup (+0.045 ns at the slow corner), the electrical limits,
+clock slew, DRC, LVS and IR drop passed. Of the project's own checks, the
+scan flush, the four-state simulation, the outline, the tree check, the
+views' read-back, the pin access run and the power breakdown passed. The
+clock check failed at the slow corner on the insertion delay of ``clk``
+(2.832 ns against 2.7 ns) and on its skew (0.944 ns against 0.6 ns), and
+at the typical corner on its skew (0.708 ns). Section 11 lists these
+items. Release 1.0 (``make signoff`` at 770def6, RTL of ff4f742) was built
+on the same outline, floorplan and power grid scripts, and its pin and
+supply strap tables are the same as those of sections 3 and 4.
 
 Every figure below comes from one of the runs listed here, all steps of
-``make signoff`` at commit 770def6 (RTL of ff4f742), which built the level
-in a build folder that began empty. A later run replaces the tables that
-name it.
+``make signoff`` at commit f496c50. Its first start built every stage from
+synthesis in a new build folder, with flow scripts that differ from those
+of f496c50 only in ``flow/eco.tcl``. The repair on the routed database
+stopped twice, first with a crash in antenna repair and then on a locked
+antenna diode (ODB-0359). Each fix changed only ``flow/eco.tcl``, and each
+restart of ``make signoff`` in the same folder found every stage up to
+routing current. A later run replaces the tables that name it.
 
 =========================  ===============================================  ========================
 Run                        Content                                          Record
 =========================  ===============================================  ========================
-Database of 770def6        routed and repaired database that ``make gds``   ``runs/closure.rst``,
-                           builds                                           section 5
-Sign-off run of 770def6    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
+Database of f496c50        routed database after two repair rounds, which   ``runs/closure.rst``,
+                           ``make gds`` builds                              section 11
+Sign-off run of f496c50    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
                            that database                                    ``runs/signoff.csv``
-Clock check of 770def6     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``,
-                           fast corners on the sign-off run's parasitics    section 5
-Scan flush of 770def6      ``make scan-flush`` on that database             ``runs/closure.rst``,
-                                                                            section 5
+Clock check of f496c50     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``,
+                           fast corners on the sign-off run's parasitics    section 11
+Scan flush of f496c50      ``make scan-flush`` on that database             ``runs/closure.rst``,
+                                                                            section 11
 =========================  ===============================================  ========================
 
 2 Outline and Placement
@@ -50,7 +62,7 @@ Scan flush of 770def6      ``make scan-flush`` on that database             ``ru
 2.1 Outline
 -----------
 
-The outline and area of the database of 770def6 are listed below.
+The outline and area of the database of f496c50 are listed below.
 Coordinates in this document count from the die's south-west corner.
 
 =================  ==============================================================
@@ -61,8 +73,8 @@ Core               2,582.4 x 1,606.5 um, 10 um inside the die on every side
 Rows               425 rows of ``CoreSite`` (0.48 x 3.78 um), 5,380 sites wide,
                    211 of them cut by the SRAMs
 SRAMs              seven ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the north-west
-Placed cells       95,865 (1,511,482 um\ :sup:`2`), filler and SRAMs aside
-Utilization        52.57% at the start, 61.76% as built, filler aside
+Placed cells       92,070 (1,491,689 um\ :sup:`2`), filler and SRAMs aside
+Utilization        52.57% at the start, 61.28% as built, filler aside
 Filler             ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
                    no decoupling cells
 =================  ==============================================================
@@ -94,7 +106,7 @@ The signal pins are listed below by edge. A bus is written in the order of
 its bits along the edge, so ``smp_data[0:31]`` has bit 0 at the first
 position. Positions are pin centres, northward on the west and east edges and
 eastward on the south edge. The table is generated from the database of
-770def6 by ``scripts/pin_table.tcl``::
+f496c50 by ``scripts/pin_table.tcl``::
 
     PIN_DB=build/flow/final.odb PIN_TABLE=build/flow/pins.rst \
         openroad -exit -no_init scripts/pin_table.tcl
@@ -134,7 +146,7 @@ views of section 7.
 
 The supply pins are the block's TopMetal1 straps, which run upright from the
 south die edge to the north one. The same script generates their table from
-the database of 770def6.
+the database of f496c50.
 
 ===  =========  =========  ======  ==========  ==========  =========  ==========
 Net  Layer      Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)
@@ -181,30 +193,35 @@ block uses over the whole outline.
 6 Clocks
 ========
 
-``clk`` enters the west edge and drives 9,099 clock pins
-(9,092 registers and the seven SRAMs). ``reg_clk`` enters the south edge and
-drives 87 registers. Each tree is the block's own, and
-``doc/specification.rst`` (section 10.5) describes it.
+``clk`` enters the west edge and drives 9,206 clock pins
+(9,199 registers and the seven SRAMs). ``reg_clk`` enters the south edge and
+drives 87 registers. Of these registers, 8,351 on ``clk`` are clocked
+through its 142 clock gates and 81 on ``reg_clk`` through its two. Each
+tree is the block's own, and ``doc/specification.rst`` (section 10.5)
+describes it.
 
 The insertion delay and skew from the block's clock pins, taken midway between early
-and late arrival, are listed below from the clock check of 770def6. The
+and late arrival, are listed below from the clock check of f496c50. The
 chip balances the front end's clock against these arrivals, and the port
 budgets of section 7 count from the mean.
 
 ===========  ======  =================  =========  =========
 Clock        Corner  Insertion (ns)     Mean (ns)  Skew (ns)
 ===========  ======  =================  =========  =========
-``clk``      slow    2.177 to 2.674     2.362      0.497
-``clk``      typ     1.393 to 1.830     1.539      0.437
-``clk``      fast    0.958 to 1.322     1.076      0.365
-``reg_clk``  slow    0.405 to 0.440     0.426      0.035
-``reg_clk``  typ     0.257 to 0.296     0.279      0.039
-``reg_clk``  fast    0.173 to 0.211     0.193      0.038
+``clk``      slow    1.889 to 2.832     2.178      0.944
+``clk``      typ     1.220 to 1.928     1.414      0.708
+``clk``      fast    0.836 to 1.387     0.974      0.551
+``reg_clk``  slow    0.929 to 1.119     0.965      0.190
+``reg_clk``  typ     0.596 to 0.723     0.626      0.127
+``reg_clk``  fast    0.398 to 0.491     0.426      0.093
 ===========  ======  =================  =========  =========
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner,
-SRAM clock pins included. The sign-off run of 770def6 found every register
-on a port path within 0.161 ns of the mean.
+SRAM clock pins included. The tree of ``clk`` misses both (section 11).
+At the slow corner the earliest pin is ``estimator/taps[42]`` and the
+latest a capture register of bank 3 (``buffer/bank_slice[3].captured[63]``).
+The sign-off run of f496c50 found every register on a port path within
+0.182 ns of the mean.
 
 7 Port Budgets and Timing Views
 ===============================
@@ -219,17 +236,18 @@ earlier than the block's mean, the difference adds to the sample input's
 setup budget and is taken from its hold margin, and the reverse if later.
 
 The input budgets in mode ``func`` are listed below with the times at the
-pins that follow from the mean arrivals of section 6. Times count from the
-clock edge at the block's clock pin. An input must be valid by its "valid
-by" time, and the next value may arrive from its "changes from" time.
+pins that follow from the mean arrivals of section 6 (clock check of
+f496c50). Times count from the clock edge at the block's clock pin. An
+input must be valid by its "valid by" time, and the next value may arrive
+from its "changes from" time.
 
 ===========  ==================================  =========  ==========================  ==========================
 Clock        Inputs                              Max / min  Valid by (ns),              Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.862 / 5.039 / 4.576       2.362 / 1.539 / 1.076
+``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.678 / 4.914 / 4.474       2.178 / 1.414 / 0.974
              ``smp_sof``
-``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.426 / 9.279 / 9.193       0.426 / 0.279 / 0.193
+``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.965 / 9.626 / 9.426       0.965 / 0.626 / 0.426
              ``reg_addr``, ``reg_wdata``
 ===========  ==================================  =========  ==========================  ==========================
 
@@ -241,9 +259,9 @@ holds until its "changes from" time after the next edge.
 Clock        Outputs                             Max / min  Valid from (ns),            Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.742 / 5.919 / 5.456       2.362 / 1.539 / 1.076
+``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.558 / 5.794 / 5.354       2.178 / 1.414 / 0.974
              ``est_data``, ``est_valid``
-``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.426 / 11.279 / 11.193    0.426 / 0.279 / 0.193
+``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.965 / 11.626 / 11.426    0.965 / 0.626 / 0.426
 ===========  ==================================  =========  ==========================  ==========================
 
 In ``func`` the scan ports carry no function. ``scan_in[0:7]``, ``scan_en``
@@ -325,30 +343,30 @@ on the registers.
 Test uses full scan with muxed scan flops and nine chains, each inside one
 clock domain. ``scan_en`` selects shift, and ``test_mode`` opens every clock
 gate and bypasses the reset synchronizers. Both must be low in normal
-operation. The chains of the database of 770def6, as traced by the scan
-flush of 770def6, are listed below.
+operation. The chains of the database of f496c50, as traced by the scan
+flush of f496c50, are listed below.
 
 ======================  ===========  ==========  =============
 Chains                  Clock        Flops each  Flops in all
 ======================  ===========  ==========  =============
-0 to 6                  ``clk``      1,137       7,959
-7                       ``clk``      1,133       1,133
+0 to 6                  ``clk``      1,150       8,050
+7                       ``clk``      1,149       1,149
 8                       ``reg_clk``  87          87
-Total                                            9,179
+Total                                            9,286
 ======================  ===========  ==========  =============
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]`` with no inverter in
 it. Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode``
-high and both resets held high, so the longest chain loads in 1,137 cycles
-(45.48 us). The scan flush of 770def6 shifted a pattern through every chain
-and passed on all nine. In the sign-off run of 770def6 mode ``shift`` met
-setup with 6.420 ns, recovery with 5.416 ns and hold with 0.054 ns to
+high and both resets held high, so the longest chain loads in 1,150 cycles
+(46.00 us). The scan flush of f496c50 shifted a pattern through every chain
+and passed on all nine. In the sign-off run of f496c50 mode ``shift`` met
+setup with 5.772 ns, recovery with 5.452 ns and hold with 0.050 ns to
 spare.
 
 10 Power and IR Drop
 ====================
 
-The power below comes from the sign-off run of 770def6, at the typical
+The power below comes from the sign-off run of f496c50, at the typical
 corner, with the activity of the testbench's workload run (548.9 us of
 samples at the full rate). The static IR drop of the same run was computed
 with each TopMetal1 strap held at the supply.
@@ -356,59 +374,61 @@ with each TopMetal1 strap held at the supply.
 ==============================  ==============
 Figure                          Value
 ==============================  ==============
-Total power                     87.8 mW
-Clock network                   41.6 mW
-Registers                       33.7 mW
-Combinational cells             10.5 mW
+Total power                     40.2 mW
+Clock network                   15.0 mW
+Registers                       12.9 mW
+Combinational cells             10.2 mW
 SRAMs                           2.1 mW
 Leakage, included above         0.02 mW
-Mean supply current at 1.2 V    73 mA
-IR drop, VDD                    0.15% (1.84 mV)
-IR drop, VSS                    0.10% (1.25 mV)
+Mean supply current at 1.2 V    34 mA
+IR drop, VDD                    0.11% (1.34 mV)
+IR drop, VSS                    0.08% (0.93 mV)
 ==============================  ==============
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The limit of 3% of the supply per rail covers the chip's drop and
 the block's together, since they add, so the chip's grid may drop at most
-2.84% (34.1 mV at 1.2 V) down to the block's TopMetal1 straps.
+2.88% (34.6 mV at 1.2 V) down to the block's TopMetal1 straps.
 
 11 Open Items and Unchecked Rules
 =================================
 
-The sign-off run of 770def6 left the items below open. Each stands in
-``signoff/pending`` with its figure.
+The sign-off run of f496c50 failed on the item below. No item was listed
+in ``signoff/pending``, so the run counts it as a failure and leaves
+nothing open.
 
 ==============================  ===========================================================
 Item                            Figure
 ==============================  ===========================================================
-Setup, slow corner              -0.207 ns, 48 of 18,997 endpoints, -5.145 ns in all. The
-                                worst path runs from ``loop/error_negative[1]`` to
-                                ``loop/mode[0].mode_value[14]``. Of the 48 endpoints 43
-                                lie in the estimator's solver and lanes, 3 in the loop
-                                and 2 in the trellis, on arithmetic paths that the repair
-                                on the routed database left up to 0.21 ns short. The bank
-                                mux meets setup.
-Electrical limits               At the slow corner 43 pins are over the slew limit (worst
-                                3.817 ns against 2.507 ns) and 2 over the capacitance
-                                limit (worst 354 fF against 300 fF). Of the slew misses,
-                                22 pins lie on 10 nets of the bank mux's last OR level,
-                                whose ``or4_1`` gates were placed in the upper channel,
-                                so the lower channel's partial words reach them across
-                                the SRAM rows (0.24 to 0.26 pF on an ``o21ai_1``). The
-                                other 21 are SRAM inputs, mostly ``A_DIN``, which miss at
-                                the typical and fast corners too (21 and 23 pins, worst
-                                0.705 ns against 0.476 ns and 0.579 ns against 0.38 ns),
-                                since each write-data bit drives all seven banks in both
-                                channels. At the typical corner one pin is over the
-                                capacitance limit (318 fF against 300 fF).
-Clock slew, typical             168 ps against 150 ps at 4 of 9,179 clock pins. The
-                                loop's ``take0`` and ``take1`` registers stand 984 to
-                                1,333 um from the leaf buffer of the loop's phase2 clock.
+Hold, typical and fast          -0.066 ns at the fast corner and -0.010 ns at the typical
+                                corner, at 2 of 19,161 endpoints each. Both paths run
+                                from ``buffer/sram_address[6]`` to ``A_ADDR[6]`` of banks
+                                1 and 3. At the fast corner the clock of bank 1 arrives
+                                1.390 ns after the edge at the pin and the address
+                                register's clock 1.139 ns, and the SRAM's hold time is
+                                0.245 ns. Hold is met at the slow corner (+0.100 ns).
+==============================  ===========================================================
+
+The clock check of f496c50 failed on the items below. Sign-off reads the
+same skew (0.944 ns) as a figure, but its clocks check holds only the port
+registers to a skew limit, where it passed (0.182 ns against 0.5 ns).
+
+==============================  ===========================================================
+Item                            Figure
+==============================  ===========================================================
+Insertion delay, slow           2.832 ns against 2.7 ns at the latest pin,
+                                ``buffer/bank_slice[3].captured[63]``. The SRAM clock
+                                pins arrive at 2.240 to 2.724 ns, each SRAM 0.025 to
+                                0.084 ns ahead of its capture registers.
+Skew, slow and typical          0.944 ns at the slow corner and 0.708 ns at the typical
+                                corner against 0.6 ns, from ``estimator/taps[42]`` to the
+                                capture registers of banks 1 and 3. At the fast corner
+                                the skew is 0.551 ns.
 ==============================  ===========================================================
 
 The following were not checked, and the chip's own checks must cover them.
 
-- The kit's extra DRC rules. The sign-off run of 770def6 ran the main rules
+- The kit's extra DRC rules. The sign-off run of f496c50 ran the main rules
   only. The extra rules are left out because one of their decks had not
   finished in 180 minutes on this die in an earlier run, and they were not
   run again.

@@ -612,9 +612,10 @@ Power, workload                        41.420 mW                       40.239 mW
 =====================================  ==============================  ==============================
 
 Setup, the electrical limits and clock slew are met. The hold misses are
-the address of bank 1's SRAM at the typical and fast corners. That SRAM,
-with banks 3 and 5, is clocked 0.45 ns later than the other four (own
-clock check below), so its inputs need that much more hold, and the second
+``A_ADDR[6]`` of the SRAMs of banks 1 and 3 at the typical and fast
+corners (-0.066 and -0.064 ns at fast). Those SRAMs, with bank 5's, are
+clocked 0.45 ns later than the other four (own clock check below), so
+their inputs need that much more hold, and the second
 round's repair, which read +0.050 ns at fast on its estimates of the nets
 it changed, left them 0.066 ns short on the extraction.
 

@@ -26,8 +26,9 @@ slew and capacitance limit, clock slew, DRC (the kit's main rules), LVS,
 equivalence, crossings, gate-level simulation, mutants, coverage, IR drop
 and power passed. One check failed:
 
-- hold at bank 1's SRAM address, -0.066 ns at the fast corner and -0.010 ns
-  at typical, 2 endpoints (`buffer/sram_address[6]` to `A_ADDR[6]`).
+- hold at the SRAM address of banks 1 and 3, -0.066 ns at the fast corner
+  and -0.010 ns at typical, 2 endpoints (`buffer/sram_address[6]` to
+  `A_ADDR[6]`).
 
 The project's own clock check fails on the same database: the latest clock
 pin at the slow corner is 2.832 ns against 2.7 ns, and the skew is 0.944 ns
@@ -163,8 +164,8 @@ Closed:
 Open (`runs/closure.rst`, sections 10 and 11, gives each cause and the
 attempts at it):
 
-- Hold at bank 1's SRAM address, -0.066 ns at the fast corner at 2
-  endpoints. The second repair round read +0.050 ns on its estimates of the
+- Hold at the SRAM address of banks 1 and 3, -0.066 ns at the fast corner
+  at 2 endpoints. The second repair round read +0.050 ns on its estimates of the
   nets it changed. Trial 12 runs a third round with a hold margin of
   0.15 ns on this database (section 11).
 - Clock insertion and skew: the latest pin at the slow corner is 2.832 ns
