@@ -141,7 +141,8 @@ Closed:
   throughout: 140 gates, each caught by the gate hold test except the
   combiner's eight odd-pair stores (below).
 - Self-checking testbench, mutants and coverage, all in CI (`make ci`
-  passed at 0780d64). Each reset is tested alone in mid-traffic with an
+  passed at 906219b; later commits change only documents and run
+  records). Each reset is tested alone in mid-traffic with an
   access in the first cycle after it (`doc/verification.rst`, section 2.3).
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
   global and detailed routing, repair rounds on sign-off's parasitics,
@@ -181,9 +182,6 @@ attempts at it):
 - The combiner's stores of odd pairs hold samples that the trellis
   discards: registers without a function, which the gate hold test lists
   as eight misses.
-- `make ci` has not been run since 0780d64. The commits after it change
-  the flow's thread count, the repair script and documents; CI runs the
-  flow only to global placement.
 - Not checked: the kit's extra DRC rules (left out, as above) and its
   density rules (no metal fill is inserted).
 
