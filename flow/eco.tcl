@@ -425,7 +425,10 @@ set_case_analysis 0 [get_ports test_mode]
 # there.
 source [file join [file dirname [info script]] repair.tcl]
 repair_setup $::env(ECO_REPAIR_MARGIN) 1 [expr {$::env(ECO_ROUND) == 1}]
-repair_timing -hold -hold_margin 0.05 -max_utilization $::env(PLACE_MAX_UTILIZATION)
+# Hold is repaired to 0.15 ns on the estimates: at 0.05 ns the second round
+# of the third closing run left the SRAM address of the late banks 0.066 ns
+# short on the extraction, and trial 12 met hold at every corner with 0.15.
+repair_timing -hold -hold_margin 0.15 -max_utilization $::env(PLACE_MAX_UTILIZATION)
 
 # Hold repair puts its buffer at the driver, and in the second full run one
 # such buffer drove 409 fF across a channel. The limits are repaired again.

@@ -653,7 +653,30 @@ at slow for the whole tree. No fix has been aimed at this cause yet; a
 repeater per far leaf on that net, or a top tree that the builder clusters
 by bank, are the next steps.
 
+Trial 12 ran a third round, by hand, on the closing run's database and
+sign-off's extraction of it, with the hold repair aiming at 0.15 ns in
+place of 0.05 ns, and then sign-off's parasitics, slack, electrical and
+clocks checks on the result.
+
+==========================================  ====================  ====================
+Figure                                      f496c50 (round 2)     Trial 12 (round 3)
+==========================================  ====================  ====================
+Hold endpoints under the margin, buffers    not read              1,454, 161 buffers
+Repair's own estimate, hold at fast         +0.050 ns             +0.150 ns
+Setup, slow (sign-off's extraction)         +0.045 ns             +0.028 ns
+Hold, every corner                          -0.066 ns (fast)      +0.096 ns (fast)
+Slew and capacitance, clock slew            met                   met (clock slew
+                                                                  136 ps)
+Clock skew at slow (sign-off's figure)      0.944 ns              0.946 ns
+==========================================  ====================  ====================
+
+Slack, electrical and clocks all pass on trial 12's database, so the hold
+miss is a margin of the repair, not a limit of the design. From the commit
+after this record the repair rounds aim hold at 0.15 ns; that change has
+not yet run through ``make signoff``. The clock insertion and skew are as
+before, since the round does not touch the tree.
+
 Attempts at each open miss's present cause now stand as follows. Hold at
-the SRAM inputs of the late banks: two (the closing run's two rounds, hold
-margin 0.05 ns) and trial 12 below. Clock insertion and skew from the long
-net above the bank capture gates: none.
+the SRAM inputs of the late banks: three (the closing run's two rounds at
+0.05 ns, and trial 12 at 0.15 ns, which met it). Clock insertion and skew
+from the long net above the bank capture gates: none.

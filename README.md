@@ -166,9 +166,12 @@ Open (`runs/closure.rst`, sections 10 and 11, gives each cause and the
 attempts at it):
 
 - Hold at the SRAM address of banks 1 and 3, -0.066 ns at the fast corner
-  at 2 endpoints. The second repair round read +0.050 ns on its estimates of the
-  nets it changed. Trial 12 runs a third round with a hold margin of
-  0.15 ns on this database (section 11).
+  at 2 endpoints. The second repair round read +0.050 ns on its estimates
+  of the nets it changed. Trial 12, a third round by hand on this database
+  with hold repaired to 0.15 ns, met setup (+0.028 ns), hold (+0.096 ns),
+  the electrical limits and clock slew on sign-off's extraction (section
+  11). The repair rounds now aim hold at 0.15 ns, not yet run through
+  `make signoff`.
 - Clock insertion and skew: the latest pin at the slow corner is 2.832 ns
   (limit 2.7 ns), skew 0.944 ns at slow and 0.708 ns at typical (limit
   0.6 ns). The capture trees of banks 1, 3 and 5 and their SRAMs stand
