@@ -478,6 +478,16 @@ violations.
      - 0
      - 2,542,406 (61%)
      - f496c50
+   * - Trial 12: third round on that database, hold repaired to 0.15 ns
+     - eco
+     - 76,209
+     - +0.028 (sign-off)
+     - 0.0 (sign-off)
+     - +0.096 at fast (sign-off)
+     -
+     - 0
+     - not read
+     - f496c50, hold margin 0.15
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of

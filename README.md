@@ -141,8 +141,8 @@ Closed:
   throughout: 140 gates, each caught by the gate hold test except the
   combiner's eight odd-pair stores (below).
 - Self-checking testbench, mutants and coverage, all in CI (`make ci`
-  passed at 906219b; later commits change only documents and run
-  records). Each reset is tested alone in mid-traffic with an
+  passed at 906219b; later commits change documents, run records and the
+  repair rounds' hold margin, a stage that CI does not run). Each reset is tested alone in mid-traffic with an
   access in the first cycle after it (`doc/verification.rst`, section 2.3).
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
   global and detailed routing, repair rounds on sign-off's parasitics,
