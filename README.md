@@ -30,6 +30,14 @@ and power passed. One check failed:
   and -0.010 ns at typical, 2 endpoints (`buffer/sram_address[6]` to
   `A_ADDR[6]`).
 
+A third repair round by hand on that database, with hold repaired to
+0.15 ns in place of 0.05 ns (trial 12), met setup, hold, the electrical
+limits and clock slew on sign-off's extraction. The repair rounds of this
+checkout aim hold at 0.15 ns; that is the only change of the flow since
+f496c50, and it has not yet run through `make signoff`. The lock check was
+not applicable in the run, whose checkout had no copy of the locked limits
+beside it; `make ci` compares them.
+
 The project's own clock check fails on the same database: the latest clock
 pin at the slow corner is 2.832 ns against 2.7 ns, and the skew is 0.944 ns
 at slow and 0.708 ns at typical against 0.6 ns. The capture trees of banks
