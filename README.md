@@ -36,7 +36,8 @@ limits and clock slew on sign-off's extraction. The repair rounds of this
 checkout aim hold at 0.15 ns; that is the only change of the flow since
 f496c50, and it has not yet run through `make signoff`. The lock check was
 not applicable in the run, whose checkout had no copy of the locked limits
-beside it; `make ci` compares them.
+beside it; `signoff lock` in the project's own checkout passed at 0b7bee4
+(no locked file missing or changed).
 
 The project's own clock check fails on the same database: the latest clock
 pin at the slow corner is 2.832 ns against 2.7 ns, and the skew is 0.944 ns
