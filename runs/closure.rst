@@ -549,7 +549,7 @@ repair, aiming at 0.1 ns, resized cells on ``estimator/read_count[5]`` to
 ``buf_1`` cells at 0.29 to 0.59 ns of slew and 0.35 to 0.53 ns a stage
 after routing. From d95942c a buffer on a path with less than 0.5 ns of
 slack becomes a ``buf_8`` from 0.4 ns of slew on, and other cells still get
-a ``buf_8`` from 0.75 ns.
+a ``buf_8`` from 0.75 ns. Trial 11 ran no own check.
 
 11. Third closing run
 ---------------------
@@ -585,7 +585,9 @@ Round 1 input (sign-off's extraction)    -0.708 ns setup, -0.203 ns      -0.668 
 Round 1 extraction fixes                 none                            19 capacitance misses, 124
                                                                          buffers made ``buf_8``, 85
                                                                          weak drivers given a
-                                                                         ``buf_8``, 3 clock copies
+                                                                         ``buf_8``, 2 leaf buffer
+                                                                         copies and 1 ``buf_8``
+                                                                         below a gated leaf
 Round 1 repair (its own estimate)        -0.231 ns                       +0.114 ns, hold +0.051 ns
 Round 2 input (sign-off's extraction)    -0.592 ns setup, -0.027 ns      -0.009 ns setup, -0.018 ns
                                          hold, 4 misses                  hold, 3 capacitance misses
@@ -674,7 +676,7 @@ Slack, electrical and clocks all pass on trial 12's database, so the hold
 miss is a margin of the repair, not a limit of the design. From the commit
 after this record the repair rounds aim hold at 0.15 ns; that change has
 not yet run through ``make signoff``. The clock insertion and skew are as
-before, since the round does not touch the tree.
+before, since the round does not touch the tree. Trial 12 ran no own check.
 
 Attempts at each open miss's present cause now stand as follows. Hold at
 the SRAM inputs of the late banks: three (the closing run's two rounds at
