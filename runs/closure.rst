@@ -678,6 +678,14 @@ after this record the repair rounds aim hold at 0.15 ns; that change has
 not yet run through ``make signoff``. The clock insertion and skew are as
 before, since the round does not touch the tree. Trial 12 ran no own check.
 
+A full sign-off run (``signoff run signoff/stc_detector.toml -j 8``, no
+``--record``) on trial 12's database then ended in SIGNOFF FAIL with 28
+checks passed, DRC, LVS, slack, electrical, clocks, gate-level simulation
+and mutants among them. Only ``record`` failed, since that checkout's
+``runs/signoff.csv`` still held the figures of ef64913 (setup -0.591 ns
+recorded, +0.028 ns read; power 41.42 mW recorded, 40.394 mW read). This
+run was by hand on a trial database and is not a sign-off of the design.
+
 Attempts at each open miss's present cause now stand as follows. Hold at
 the SRAM inputs of the late banks: three (the closing run's two rounds at
 0.05 ns, and trial 12 at 0.15 ns, which met it). Clock insertion and skew

@@ -32,7 +32,9 @@ and power passed. One check failed:
 
 A third repair round by hand on that database, with hold repaired to
 0.15 ns in place of 0.05 ns (trial 12), met setup, hold, the electrical
-limits and clock slew on sign-off's extraction. The repair rounds of this
+limits and clock slew on sign-off's extraction, and a full sign-off run
+on its database by hand passed every check but the comparison with the
+recorded figures of ef64913 (`runs/closure.rst`, section 11). The repair rounds of this
 checkout aim hold at 0.15 ns; that is the only change of the flow since
 f496c50, and it has not yet run through `make signoff`. The lock check was
 not applicable in the run, whose checkout had no copy of the locked limits
