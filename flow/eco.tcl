@@ -49,14 +49,62 @@ foreach corner $::env(CORNERS) {
     puts [format "Hold worst slack at %s: %.3f ns" $corner $hold]
 }
 
+# Limits of the clock fixes below: slew at register clock pins at the
+# typical corner, and slew at the inputs of the tree's own cells at the slow
+# corner.
+set clock_leaf_limit  0.140
+set clock_trunk_limit 0.300
+
+# Worst slew of a pin over the scenes that are named
+proc pin_slew {pin scene_names} {
+    array set keys [list -scenes $scene_names]
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+# Clock pins over those limits: register clock pins at typical, and the
+# inputs of buffers and clock gates on clock nets at slow
+proc clock_slew_misses {} {
+    set misses 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            if {[$master isSequential]} {
+                if {[pin_slew $pin typ] > $::clock_leaf_limit} {
+                    incr misses
+                }
+            } elseif {[pin_slew $pin slow] > $::clock_trunk_limit} {
+                incr misses
+            }
+        }
+    }
+    return $misses
+}
+
 # The rounds stop once sign-off's extraction of the input meets setup with
-# the stated margin, hold, and every slew and capacitance limit.
+# the stated margin, hold, every slew and capacitance limit, and the clock
+# slew limits above.
 set setup_worst [expr {[sta::worst_slack_cmd max] * 1e9}]
 with_output_to_variable limits_report { report_check_types -max_slew -max_capacitance -violators }
 set limit_misses [regexp -all {VIOLATED} $limits_report]
-puts [format "Round %s input: setup %.3f ns, hold %.3f ns, slew and capacitance misses %d" \
-    $::env(ECO_ROUND) $setup_worst $hold_worst $limit_misses]
-if {$setup_worst >= $::env(ECO_SETUP_MARGIN) && $hold_worst >= 0 && $limit_misses == 0} {
+set clock_misses [clock_slew_misses]
+puts [format "Round %s input: setup %.3f ns, hold %.3f ns, slew and capacitance misses %d, clock slew misses %d" \
+    $::env(ECO_ROUND) $setup_worst $hold_worst $limit_misses $clock_misses]
+if {$setup_worst >= $::env(ECO_SETUP_MARGIN) && $hold_worst >= 0 && $limit_misses == 0 && $clock_misses == 0} {
     puts "ECO converged at round $::env(ECO_ROUND)"
     exit
 }
@@ -279,7 +327,8 @@ proc extraction_fixes::weak_drivers {slew_limit buffer_limit slack_limit} {
     puts "Weak drivers: $sized buffers made buf_8, $buffered cells given a buf_8"
 }
 
-# Register clock pins over 150 ps of slew at the typical corner stand at the
+# Register clock pins over clock_leaf_limit of slew at the typical corner
+# (150 ps is sign-off's limit) stand at the
 # far ends of a leaf net, whose loads can lie 600 um apart (the buffer's
 # per-bank control registers beside their SRAMs). Hot pins within 150 um of
 # each other form a group, and each group, with the leaf's other loads
@@ -292,18 +341,7 @@ proc extraction_fixes::weak_drivers {slew_limit buffer_limit slack_limit} {
 # a leaf took none of them (234 to 262 ps at the worst pin), and skew rose
 # from 0.611 to 0.687 ns.
 proc extraction_fixes::typical_slew {iterm} {
-    array set keys {-scenes typ}
-    set scenes [sta::parse_scenes_or_all keys]
-    set worst 0.0
-    foreach vertex [[sta_pin $iterm] vertices] {
-        foreach edge {rise fall} {
-            set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
-            if {[string is double -strict $slew] && $slew > $worst} {
-                set worst $slew
-            }
-        }
-    }
-    return $worst
+    return [pin_slew [sta_pin $iterm] typ]
 }
 
 proc extraction_fixes::leaf_driver {net} {
@@ -405,9 +443,81 @@ proc extraction_fixes::clock_leaves {limit} {
     puts "Clock leaves given far buffers: [dict size $hot], buffers: $buffers"
 }
 
+# Inputs of the tree's own buffers and clock gates over clock_trunk_limit
+# of slew at the slow corner lie on nets that the extraction reads far
+# slower than the tree builder's estimate. In the third closing run toward
+# 1.1 one buf_16 (delaybuf_65_clk) drove the leaves of the six clusters of
+# SRAM banks, the buffer that leads to bank 5 and the loop's phase gate over
+# 3,966 um of routed wire, 441 um of it on Metal2 up the channel between the
+# two SRAM columns, where global routing left the net below its clock
+# layers: 862 fF against the builder's estimate of 416 fF, and 0.94 ns of
+# slew at the leaf of banks 1 and 3, which was reached 0.84 ns after the
+# driver. Every clock pin below that buffer was clocked 2.240 to 2.832 ns
+# after the clock port at slow, every other one 1.889 to 2.425 ns, so the
+# latest pin and the skew missed their limits. The next slowest tree input
+# had 0.280 ns. Each such input, slowest first, gets a copy of its net's
+# driver beside that driver, on the driver's own input net, and leaves the
+# shared net, so that no level is added and each far cluster has a wire of
+# its own. The driver keeps at least one load, and its input net no more
+# than eight.
+proc extraction_fixes::clock_trunks {limit} {
+    variable count
+    set hot [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            set slew [pin_slew [sta_pin $iterm] slow]
+            if {$slew > $limit} {
+                dict lappend hot [$net getName] [list $slew $iterm]
+            }
+        }
+    }
+    set copies 0
+    set left 0
+    dict for {name entries} $hot {
+        set net [$::block findNet $name]
+        set driver [leaf_driver $net]
+        set input [expr {$driver eq "" ? "NULL" : [$driver findITerm A]}]
+        foreach entry [lsort -real -decreasing -index 0 $entries] {
+            lassign $entry slew iterm
+            set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$input eq "NULL" || [$input getNet] eq "NULL" ||
+                ![string match sg13g2_buf_* [[$driver getMaster] getName]] ||
+                [input_count [$input getNet]] >= 8 || [input_count $net] <= 1} {
+                puts [format "Clock tree input %s at %.3f ns of slew at slow: left on %s" $load $slew $name]
+                incr left
+                continue
+            }
+            set copy_name eco_trunk_$count
+            incr count
+            set copy [odb::dbInst_create $::block [$driver getMaster] $copy_name]
+            lassign [$driver getLocation] x y
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $::block $copy_name]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [$input getNet]
+            $iterm disconnect
+            $iterm connect $copy_net
+            [$copy findITerm X] connect $copy_net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts [format "Clock tree input %s at %.3f ns of slew at slow: a copy of %s (%s) on %s" \
+                $load $slew [$driver getName] [[$driver getMaster] getName] [[$input getNet] getName]]
+            incr copies
+        }
+    }
+    puts "Clock tree inputs given a copy of their driver: $copies, left on their net: $left"
+}
+
 extraction_fixes::capacitance
 extraction_fixes::weak_drivers 0.75 0.4 0.5
-extraction_fixes::clock_leaves 0.140
+extraction_fixes::clock_trunks $clock_trunk_limit
+extraction_fixes::clock_leaves $clock_leaf_limit
 
 # Routes around the SRAM channels left weak cells on long wires (an
 # a221oi_1 at 0.28 pF and a slew of 5.4 ns on global routes), which
