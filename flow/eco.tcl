@@ -446,8 +446,9 @@ proc extraction_fixes::clock_leaves {limit} {
 # Inputs of the tree's own buffers and clock gates over clock_trunk_limit
 # of slew at the slow corner lie on nets that the extraction reads far
 # slower than the tree builder's estimate. In the third closing run toward
-# 1.1 one buf_16 (delaybuf_65_clk) drove the leaves of the six clusters of
-# SRAM banks, the buffer that leads to bank 5 and the loop's phase gate over
+# 1.1 one buf_16 (delaybuf_65_clk) drove the leaves of SRAM banks 0 to 4
+# and 6 (a leaf a pair of banks), the buffer that leads to bank 5 and the
+# leaf of the loop's phase gate over
 # 3,966 um of routed wire, 441 um of it on Metal2 up the channel between the
 # two SRAM columns, where global routing left the net below its clock
 # layers: 862 fF against the builder's estimate of 416 fF, and 0.94 ns of
