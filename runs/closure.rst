@@ -690,3 +690,79 @@ Attempts at each open miss's present cause now stand as follows. Hold at
 the SRAM inputs of the late banks: three (the closing run's two rounds at
 0.05 ns, and trial 12 at 0.15 ns, which met it). Clock insertion and skew
 from the long net above the bank capture gates: none.
+
+12. The clock net above the bank capture gates
+----------------------------------------------
+
+The cause of section 11's clock check failure was read on the third closing
+run's databases. On sign-off's extraction of its final database at slow,
+``delaynet_65_clk`` (driven by ``delaybuf_65_clk``, a ``buf_16``) carries
+782 fF of wire and 862 fF in all; the placement estimate of the same net,
+with the tree's Metal4 figure, was 335 fF of wire and 416 fF in all. Its
+five loads are the leaf of banks 1 and 3, the leaf of banks 0 and 2, the
+leaf of banks 4 and 6, the buffer that leads to bank 5's leaf and the leaf
+of the loop's phase gate. The routed net is 3,966 um long: 441 um on
+Metal2, 132 on Metal3, 1,136 on Metal4 and 2,257 on Metal5. Its global
+route guide holds one Metal2 segment 418 um long (x 820.8 to 828.0 um, y
+928.8 to 1,346.4 um), up the 150 um channel between the two SRAM columns.
+Global routing run again by hand on the tree stage's database, with the
+stage's settings, gave the same guides. The net is a clock net whose loads
+are all buffers, which the router holds to the clock layers (Metal4 and
+Metal5, ``set_routing_layers -clock``); why it left this segment on Metal2
+was not found. Metal4 was 15.4% used over the block.
+
+Slew at the net's loads at slow, on that extraction: 0.938 ns at the leaf of
+banks 1 and 3, 0.501, 0.392, 0.389 and 0.354 ns at the others. The slowest
+input of any other tree cell had 0.280 ns. The 594 clock pins below this
+buffer were clocked 2.240 to 2.832 ns after the clock port at slow, the
+other 8,612 at 1.889 to 2.425 ns, so the net set both the latest pin and
+the skew.
+
+The fix works from the extraction, in each repair round before the clock
+leaves are mended (``flow/eco.tcl``, ``clock_trunks``, dfb4708): each
+input of a tree buffer over 0.3 ns of slew at slow, slowest first, gets a
+copy of its net's driver beside that driver, on the driver's own input net,
+so that no level is added and each far cluster has a wire of its own. The
+driver keeps at least one load and its input net no more than eight. The
+rounds' convergence stop now also reads clock slew: a round's input
+converges only with no register clock pin over 0.140 ns at typical and no
+tree input over 0.3 ns at slow.
+
+Trial 13 ran the first repair round of dfb4708 on the third closing run's
+routed database and its first extraction, the same inputs as that run's
+first round (the round read the same -0.668 ns setup, -0.437 ns hold and
+49 misses), then the final views, sign-off's parasitics, slack, electrical
+and clocks checks and ``make check-clock`` on sign-off's SPEF at each
+corner. The round gave four copies of ``delaybuf_65_clk`` on its input net,
+for the leaves of banks 1 and 3, of banks 0 and 2, of the loop's phase gate
+and for the buffer ahead of bank 5; the leaf of banks 4 and 6 stayed on
+the net.
+
+==========================================  ====================  ====================
+Figure                                      f496c50, round 1      Trial 13, round 1
+==========================================  ====================  ====================
+Repair's own estimate, setup and hold       +0.114 ns, +0.051 ns  +0.114 ns, +0.150 ns
+Setup, slow (sign-off's extraction)         -0.009 ns             -0.021 ns, 2 endpoints
+Hold, every corner                          -0.018 ns             +0.012 ns
+Capacitance misses (slow)                   3                     2 (311.8, 307.4 fF)
+Clock slew (sign-off's clocks check)        not read              passed
+==========================================  ====================  ====================
+
+The f496c50 column is that run's second-round input (section 11). The
+clock check of trial 13's database on sign-off's extraction:
+
+==========  =================  ==========  ==========================
+Corner      Insertion (ns)     Skew (ns)   SRAM ahead of capture (ns)
+==========  =================  ==========  ==========================
+slow        1.889 to 2.402     0.513       0.027 to 0.088
+typical     1.222 to 1.556     0.334       0.026 to 0.060
+fast        0.838 to 1.088     0.250       0.009 to 0.028
+==========  =================  ==========  ==========================
+
+The check passed at all three corners: the latest pin at slow is 0.298 ns
+inside 2.7 ns, against 2.832 ns in the closing run, and each SRAM leads
+its capture registers. The SRAMs of banks 1, 3 and 5 are now clocked at
+2.146 to 2.152 ns at slow against 2.017 to 2.066 ns for the others (0.45
+ns apart before). The setup and capacitance misses are those that a second
+round mends; trial 13 ran only the first. One attempt at the clock
+insertion and skew's present cause, and it met them on the trial.

@@ -488,6 +488,17 @@ violations.
      - 0
      - not read
      - f496c50, hold margin 0.15
+   * - Trial 13: first round on the third closing run's routed database,
+       a copy of its driver for each clock tree input over 0.3 ns at slow
+     - eco
+     - 76,209
+     - -0.021 (sign-off)
+     - -0.031 (sign-off)
+     - +0.012 (sign-off)
+     -
+     - 0
+     - 2,561,586 (62%)
+     - dfb4708
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
