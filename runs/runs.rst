@@ -524,7 +524,8 @@ The runs that decided something have a record each:
   fixes, the clock tree as built and the closing run of ``make signoff``;
   sections 6 to 9 for the closure toward 1.1 (trials 4 to 9 and the run
   at ef64913), section 10 for the extraction fixes of the repair rounds
-  (trials 10 and 11) and section 11 for the third closing run at f496c50.
+  (trials 10 and 11), section 11 for the third closing run at f496c50 and
+  section 12 for the clock net above the bank capture gates (trial 13).
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
   hand-off views with their read-back.
 
