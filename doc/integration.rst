@@ -18,42 +18,40 @@ supply on TopMetal1 straps that the chip's grid joins from TopMetal2. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/specification.rst``.
 
-The block is not signed off. This datasheet describes the database of the
-third closing run toward release 1.1, ``make signoff`` at commit f496c50
-(RTL of 33e45d8, with clock gating throughout). Its sign-off run ended in
-SIGNOFF FAIL, with 27 checks passed and one failed. The failed check is
-hold in mode ``func`` at the typical and fast corners, at the address pins
-of two SRAMs. Setup (+0.045 ns at the slow corner), the electrical limits,
-clock slew, DRC, LVS and IR drop passed. Of the project's own checks, the
-scan flush, the four-state simulation, the outline, the tree check, the
-views' read-back, the pin access run and the power breakdown passed. The
-clock check failed at the slow corner on the insertion delay of ``clk``
-(2.832 ns against 2.7 ns) and on its skew (0.944 ns against 0.6 ns), and
-at the typical corner on its skew (0.708 ns). Section 11 lists these
-items. Release 1.0 (``make signoff`` at 770def6, RTL of ff4f742) was built
-on the same outline, floorplan and power grid scripts, and its pin and
-supply strap tables are the same as those of sections 3 and 4.
+The block is signed off: this datasheet describes release 1.1, the
+database of ``make signoff`` at commit dfb4708 (RTL of 33e45d8, with clock
+gating throughout). Its sign-off run ended in SIGNOFF PASS with 29 checks
+passed, and ``signoff run --release`` on the same build folder ended in
+SIGNOFF PASS (``runs/release.txt``). Setup (+0.0097 ns at the slow corner),
+hold (+0.099 ns at the fast corner), the electrical limits, clock slew,
+DRC, LVS and IR drop passed. The project's own checks passed: the scan
+flush, the four-state simulation, the clock check at the slow, typical and
+fast corners, the outline, the tree check, the views' read-back, the pin
+access run and the power breakdown. Section 11 lists the rules that were
+not checked. Release 1.0 (``make signoff`` at 770def6, RTL of ff4f742) and
+the closing runs since were built on the same outline, floorplan and power
+grid scripts, and the pin and supply strap tables of sections 3 and 4 are
+the same for all of them.
 
 Every figure below comes from one of the runs listed here, all steps of
-``make signoff`` at commit f496c50. Its first start built every stage from
-synthesis in a new build folder, with flow scripts that differ from those
-of f496c50 only in ``flow/eco.tcl``. The repair on the routed database
-stopped twice, first with a crash in antenna repair and then on a locked
-antenna diode (ODB-0359). Each fix changed only ``flow/eco.tcl``, and each
-restart of ``make signoff`` in the same folder found every stage up to
-routing current. A later run replaces the tables that name it.
+``make signoff`` at commit dfb4708 in a build folder that began empty. The
+make was started at fed8a4d, and the checkout moved to dfb4708 while the
+routed database was being made; the two commits differ only in
+``flow/eco.tcl``, which no stage up to routing reads, and the repair stage
+and every later step ran on the files of dfb4708. A later run replaces the
+tables that name it.
 
 =========================  ===============================================  ========================
 Run                        Content                                          Record
 =========================  ===============================================  ========================
-Database of f496c50        routed database after two repair rounds, which   ``runs/closure.rst``,
-                           ``make gds`` builds                              section 11
-Sign-off run of f496c50    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
+Database of dfb4708        routed database after two repair rounds, which   ``runs/closure.rst``,
+                           ``make gds`` builds                              section 13
+Sign-off run of dfb4708    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
                            that database                                    ``runs/signoff.csv``
-Clock check of f496c50     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``,
-                           fast corners on the sign-off run's parasitics    section 11
-Scan flush of f496c50      ``make scan-flush`` on that database             ``runs/closure.rst``,
-                                                                            section 11
+Clock check of dfb4708     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``,
+                           fast corners on the sign-off run's parasitics    section 13
+Scan flush of dfb4708      ``make scan-flush`` on that database             ``runs/closure.rst``,
+                                                                            section 13
 =========================  ===============================================  ========================
 
 2 Outline and Placement
@@ -62,7 +60,7 @@ Scan flush of f496c50      ``make scan-flush`` on that database             ``ru
 2.1 Outline
 -----------
 
-The outline and area of the database of f496c50 are listed below.
+The outline and area of the database of dfb4708 are listed below.
 Coordinates in this document count from the die's south-west corner.
 
 =================  ==============================================================
@@ -73,8 +71,8 @@ Core               2,582.4 x 1,606.5 um, 10 um inside the die on every side
 Rows               425 rows of ``CoreSite`` (0.48 x 3.78 um), 5,380 sites wide,
                    211 of them cut by the SRAMs
 SRAMs              seven ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the north-west
-Placed cells       92,070 (1,491,689 um\ :sup:`2`), filler and SRAMs aside
-Utilization        52.57% at the start, 61.28% as built, filler aside
+Placed cells       93,350 (1,512,832 um\ :sup:`2`), filler and SRAMs aside
+Utilization        52.57% at the start, 61.79% as built, filler aside
 Filler             ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
                    no decoupling cells
 =================  ==============================================================
@@ -106,7 +104,7 @@ The signal pins are listed below by edge. A bus is written in the order of
 its bits along the edge, so ``smp_data[0:31]`` has bit 0 at the first
 position. Positions are pin centres, northward on the west and east edges and
 eastward on the south edge. The table is generated from the database of
-f496c50 by ``scripts/pin_table.tcl``::
+dfb4708 by ``scripts/pin_table.tcl``::
 
     PIN_DB=build/flow/final.odb PIN_TABLE=build/flow/pins.rst \
         openroad -exit -no_init scripts/pin_table.tcl
@@ -146,7 +144,7 @@ views of section 7.
 
 The supply pins are the block's TopMetal1 straps, which run upright from the
 south die edge to the north one. The same script generates their table from
-the database of f496c50.
+the database of dfb4708.
 
 ===  =========  =========  ======  ==========  ==========  =========  ==========
 Net  Layer      Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)
@@ -201,27 +199,27 @@ tree is the block's own, and ``doc/specification.rst`` (section 10.5)
 describes it.
 
 The insertion delay and skew from the block's clock pins, taken midway between early
-and late arrival, are listed below from the clock check of f496c50. The
+and late arrival, are listed below from the clock check of dfb4708. The
 chip balances the front end's clock against these arrivals, and the port
 budgets of section 7 count from the mean.
 
 ===========  ======  =================  =========  =========
 Clock        Corner  Insertion (ns)     Mean (ns)  Skew (ns)
 ===========  ======  =================  =========  =========
-``clk``      slow    1.889 to 2.832     2.178      0.944
-``clk``      typ     1.220 to 1.928     1.414      0.708
-``clk``      fast    0.836 to 1.387     0.974      0.551
+``clk``      slow    1.889 to 2.402     2.155      0.513
+``clk``      typ     1.222 to 1.558     1.398      0.336
+``clk``      fast    0.838 to 1.089     0.963      0.251
 ``reg_clk``  slow    0.929 to 1.119     0.965      0.190
 ``reg_clk``  typ     0.596 to 0.723     0.626      0.127
 ``reg_clk``  fast    0.398 to 0.491     0.426      0.093
 ===========  ======  =================  =========  =========
 
-The limits are 2.7 ns of insertion and 0.6 ns of skew at the slow corner,
-SRAM clock pins included. The tree of ``clk`` misses both (section 11).
-At the slow corner the earliest pin is ``estimator/taps[42]`` and the
-latest a capture register of bank 3 (``buffer/bank_slice[3].captured[63]``).
-The sign-off run of f496c50 found every register on a port path within
-0.182 ns of the mean.
+The limits are 2.7 ns of insertion and 0.6 ns of skew, SRAM clock pins
+included, and both are met at every corner. At the slow corner the earliest
+pin is ``loop/error_low[29]`` and the latest ``buffer/sram_enable[4]``, and
+each SRAM is clocked 0.027 to 0.088 ns ahead of its capture registers. The
+sign-off run of dfb4708 found every register on a port path within
+0.158 ns of the mean.
 
 7 Port Budgets and Timing Views
 ===============================
@@ -237,7 +235,7 @@ setup budget and is taken from its hold margin, and the reverse if later.
 
 The input budgets in mode ``func`` are listed below with the times at the
 pins that follow from the mean arrivals of section 6 (clock check of
-f496c50). Times count from the clock edge at the block's clock pin. An
+dfb4708). Times count from the clock edge at the block's clock pin. An
 input must be valid by its "valid by" time, and the next value may arrive
 from its "changes from" time.
 
@@ -245,7 +243,7 @@ from its "changes from" time.
 Clock        Inputs                              Max / min  Valid by (ns),              Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.678 / 4.914 / 4.474       2.178 / 1.414 / 0.974
+``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.655 / 4.898 / 4.463       2.155 / 1.398 / 0.963
              ``smp_sof``
 ``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.965 / 9.626 / 9.426       0.965 / 0.626 / 0.426
              ``reg_addr``, ``reg_wdata``
@@ -259,7 +257,7 @@ holds until its "changes from" time after the next edge.
 Clock        Outputs                             Max / min  Valid from (ns),            Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.558 / 5.794 / 5.354       2.178 / 1.414 / 0.974
+``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.535 / 5.778 / 5.343       2.155 / 1.398 / 0.963
              ``est_data``, ``est_valid``
 ``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.965 / 11.626 / 11.426    0.965 / 0.626 / 0.426
 ===========  ==================================  =========  ==========================  ==========================
@@ -343,8 +341,8 @@ on the registers.
 Test uses full scan with muxed scan flops and nine chains, each inside one
 clock domain. ``scan_en`` selects shift, and ``test_mode`` opens every clock
 gate and bypasses the reset synchronizers. Both must be low in normal
-operation. The chains of the database of f496c50, as traced by the scan
-flush of f496c50, are listed below.
+operation. The chains of the database of dfb4708, as traced by the scan
+flush of dfb4708, are listed below.
 
 ======================  ===========  ==========  =============
 Chains                  Clock        Flops each  Flops in all
@@ -358,15 +356,15 @@ Total                                            9,286
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]`` with no inverter in
 it. Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode``
 high and both resets held high, so the longest chain loads in 1,150 cycles
-(46.00 us). The scan flush of f496c50 shifted a pattern through every chain
-and passed on all nine. In the sign-off run of f496c50 mode ``shift`` met
-setup with 5.772 ns, recovery with 5.452 ns and hold with 0.050 ns to
+(46.00 us). The scan flush of dfb4708 shifted a pattern through every chain
+and passed on all nine. In the sign-off run of dfb4708 mode ``shift`` met
+setup with 5.723 ns, recovery with 5.360 ns and hold with 0.099 ns to
 spare.
 
 10 Power and IR Drop
 ====================
 
-The power below comes from the sign-off run of f496c50, at the typical
+The power below comes from the sign-off run of dfb4708, at the typical
 corner, with the activity of the testbench's workload run (548.9 us of
 samples at the full rate). The static IR drop of the same run was computed
 with each TopMetal1 strap held at the supply.
@@ -374,15 +372,15 @@ with each TopMetal1 strap held at the supply.
 ==============================  ==============
 Figure                          Value
 ==============================  ==============
-Total power                     40.2 mW
+Total power                     40.4 mW
 Clock network                   15.0 mW
 Registers                       12.9 mW
-Combinational cells             10.2 mW
+Combinational cells             10.4 mW
 SRAMs                           2.1 mW
 Leakage, included above         0.02 mW
 Mean supply current at 1.2 V    34 mA
-IR drop, VDD                    0.11% (1.34 mV)
-IR drop, VSS                    0.08% (0.93 mV)
+IR drop, VDD                    0.15% (1.74 mV)
+IR drop, VSS                    0.10% (1.14 mV)
 ==============================  ==============
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -393,42 +391,13 @@ the block's together, since they add, so the chip's grid may drop at most
 11 Open Items and Unchecked Rules
 =================================
 
-The sign-off run of f496c50 failed on the item below. No item was listed
-in ``signoff/pending``, so the run counts it as a failure and leaves
-nothing open.
-
-==============================  ===========================================================
-Item                            Figure
-==============================  ===========================================================
-Hold, typical and fast          -0.066 ns at the fast corner and -0.010 ns at the typical
-                                corner, at 2 of 19,161 endpoints each. Both paths run
-                                from ``buffer/sram_address[6]`` to ``A_ADDR[6]`` of banks
-                                1 and 3. At the fast corner the clock of bank 1 arrives
-                                1.390 ns after the edge at the pin and the address
-                                register's clock 1.139 ns, and the SRAM's hold time is
-                                0.245 ns. Hold is met at the slow corner (+0.100 ns).
-==============================  ===========================================================
-
-The clock check of f496c50 failed on the items below. Sign-off reads the
-same skew (0.944 ns) as a figure, but its clocks check holds only the port
-registers to a skew limit, where it passed (0.182 ns against 0.5 ns).
-
-==============================  ===========================================================
-Item                            Figure
-==============================  ===========================================================
-Insertion delay, slow           2.832 ns against 2.7 ns at the latest pin,
-                                ``buffer/bank_slice[3].captured[63]``. The SRAM clock
-                                pins arrive at 2.240 to 2.724 ns, each SRAM 0.025 to
-                                0.084 ns ahead of its capture registers.
-Skew, slow and typical          0.944 ns at the slow corner and 0.708 ns at the typical
-                                corner against 0.6 ns, from ``estimator/taps[42]`` to the
-                                capture registers of banks 1 and 3. At the fast corner
-                                the skew is 0.551 ns.
-==============================  ===========================================================
+The sign-off run of dfb4708 and the release run on its build passed every
+check, and no item was listed in ``signoff/pending``. The project's clock
+check passed at every corner (section 6).
 
 The following were not checked, and the chip's own checks must cover them.
 
-- The kit's extra DRC rules. The sign-off run of f496c50 ran the main rules
+- The kit's extra DRC rules. The sign-off run of dfb4708 ran the main rules
   only. The extra rules are left out because one of their decks had not
   finished in 180 minutes on this die in an earlier run, and they were not
   run again.

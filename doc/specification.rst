@@ -780,8 +780,11 @@ are removed where the earliest pin stays first, and late registers move to
 a near leaf of the same root. Each repair round on the routed database
 gives far register pins with more than 140 ps of clock slew at the typical
 corner a copy of their leaf buffer beside them, on that buffer's own input
-net. The tree in the routed database of f496c50 (RTL of 33e45d8, clock
-gating throughout) is made up as listed below (``make check-tree``).
+net, and each input of a tree buffer with more than 0.3 ns of slew at the
+slow corner a copy of its net's driver beside that driver, on the driver's
+own input net. The tree in the routed database of dfb4708 (RTL of 33e45d8,
+clock gating throughout), release 1.1, is made up as listed below (``make
+check-tree``).
 
 =======================  ==============================================================
 Part                     As built
@@ -801,7 +804,10 @@ SRAM clock pins          on the clock input net of their bank's capture gate, be
 Clock pins               9,199 registers and 7 SRAMs on ``clk`` at 8 to 14 cells below
                          the pin, 8,351 of the registers behind a gate; 87 registers
                          on ``reg_clk``, 81 behind a gate
-Cells                    2,225 ``sg13g2_buf_16`` and 125 ``sg13g2_buf_8`` on ``clk``,
+Long nets                four copies of the ``sg13g2_buf_16`` above the leaves of the
+                         SRAM banks, which the first repair round made, so that each
+                         far leaf has a wire of its own
+Cells                    2,229 ``sg13g2_buf_16`` and 125 ``sg13g2_buf_8`` on ``clk``,
                          32 ``sg13g2_buf_16`` on ``reg_clk``; no cell that reaches no
                          clock pin
 =======================  ==============================================================
@@ -812,21 +818,19 @@ delays below.
 ==========  =================  ==========  ==========================
 Corner      Insertion (ns)     Skew (ns)   SRAM ahead of capture (ns)
 ==========  =================  ==========  ==========================
-slow        1.889 to 2.832     0.944       0.025 to 0.084
-typical     1.220 to 1.928     0.708       0.025 to 0.057
-fast        0.836 to 1.387     0.551       0.009 to 0.027
+slow        1.889 to 2.402     0.513       0.027 to 0.088
+typical     1.222 to 1.558     0.336       0.026 to 0.060
+fast        0.838 to 1.089     0.251       0.009 to 0.028
 ==========  =================  ==========  ==========================
 
-The latest pin misses 2.7 ns at the slow corner by 132 ps, and the skew
-misses its limit of 0.6 ns at the slow and typical corners. The capture
-trees of banks 1, 3 and 5 and their SRAMs are clocked about 0.45 ns later
-than those of the other banks. Their leaves hang on one ``sg13g2_buf_16``
-(``delaybuf_65_clk``) that drives five loads over 862 fF of wire, and the
-extraction reaches the leaf of bank 1 0.84 ns after that buffer, where the
-builder's estimate of the wire saw far less (``runs/closure.rst``,
-section 11). The mean arrival, to which the port budgets count, is
-2.178 ns at the slow corner. The other corners and ``reg_clk`` of release
-1.0 are listed in the integration notes, section 6.
+The latest pin at the slow corner is 298 ps inside 2.7 ns, the skew is
+within 0.6 ns at every corner, and each SRAM leads its capture registers.
+Before the copies above the bank leaves, one ``sg13g2_buf_16`` drove those
+leaves over 862 fF of routed wire, partly on Metal2 in the channel between
+the SRAM columns, and the latest pin was 2.832 ns (``runs/closure.rst``,
+sections 11 and 12). The mean arrival, to which the port budgets count, is
+2.155 ns at the slow corner. The integration notes, section 6, list
+``reg_clk`` and the other corners.
 
 11 Budgets
 ==========

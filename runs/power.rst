@@ -209,26 +209,29 @@ registers, the sequencer, the register file, both sides of the register
 port and the sample input and output registers behind clock gates on their
 load enables (specification, section 7.4). The sign-off run of ``make
 signoff`` at ef64913 gave 41.420 mW for the workload at the typical corner,
-and that of the third closing run at f496c50, on the same RTL, gives
-40.239 mW, which ``make power-breakdown`` on that run matches
-(``power_gated.txt``). The table compares them with the closing run of
-release 1.0 by group.
+that of the third closing run at f496c50, on the same RTL, 40.239 mW, and
+that of the fourth closing run at dfb4708 (release 1.1, same RTL)
+40.413 mW, which ``make power-breakdown`` on that run matches
+(``power_gated.txt``, now generated from dfb4708's run). The table compares
+them with the closing run of release 1.0 by group.
 
-=============  ===================  ===================  ===================
-Group          770def6 (mW)         ef64913 (mW)         f496c50 (mW)
-=============  ===================  ===================  ===================
-Clock network  41.568 (47.3%)       16.157 (39.0%)       14.971 (37.2%)
-Registers      33.663 (38.3%)       12.963 (31.3%)       12.947 (32.2%)
-Combinational  10.499 (12.0%)       10.205 (24.6%)       10.225 (25.4%)
-SRAM macros    2.096 (2.4%)         2.096 (5.1%)         2.096 (5.2%)
-Total          87.825               41.420               40.239
-=============  ===================  ===================  ===================
+=============  ===============  ===============  ===============  ===============
+Group          770def6 (mW)     ef64913 (mW)     f496c50 (mW)     dfb4708 (mW)
+=============  ===============  ===============  ===============  ===============
+Clock network  41.568 (47.3%)   16.157 (39.0%)   14.971 (37.2%)   15.019 (37.2%)
+Registers      33.663 (38.3%)   12.963 (31.3%)   12.947 (32.2%)   12.940 (32.0%)
+Combinational  10.499 (12.0%)   10.205 (24.6%)   10.225 (25.4%)   10.359 (25.6%)
+SRAM macros    2.096 (2.4%)     2.096 (5.1%)     2.096 (5.2%)     2.096 (5.2%)
+Total          87.825           41.420           40.239           40.413
+=============  ===============  ===============  ===============  ===============
 
-The clock network of f496c50 draws 1.2 mW less than that of ef64913. Its
+dfb4708 differs from f496c50 in its repair rounds only (four copies of one
+clock buffer, hold repaired to 0.15 ns and the rounds' other cells), which
+add 0.17 mW. The clock network of f496c50 draws 1.2 mW less than that of ef64913. Its
 tree on ``clk`` holds 2,225 ``sg13g2_buf_16`` and 125 ``sg13g2_buf_8``,
 against 2,496 and 42 (``make check-tree``). By unit, from 770def6 to ef64913, the estimator fell from 33.538 to
-4.939 mW (4.884 mW at f496c50), the sample buffer with its SRAMs from
-16.673 to 7.660 mW (7.375 mW) and the rest (sequencer, register file,
+4.939 mW (4.884 mW at f496c50, 4.908 mW at dfb4708), the sample buffer with its SRAMs from
+16.673 to 7.660 mW (7.375 and 7.418 mW) and the rest (sequencer, register file,
 port, sample input and output registers) from 10.001 to 1.534 mW. The
 interpolators, loop, combiner and trellis were already gated and stayed
 within 0.5 mW of their figures. The clock tree check counts 8,432 of 9,286

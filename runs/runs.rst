@@ -499,6 +499,18 @@ violations.
      - 0
      - 2,561,586 (62%)
      - dfb4708
+   * - Fourth closing run: ``make signoff`` from an empty build folder, two
+       repair rounds on sign-off's parasitics, and sign-off (SIGNOFF PASS,
+       release 1.1)
+     - eco
+     - 76,209
+     - +0.0097 (sign-off)
+     - 0.0 (sign-off)
+     - +0.099 at fast (sign-off)
+     - 0
+     - 0
+     - 2,563,549 (62%)
+     - dfb4708
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -525,7 +537,8 @@ The runs that decided something have a record each:
   sections 6 to 9 for the closure toward 1.1 (trials 4 to 9 and the run
   at ef64913), section 10 for the extraction fixes of the repair rounds
   (trials 10 and 11), section 11 for the third closing run at f496c50 and
-  section 12 for the clock net above the bank capture gates (trial 13).
+  section 12 for the clock net above the bank capture gates (trial 13)
+  and section 13 for the fourth closing run at dfb4708 (release 1.1).
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
   hand-off views with their read-back.
 

@@ -330,3 +330,18 @@ The following points were not checked or remain open.
   positions. It does not compare the LEF with the DEF, the SPEF's values
   with another extraction, or the SDC's budgets with the specification's
   figures.
+
+9. Release 1.1
+--------------
+
+``make views`` and ``make views-check`` ran as steps of ``make signoff`` at
+dfb4708 (release 1.1) on its final database and sign-off's extraction of
+it, and every read-back item of section 5 passed. Each Liberty model is
+written in a session of its own with only its corner loaded, and the
+read-back found the corners in order, with the worst clock-to-output at
+4.873 ns (slow), 3.075 ns (typical) and 2.030 ns (fast), so the fast
+model does not carry the slow corner's delays. The pin access run of
+section 7 routed every signal pin of that abstract with no pin access
+message and no DRC violation, and failed on the blocked pin
+``est_data[0]``, as intended. The first point of section 8 applies to the
+database of f72a1a6 only; the database of release 1.1 passed sign-off.

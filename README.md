@@ -11,65 +11,59 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 ![Routed design, cells coloured by unit](runs/final.png)
 
 The picture shows the routed and repaired database of `make signoff` at
-commit f496c50 (RTL of 33e45d8, clock gating throughout): the SRAM rows at
-the north-west with the 150 um column gap between them, each bank's capture
-registers in a row along its pins, the estimator (green) in the middle, and
-the buffer's channel logic (yellow) in the channels and the gap.
+commit dfb4708 (RTL of 33e45d8, clock gating throughout), release 1.1: the
+SRAM rows at the north-west with the 150 um column gap between them, each
+bank's capture registers in a row along its pins, the estimator (green) in
+the middle, and the buffer's channel logic (yellow) in the channels and the
+gap.
 
-The design is **not signed off**, and release 1.0 (770def6) is still the
-latest release. `make signoff` at f496c50 began in an empty build folder;
-its first repair round stopped twice on faults of the new repair script,
-and after each fix it went on in the same folder from the repair stage
-(`runs/closure.rst`, section 11). Its sign-off run ended in **SIGNOFF
-FAIL** with 27 checks passed. Setup at the slow corner (+0.045 ns), every
-slew and capacitance limit, clock slew, DRC (the kit's main rules), LVS,
-equivalence, crossings, gate-level simulation, mutants, coverage, IR drop
-and power passed. One check failed:
+The design is **signed off** at its targets: **release 1.1 is commit
+dfb4708**. `make signoff` built it from an empty build folder and its
+sign-off run ended in **SIGNOFF PASS** with 29 checks passed
+(`runs/signoff.txt`, figures in `runs/signoff.csv`); `signoff run
+--release` on the same build then ended in **SIGNOFF PASS** with 30
+checks passed (`runs/release.txt`). Setup at the slow corner (+0.0097 ns), hold at every
+corner (+0.099 ns at fast), every slew and capacitance limit, clock slew
+(137 ps at typical), DRC (the kit's main rules), LVS, equivalence,
+crossings, gate-level simulation, mutants, coverage, IR drop (0.15%) and
+power (40.4 mW) passed, and so did every one of the project's own checks,
+the clock check among them: the latest clock pin at the slow corner is
+2.402 ns against 2.7 ns, and the skew 0.513 ns at slow, 0.336 ns at typical
+and 0.251 ns at fast against 0.6 ns. The make was started at fed8a4d; the
+checkout moved to dfb4708 while the routed database was being made, and the
+two commits differ only in the repair script, which no stage up to routing
+reads (`runs/closure.rst`, section 13). The lock check compared the locked
+files and passed. Later commits change documents and run records only.
 
-- hold at the SRAM address of banks 1 and 3, -0.066 ns at the fast corner
-  and -0.010 ns at typical, 2 endpoints (`buffer/sram_address[6]` to
-  `A_ADDR[6]`).
+The clock check failure of the third closing run (f496c50: 2.832 ns, skew
+0.944 ns) came from one `buf_16` above the SRAM banks' leaves, whose net
+global routing left partly on Metal2 in the channel between the SRAM
+columns, 862 fF against the tree builder's estimate of 416 fF; each repair
+round now gives every tree input with more than 0.3 ns of slew at slow a
+copy of its driver (`runs/closure.rst`, section 12). The setup miss of the
+run before it (-0.591 ns at ef64913) came from weak gates on long routed
+nets, which the repair rounds now mend from sign-off's extraction (section
+10). Clock gating throughout halved the workload power, from 87.8 mW in
+release 1.0 to 40.4 mW. DRC runs the kit's main rules; its extra rules are
+left out, as a release of this size leaves them out, since one of their
+decks had not finished in 180 minutes on this die.
 
-A third repair round by hand on that database, with hold repaired to
-0.15 ns in place of 0.05 ns (trial 12), met setup, hold, the electrical
-limits and clock slew on sign-off's extraction, and a full sign-off run
-on its database by hand passed every check but the comparison with the
-recorded figures of ef64913 (`runs/closure.rst`, section 11). The repair rounds of this
-checkout aim hold at 0.15 ns; that is the only change of the flow since
-f496c50, and it has not yet run through `make signoff`. The lock check was
-not applicable in the run, whose checkout had no copy of the locked limits
-beside it; `signoff lock` in the project's own checkout passed at 0b7bee4
-(no locked file missing or changed).
+## Releases
 
-The project's own clock check fails on the same database: the latest clock
-pin at the slow corner is 2.832 ns against 2.7 ns, and the skew is 0.944 ns
-at slow and 0.708 ns at typical against 0.6 ns. The capture trees of banks
-1, 3 and 5 and their SRAMs are clocked about 0.45 ns later than the other
-banks', behind a `buf_16` that drives five leaves over 862 fF of wire. The
-setup miss of the earlier closing run (-0.591 ns at ef64913) came from weak
-gates on long routed nets, which repair had timed on estimates; each repair
-round now mends those from sign-off's extraction (`runs/closure.rst`,
-section 10). The verdict lines are in `runs/signoff.txt` and the main
-figures in `runs/signoff.csv`. Clock gating throughout halved the workload
-power, from 87.8 mW in release 1.0 to 40.2 mW. DRC runs the kit's main
-rules; its extra rules are left out, as a release of this size leaves them
-out, since one of their decks had not finished in 180 minutes on this die.
-
-## Release 1.0
+Release 1.1 is commit dfb4708, described above. Its hand-off views (`make
+views`) passed their read-back and the chip-level pin access run, and
+`doc/integration.rst` gives the chip team its outline, pins, budgets,
+clocks, power and unchecked rules.
 
 Release 1.0 is commit 770def6, the commit that `make signoff` built from an
 empty build folder. It is **not signed off**. `signoff run --release` on
-that build (`runs/release.txt`) ended in SIGNOFF FAIL, since the release
-bars admit no open item: 26 checks passed, and setup, clock slew and the
-electrical limits failed (-0.207 ns of setup at the slow corner, 43 slew
-and 2 capacitance pins over at slow, the SRAM inputs' slew at the typical
-and fast corners, 168 ps of clock slew at typical). The hand-off views
-(`make views`) of that database passed their read-back. No release 1.1
-was made, because neither the run of ef64913 nor that of f496c50 passed
-sign-off. The views of f496c50's database also passed their read-back and
-the pin access run, and `doc/integration.rst` now gives the chip team the
-outline, pins, budgets, clocks, power and open items of that database; the
-datasheet of release 1.0 is the file at 770def6.
+that build ended in SIGNOFF FAIL, since the release bars admit no open
+item: 26 checks passed, and setup, clock slew and the electrical limits
+failed (-0.207 ns of setup at the slow corner, 43 slew and 2 capacitance
+pins over at slow, the SRAM inputs' slew at the typical and fast corners,
+168 ps of clock slew at typical). Its verdict lines were in
+`runs/release.txt` at 770def6; the datasheet of release 1.0 is
+`doc/integration.rst` at that commit.
 
 ## RTL freeze
 
@@ -106,11 +100,11 @@ latency are unchanged by each, and the bench passes bit-exact after each.
 
 The targets of the specification are listed below with the results of two
 runs of `make signoff`: at 770def6 (release 1.0, RTL ff4f742) and at
-f496c50 (RTL 33e45d8, clock gating throughout), each from its sign-off run
-and its own checks. The run at ef64913, between them, is recorded in
-`runs/closure.rst`, section 9.
+dfb4708 (release 1.1, RTL 33e45d8, clock gating throughout), each from its
+sign-off run and its own checks. The runs at ef64913 and f496c50, between
+them, are recorded in `runs/closure.rst`, sections 9 and 11.
 
-| Target | Limit | 770def6 (1.0) | f496c50 | Run |
+| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | Run |
 |---|---|---|---|---|
 | Sample rate over two frames | >= 38.4 Msample/s | 38.402 | 38.402 | `signoff` bench, `+test=workload` |
 | Dropped samples | 0 | 0 | 0 | `signoff` bench |
@@ -124,25 +118,26 @@ and its own checks. The run at ef64913, between them, is recorded in
 | Global route overflow | 0 | 0 | 0 | `make grt` |
 | Routing violations, antennas | 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
 | DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | **1.889 to 2.832 ns** | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | **0.944 ns slow, 0.708 ns typ**, 0.551 ns fast | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.025 to 0.084 ns at slow, 0.009 to 0.027 ns at fast | `make check-clock` |
+| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | `make check-clock` |
 | Clock cells that reach no clock pin | none | 763 | 0 | `make check-tree` |
 | Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.045 ns | `signoff` slack |
-| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | **-0.066 ns (fast), -0.010 ns (typ), 2 endpoints** | `signoff` slack |
+| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | `signoff` slack |
 | Recovery and removal slack | >= 0 ns | pass | pass | `signoff` slack |
 | Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | `signoff` electrical |
 | Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | `signoff` electrical |
 | A buffer at each switching port | every port | pass | pass | `signoff` electrical |
-| Power from the workload | none set | 87.8 mW | 40.2 mW | `signoff` power |
-| IR drop | <= 3% | 0.15% | 0.11% | `signoff` ir |
+| Power from the workload | none set | 87.8 mW | 40.4 mW | `signoff` power |
+| IR drop | <= 3% | 0.15% | 0.15% | `signoff` ir |
 | Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | `make scan-flush` |
 | Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | `make gate-hold` |
 
 ## Status
 
-Figures below are from `make signoff` at f496c50 unless named otherwise.
+Figures below are from `make signoff` at dfb4708 (release 1.1) unless named
+otherwise.
 
 Closed:
 
@@ -153,18 +148,23 @@ Closed:
   combiner's eight odd-pair stores (below).
 - Self-checking testbench, mutants and coverage, all in CI (`make ci`
   passed at 906219b; later commits change documents, run records and the
-  repair rounds' hold margin, a stage that CI does not run). Each reset is tested alone in mid-traffic with an
-  access in the first cycle after it (`doc/verification.rst`, section 2.3).
+  repair rounds, a stage that CI does not run). Each reset is tested alone
+  in mid-traffic with an access in the first cycle after it
+  (`doc/verification.rst`, section 2.3).
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
   global and detailed routing, repair rounds on sign-off's parasitics,
   filler and GDS, each a Tcl stage with a content stamp.
-- Sign-off in both modes on the routed GDS: setup at every corner, DRC
-  (main rules), LVS, routing, antennas, recovery and removal, every slew
-  and capacitance limit at every corner, clock slew, power, IR drop,
-  equivalence, crossings and gate-level simulation pass.
+- Sign-off in both modes on the routed GDS: SIGNOFF PASS, with setup and
+  hold at every corner, DRC (main rules), LVS, routing, antennas, recovery
+  and removal, every slew and capacitance limit at every corner, clock
+  slew, power, IR drop, equivalence, crossings and gate-level simulation.
+- Clock insertion, skew and SRAM clock order at the slow, typical and fast
+  corners on sign-off's extraction, within the specification's limits.
 - The repair rounds mend from sign-off's extraction what the estimates
-  hide: weak gates on long routed nets, capacitance misses and far clock
-  pins (`runs/closure.rst`, section 10).
+  hide: weak gates on long routed nets, capacitance misses, far clock pins
+  and slow clock tree nets (`runs/closure.rst`, sections 10 and 12), and
+  stop only when that extraction meets setup, hold, the electrical limits
+  and the clock slew limits.
 - No global-route overflow, and every port behind a buffer.
 - Scan flush, four-state, tree, outline, floorplan, pin access and clock
   gate checks, each seen to fail on a bad input.
@@ -173,29 +173,21 @@ Closed:
   integration datasheet (`doc/integration.rst`) and the workload power
   breakdown (`runs/power.rst`).
 
-Open (`runs/closure.rst`, sections 10 and 11, gives each cause and the
-attempts at it):
+Open:
 
-- Hold at the SRAM address of banks 1 and 3, -0.066 ns at the fast corner
-  at 2 endpoints. The second repair round read +0.050 ns on its estimates
-  of the nets it changed. Trial 12, a third round by hand on this database
-  with hold repaired to 0.15 ns, met setup (+0.028 ns), hold (+0.096 ns),
-  the electrical limits and clock slew on sign-off's extraction (section
-  11). The repair rounds now aim hold at 0.15 ns, not yet run through
-  `make signoff`.
-- Clock insertion and skew: the latest pin at the slow corner is 2.832 ns
-  (limit 2.7 ns), skew 0.944 ns at slow and 0.708 ns at typical (limit
-  0.6 ns). The capture trees of banks 1, 3 and 5 and their SRAMs stand
-  behind a `buf_16` (`delaybuf_65_clk`) that drives five leaves over
-  862 fF of wire, and the leaf of bank 1 is reached 0.84 ns after it on
-  the extraction, where the tree builder's estimate saw far less. No fix
-  has yet been aimed at this cause.
+- The setup margin at the slow corner is 9.7 ps on sign-off's extraction.
+  The repair rounds aim 0.1 ns past their stop margin on their own
+  estimates, and the extraction of the nets they change reads about
+  0.1 ns worse (`runs/closure.rst`, section 13).
 - The trellis branch metrics (100 bits, loaded in 20% of cycles) and the
   loop's gain shifts (16 bits) stay on the free clock against the gating
   rule (specification, section 7.4).
 - The combiner's stores of odd pairs hold samples that the trellis
   discards: registers without a function, which the gate hold test lists
   as eight misses.
+- Global routing left one net of the clock tree partly on Metal2, below
+  the clock layers that it is given (Metal4 and Metal5); the cause inside
+  the router was not found, and the repair rounds mend such slow nets.
 - Not checked: the kit's extra DRC rules (left out, as above) and its
   density rules (no metal fill is inserted).
 
@@ -235,9 +227,9 @@ The level is built and judged by one command, at a pinned thread count
 It builds the routed database (`make route`) and repairs it in rounds
 (`make eco`): each round has the sign-off command extract its input,
 mends on those parasitics what the estimates hide (weak gates on long
-nets, capacitance misses, far clock pins) and repairs, and the rounds stop
-once that extraction meets setup by 0.02 ns with hold and the electrical
-limits met, or after two repairs. It then streams the GDS (`make gds`), draws `runs/final.png`, runs
+nets, capacitance misses, far clock pins, slow clock tree nets) and repairs, and the rounds stop
+once that extraction meets setup by 0.02 ns with hold, the electrical
+limits and the clock slew limits met, or after two repairs. It then streams the GDS (`make gds`), draws `runs/final.png`, runs
 `signoff run signoff/stc_detector.toml --record` into
 `build/signoff/stc_detector`, and then the project's own checks (`make
 own-checks`): the scan flush through every chain, the four-state
