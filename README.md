@@ -147,8 +147,7 @@ Closed:
   throughout: 140 gates, each caught by the gate hold test except the
   combiner's eight odd-pair stores (below).
 - Self-checking testbench, mutants and coverage, all in CI (`make ci`
-  passed at 906219b; later commits change documents, run records and the
-  repair rounds, a stage that CI does not run). Each reset is tested alone
+  passed at a20638d from an empty build folder: 6 passed, 0 failed). Each reset is tested alone
   in mid-traffic with an access in the first cycle after it
   (`doc/verification.rst`, section 2.3).
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
