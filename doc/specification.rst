@@ -213,10 +213,11 @@ Block *k* is detected with the estimates of pilots *k* (*g*) and *k* + 1
     acc[0]     = g * 65536
     acc[j]     = acc[j-1] + 82 * (g' - g)
     G[j]       = sat(rnd(acc[j], 16), 16)
-    A[j]       = sat(rnd(|G0[j]|^2 + |G1[j]|^2, 15), 16)
+    X[j]       = sat(rnd(Re G0[j] * Im G1[j] - Im G0[j] * Re G1[j], 15), 16)
 
 The step 82 stands for 65,536 / 800, so the gains reach *g'* within 0.1% of
-the difference at the block's end.
+the difference at the block's end. ``X`` is ``Im(conj(G0) G1)``, the cross
+term of section 4.7.
 
 4.4 Delay interpolators
 -----------------------
@@ -238,31 +239,47 @@ This is the piecewise-parabolic Farrow structure with alpha = 1/2.
 4.5 Delay tracking loop
 -----------------------
 
-At block start ``tau[a] = D[a]`` of pilot *k*, sign-extended, and every loop
-state below is zero. For each sample *n* the loop computes a timing error
-from each path's interpolated samples::
+At block start ``tau[a] = D[a]`` of pilot *k*, sign-extended. The
+differential integrator starts at the slope that moves the delay difference
+from pilot *k*'s to pilot *k* + 1's (*D'*) over the 6,656 samples between
+them, and every other loop state below is zero::
+
+    id = rnd(((D'[0] - D'[1]) - (D[0] - D[1])) * 315, 6)
+
+For each sample *n* the loop computes timing errors from each path's
+interpolated samples::
 
     gq[a]  = sat(rnd(G[a][n / 8], 8), 8)          8-bit gain
     w[a]   = sat(rnd(conj(gq[a]) * z[a][n], 7), 16)
     r(v)   = Re v when n mod 4 = 0, Im v when n mod 4 = 2
-    e[a]   = sat(rnd(asr(r(w[n-4]) - r(w[n]), 5) * asr(r(w[n-2]), 4), 8), 16)
+    e[a]   = sat(rnd(asr(r(w[a][n-4]) - r(w[a][n]), 5) * asr(r(w[a][n-2]), 4), 8), 16)
              when n is even and n >= 4, else 0
 
-The loop filter works on the common and differential errors, in units of
-2\ :sup:`-16` of the NCO's least significant bit. ``KP`` and ``KI`` are the
-shifts of register ``LOOP_GAIN``::
+When *n* mod 8 = 6, a second error is taken from the Alamouti block that
+starts at *b* = *n* - 6, on its combined samples ``u = w0 + conj(w1)`` in
+the first half and ``u = w0 - conj(w1)`` in the second half (section 4.6,
+with the 8-bit gains and without the rail filter)::
 
-    ec      = asr(e[0] + e[1], 1)
-    ed      = asr(e[0] - e[1], 1)
+    uI0 = Re w0[b]   + Re w1[b+4]      uQ2 = Im w0[b+2] - Im w1[b+6]
+    uI2 = Re w0[b+2] + Re w1[b+6]      uQ4 = Im w0[b+4] + Im w1[b]
+    uI4 = Re w0[b+4] - Re w1[b]        uQ6 = Im w0[b+6] + Im w1[b+2]
+    eI  = sat(rnd(asr(uI0 - uI4, 5) * asr(uI2, 4), 8), 16)
+    eQ  = sat(rnd(asr(uQ2 - uQ6, 5) * asr(uQ4, 4), 8), 16)
+    eu  = asr(eI + eQ, 1)              when n mod 8 = 6, else 0
+
+The loop filter works on the common error, in units of 2\ :sup:`-16` of the
+NCO's least significant bit. The differential term keeps its starting slope.
+``KP`` and ``KI`` are the shifts of register ``LOOP_GAIN``::
+
+    ec      = asr(e[0] + e[1], 1) + eu
     ic      = sat(ic + ec * 2^KI, 32)
-    id      = sat(id + ed * 2^KI, 32)
     sc      = ec * 2^KP + ic + rc
-    sd      = ed * 2^KP + id + rd
+    sd      = id + rd
     c       = asr(sc, 16),  rc = sc mod 65536
     d       = asr(sd, 16),  rd = sd mod 65536
 
 The loop runs on every sample, with a zero error on odd samples. The
-integrators are updated before the sums use them, the remainders ``rc`` and
+integrator is updated before the sum uses it, the remainders ``rc`` and
 ``rd`` are never negative, and ``tau`` wraps at 24 bits. The error's sign
 makes a late interpolation point reduce the delay.
 
@@ -275,39 +292,81 @@ The update computed from sample *n* is applied to the interpolation of
 sample *n* + 5 and later (section 5.2). Samples 0 to 4 use the initial
 delays.
 
-4.6 Alamouti combiner
----------------------
+Each path's own error ``e[a]`` sees the other antenna's signal turned by the
+phase between the gains. Its gain on the common delay is proportional to
+``|G_a|^4 + Re(conj(G0) G1)^2 - Im(conj(G0) G1)^2``, which vanishes at 90
+degrees with equal magnitudes. The Alamouti error ``eu`` sees both antennas
+through the combiner at every phase, but its zero moves when the two delays
+differ. Their sum holds the common delay at every phase and delay difference
+of section 4.11. Neither error measures the delay difference at 90 degrees,
+so the difference follows the pilots' estimates instead of a loop.
 
-For Alamouti block *j*, with *n* = 8\ *j* + *i* and *i* = 0 to 3, and
-``P(x, y) = sat(rnd(x*y, 15), 16)`` per component::
+4.6 Rail filters and Alamouti combiner
+--------------------------------------
 
-    u[8j+i]   = sat(P(conj(G0[j]), z0[8j+i])   + P(G1[j], conj(z1[8j+4+i])), 16)
-    u[8j+4+i] = sat(P(conj(G0[j]), z0[8j+4+i]) - P(G1[j], conj(z1[8j+i])),   16)
+Each path's interpolated samples pass a rail filter, taken at even samples
+only, outside the tracking loop. With ``z[-1]`` (before the block) read as
+zero, per component::
+
+    y[n] = sat(rnd(13 * (z[n-1] + z[n+1]) + 16 * z[n], 5), 16)     n even
+
+Its taps (``FILTER_OUTER``, ``FILTER_CENTRE``, ``FILTER_SHIFT`` in the
+generated tables) follow the rail pulse one sample from its centre
+(0.692 / 0.839 = 0.825 of its peak), so the filter collects most of each
+bit's energy on its rail. For Alamouti block *j*, with *n* = 8\ *j* + *i*,
+*i* = 0 and 2, and ``P(x, y) = sat(rnd(x*y, 15), 16)`` per component::
+
+    u[8j+i]   = sat(P(conj(G0[j]), y0[8j+i])   + P(G1[j], conj(y1[8j+4+i])), 16)
+    u[8j+4+i] = sat(P(conj(G0[j]), y0[8j+4+i]) - P(G1[j], conj(y1[8j+i])),   16)
+
+Odd combined samples are not formed: no bit is observed on them.
 
 4.7 Trellis detector
 --------------------
 
 Bit *i* of the block is observed at combined sample 2\ *i*:
-``o[i] = Re u[2i]`` for even *i* and ``Im u[2i]`` for odd *i*. The trellis
-state after bit *i* is ``(b[i], b[i-1])``, with state index
-``2*b[i] + b[i-1]``. With ``x = 2b - 1`` and the coefficients ``C0`` and
-``C1`` (Q1.15, registers ``TRELLIS_C0`` and ``TRELLIS_C1``), the four
-expected values of Alamouti block *j* are::
+``o[i] = Re u[2i]`` for even *i* and ``Im u[2i]`` for odd *i*. Besides its
+own bit, the observation holds the other rail's bits one and three bits
+away, turned into its rail by the phase between the gains. Through the
+combiner these terms cancel in pairs except for
+``beta * X[j] * (x[p] + x[s])``, where ``x = 2b - 1``, ``beta`` is the
+filtered pulse of the other rail one bit from its centre, and *p* and *s*
+are the bit's neighbours on its chain:
 
-    e(b[i], b[i-2]) = sat(rnd(A[j] * sat(C0*x[i] + C1*x[i-2], 16), 15), 16)
+- bits 4\ *m* and 4\ *m* + 1 form chain A with bits 4\ *m* - 3 and
+  4\ *m* + 4, and bits 4\ *m* + 2 and 4\ *m* + 3 form chain B with bits
+  4\ *m* - 1 and 4\ *m* + 6;
+- so the predecessor *p* of bit *i* is bit *i* - 3 for *i* mod 4 = 0 or 2,
+  and bit *i* - 1 for *i* mod 4 = 1 or 3;
+- the term's sign is + on chain A and - on chain B.
 
-and the branch metric is ``|o[i] - e|``. Each new state takes the smaller of
-its two candidate sums and records the dropped bit *b*\ [*i* - 2] as its
-decision. The candidate from the predecessor with the higher index wins only
-when it is strictly smaller. The path metrics start at zero, are unsigned and
-20 bits wide, each candidate sum is capped at 2\ :sup:`20` - 1, and the
-metrics are reduced by their minimum after every bit.
+The detector decides the bits jointly on a four-state trellis whose state
+after bit *i* is the latest bit of each chain, state index
+``2*A + B``. Bit *i* moves its own chain's bit and keeps the other. With the
+coefficients ``C0`` and ``C1`` (Q1.15, registers ``TRELLIS_C0`` and
+``TRELLIS_C1``), per bit::
+
+    w = sat(rnd(o[i] * C0, 15), 16)
+    k = sat(rnd(X[j] * C1, 15), 16),  negated when i mod 4 = 2 or 3
+    branch(b, bp) = |w| when (b = 1 and w < 0) or (b = 0 and w > 0), else 0
+                  + |k| when (k > 0 and b = bp) or (k < 0 and b != bp), else 0
+
+where *b* is the new bit and *bp* its predecessor on the chain. This is the
+sequence metric ``-x*w + x*xp*k`` with a constant added to each bit, so no
+branch is negative; ``C1 / C0`` is ``beta`` relative to the filtered
+pulse's centre. Each new state takes the smaller of its two candidate sums
+and records the dropped bit *bp* as its decision. The candidate with
+*bp* = 1 wins only when it is strictly smaller. The path metrics start at
+zero, are unsigned and 20 bits wide, each candidate sum is capped at
+2\ :sup:`20` - 1, and the metrics are reduced by their minimum after every
+bit.
 
 After bit *i* with (*i* + 1) mod 8 = 0 and *i* >= 39, the traceback starts
 from the state with the smallest metric (lowest index on a tie), walks 40
-steps back and releases bits *i* - 39 to *i* - 32 as one byte. After bit
-3,199 a final traceback from the best state releases bits 3,168 to 3,199 as
-four bytes. The oldest bit of a byte is its bit 7.
+steps back and releases bits *i* - 39 to *i* - 32 as one byte. At each step
+it reads bit *i*'s chain bit from the state, then puts the decision in its
+place. After bit 3,199 a final traceback from the best state releases bits
+3,168 to 3,199 as four bytes. The oldest bit of a byte is its bit 7.
 
 4.8 Reference model and tables
 ------------------------------

@@ -149,8 +149,13 @@ def interpolated(knots, offset=0.0, rate=0.0):
     return lambda index: np.interp(index, times, values) + offset + rate * np.asarray(index, dtype=float) / FRAME
 
 
-def build_case(name):
-    """Received samples, marks and the transmitted data frames of one case."""
+def build_case(name, relative_phase=None, noise_sigma=None):
+    """Received samples, marks and the transmitted data frames of one case.
+
+    relative_phase (radians) and noise_sigma, when given, replace the case's
+    phase of antenna 1 against antenna 0 and its noise; every random draw is
+    made as without them.
+    """
     case = CASES[name]
     rng = np.random.default_rng(case['seed'])
     frame_count = (case['total'] - case['first']) // FRAME + 1
@@ -161,6 +166,8 @@ def build_case(name):
     magnitude1 = rng.uniform(0.30, 0.36) * case.get('scale', 1.0)
     phase0 = rng.uniform(-np.pi, np.pi)
     relative = rng.uniform(-0.35, 0.35)
+    if relative_phase is not None:
+        relative = relative_phase
     rotation = rng.uniform(-0.2, 0.2)
     fade = rng.uniform(-0.05, 0.05)
     offset0 = rng.uniform(-0.4, 0.4)
@@ -171,7 +178,7 @@ def build_case(name):
 
     gains = (gain(magnitude0, phase0), gain(magnitude1, phase0 + relative))
     delays = (interpolated(case['delay'], offset0), interpolated(case['delay'], offset1, rate=case.get('skew', 0.0)))
-    noise = case.get('noise', NOISE_SIGMA)
+    noise = case.get('noise', NOISE_SIGMA) if noise_sigma is None else noise_sigma
     samples = channel.receive((stream0, stream1), case['first'], case['total'], gains, delays, noise, rng)
     return samples, set(case['marks']), frames
 

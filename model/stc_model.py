@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 from fixed_point import asr, rnd, round_away_ratio, sat, to_unsigned, wrap
+from tables import DIFFERENCE_SHIFT, DIFFERENCE_SLOPE, FILTER_CENTRE, FILTER_OUTER, FILTER_SHIFT
 
 # ----------------------------------------------------------------------------
 # Frame timing
@@ -123,9 +124,8 @@ def estimate_words(estimate):
 # ----------------------------------------------------------------------------
 
 def block_gains(first, following):
-    """G[a][j] as (I, Q) and A[j] for the 800 Alamouti blocks."""
+    """G[a][j] as (I, Q) and the cross term X[j] for the 800 Alamouti blocks."""
     gains = ([], [])
-    amplitude = []
     for antenna in (0, 1):
         g = first[antenna]
         step = tuple(GAIN_STEP * (following[antenna][i] - g[i]) for i in (0, 1))
@@ -135,10 +135,11 @@ def block_gains(first, following):
                 accumulator[0] += step[0]
                 accumulator[1] += step[1]
             gains[antenna].append((sat(rnd(accumulator[0], 16), 16), sat(rnd(accumulator[1], 16), 16)))
+    cross = []
     for j in range(BLOCK_SAMPLES // 8):
-        power = sum(v * v for v in gains[0][j]) + sum(v * v for v in gains[1][j])
-        amplitude.append(sat(rnd(power, 15), 16))
-    return gains, amplitude
+        (g0i, g0q), (g1i, g1q) = gains[0][j], gains[1][j]
+        cross.append(sat(rnd(g0i * g1q - g0q * g1i, 15), 16))
+    return gains, cross
 
 
 # ----------------------------------------------------------------------------
@@ -171,22 +172,47 @@ def conj(x):
     return (x[0], -x[1])
 
 
+def timing_error(w, b):
+    """Gardner errors of both rails of the Alamouti block starting at sample b,
+    on the block's combined samples u = w0 +- conj(w1) (section 4.5)."""
+    w0 = w[0]
+    w1 = w[1]
+    re_u0 = w0[b][0] + w1[b + 4][0]
+    re_u2 = w0[b + 2][0] + w1[b + 6][0]
+    re_u4 = w0[b + 4][0] - w1[b][0]
+    im_u2 = w0[b + 2][1] - w1[b + 6][1]
+    im_u4 = w0[b + 4][1] + w1[b][1]
+    im_u6 = w0[b + 6][1] + w1[b + 2][1]
+    error_i = sat(rnd(asr(re_u0 - re_u4, 5) * asr(re_u2, 4), 8), 16)
+    error_q = sat(rnd(asr(im_u2 - im_u6, 5) * asr(im_u4, 4), 8), 16)
+    return asr(error_i + error_q, 1)
+
+
+def rail_filter(before, centre, after):
+    """y = sat(rnd(FILTER_OUTER * (before + after) + FILTER_CENTRE * centre, FILTER_SHIFT), 16)."""
+    return tuple(sat(rnd(FILTER_OUTER * (before[i] + after[i]) + FILTER_CENTRE * centre[i], FILTER_SHIFT), 16)
+                 for i in (0, 1))
+
+
 def detect_block(memory, base, first, following, written, settings, trace=None):
     """400 bytes of the block whose position 256 is at absolute index base.
 
     first and following are the estimates of pilots k and k + 1; written is
     the number of samples in memory at the block's first strobe.
     """
-    gains, amplitude = block_gains(first['gain'], following['gain'])
+    gains, cross = block_gains(first['gain'], following['gain'])
     kp = settings['KP']
     ki = settings['KI']
 
-    # Tracking loop and interpolators
+    # Tracking loop and interpolators. The differential integrator starts at
+    # the slope that takes the delay difference from pilot k's to pilot
+    # k + 1's over the 6,656 samples between them.
     initial = (wrap(first['delay'][0], DELAY_WIDTH), wrap(first['delay'][1], DELAY_WIDTH))
     tau = list(initial)
     tau_history = []
     integral_common = 0
-    integral_difference = 0
+    difference_change = (following['delay'][0] - following['delay'][1]) - (first['delay'][0] - first['delay'][1])
+    integral_difference = rnd(difference_change * DIFFERENCE_SLOPE, DIFFERENCE_SHIFT)
     residue_common = 0
     residue_difference = 0
     z = ([], [])
@@ -207,9 +233,9 @@ def detect_block(memory, base, first, following, written, settings, trace=None):
                 slope = asr(w[path][n - 4][part] - w[path][n][part], 5)
                 middle = asr(w[path][n - 2][part], 4)
                 errors[path] = sat(rnd(slope * middle, 8), 16)
-
-        error_common = asr(errors[0] + errors[1], 1)
-        error_difference = asr(errors[0] - errors[1], 1)
+        combined_error = timing_error(w, n - 6) if n % 8 == 6 else 0
+        error_common = asr(errors[0] + errors[1], 1) + combined_error
+        error_difference = 0
         integral_common = sat(integral_common + error_common * (1 << ki), 32)
         integral_difference = sat(integral_difference + error_difference * (1 << ki), 32)
         sum_common = error_common * (1 << kp) + integral_common + residue_common
@@ -222,23 +248,31 @@ def detect_block(memory, base, first, following, written, settings, trace=None):
         tau[1] = wrap(tau[1] + step_common - step_difference, DELAY_WIDTH)
         tau_history.append((tau[0], tau[1]))
 
-    # Alamouti combiner
+    # Rail filters: y[n] for even n from z[n - 1], z[n] and z[n + 1]; z[-1]
+    # (before the block) reads as zero
+    filtered = ([None] * BLOCK_SAMPLES, [None] * BLOCK_SAMPLES)
+    for path in (0, 1):
+        for n in range(0, BLOCK_SAMPLES, 2):
+            before = z[path][n - 1] if n > 0 else (0, 0)
+            filtered[path][n] = rail_filter(before, z[path][n], z[path][n + 1])
+
+    # Alamouti combiner, even samples only
     combined = [None] * BLOCK_SAMPLES
     for j in range(BLOCK_SAMPLES // 8):
         g0 = gains[0][j]
         g1 = gains[1][j]
-        for i in range(4):
+        for i in (0, 2):
             n = 8 * j + i
-            first_half = tuple(sat(p + q, 16) for p, q in zip(product(conj(g0), z[0][n]), product(g1, conj(z[1][n + 4]))))
-            second_half = tuple(sat(p - q, 16) for p, q in zip(product(conj(g0), z[0][n + 4]), product(g1, conj(z[1][n]))))
+            first_half = tuple(sat(p + q, 16) for p, q in zip(product(conj(g0), filtered[0][n]), product(g1, conj(filtered[1][n + 4]))))
+            second_half = tuple(sat(p - q, 16) for p, q in zip(product(conj(g0), filtered[0][n + 4]), product(g1, conj(filtered[1][n]))))
             combined[n] = first_half
             combined[n + 4] = second_half
 
     observations = [combined[2 * i][i % 2] for i in range(BLOCK_BITS)]
-    data = trellis(observations, amplitude, settings['C0'], settings['C1'])
+    data = trellis(observations, cross, settings['C0'], settings['C1'])
     if trace is not None:
-        trace.update({'tau': tau_history, 'z': z, 'combined': combined,
-                      'observations': observations, 'amplitude': amplitude, 'gains': gains})
+        trace.update({'tau': tau_history, 'z': z, 'filtered': filtered, 'combined': combined,
+                      'observations': observations, 'cross': cross, 'gains': gains})
     return data
 
 
@@ -246,14 +280,32 @@ def detect_block(memory, base, first, following, written, settings, trace=None):
 # Trellis detector
 # ----------------------------------------------------------------------------
 
+# The state after bit i holds the latest bit of each chain, 2 * A + B. Bits
+# 4m and 4m + 1 are on chain A, bits 4m + 2 and 4m + 3 on chain B. A bit's
+# predecessor is the chain's previous bit: i - 3 for bits 4m and 4m + 2,
+# i - 1 for bits 4m + 1 and 4m + 3.
+
+def chain_of(i):
+    return 0 if i % 4 < 2 else 1
+
+
+def chain_bit(state, chain):
+    return (state >> 1) if chain == 0 else (state & 1)
+
+
+def with_chain_bit(state, chain, bit):
+    return (bit << 1) | (state & 1) if chain == 0 else (state & 2) | bit
+
+
 def traceback(decisions, state, last):
     """Bits last down to last - 39 on the survivor path ending in state."""
     bits = {}
     for i in range(last, last - TRACEBACK_DEPTH, -1):
         if i < 0:
             break
-        bits[i] = state >> 1
-        state = 2 * (state & 1) + decisions[i][state]
+        chain = chain_of(i)
+        bits[i] = chain_bit(state, chain)
+        state = with_chain_bit(state, chain, decisions[i][state])
     return bits
 
 
@@ -272,26 +324,34 @@ def pack(bits, first):
     return value
 
 
-def trellis(observations, amplitude, c0, c1):
+def branch_metric(bit, previous, weight, coupling):
+    """|w| when the bit's sign disagrees with w, plus |k| when x * x_p * k > 0."""
+    metric = 0
+    if (bit == 1 and weight < 0) or (bit == 0 and weight > 0):
+        metric += abs(weight)
+    if (coupling > 0 and bit == previous) or (coupling < 0 and bit != previous):
+        metric += abs(coupling)
+    return metric
+
+
+def trellis(observations, cross, c0, c1):
     metrics = [0, 0, 0, 0]
     decisions = {}
     out = []
-    expected = {}
     for i, observed in enumerate(observations):
-        a = amplitude[i // 4]
-        for bit in (0, 1):
-            for older in (0, 1):
-                level = sat(c0 * (2 * bit - 1) + c1 * (2 * older - 1), 16)
-                expected[(bit, older)] = sat(rnd(a * level, 15), 16)
+        weight = sat(rnd(observed * c0, 15), 16)
+        coupling = sat(rnd(cross[i // 4] * c1, 15), 16)
+        if i % 4 >= 2:
+            coupling = -coupling
+        chain = chain_of(i)
         new_metrics = [0, 0, 0, 0]
         new_decisions = [0, 0, 0, 0]
         for state in range(4):
-            bit = state >> 1
-            previous = state & 1
+            bit = chain_bit(state, chain)
             candidates = []
-            for older in (0, 1):
-                predecessor = 2 * previous + older
-                branch = abs(observed - expected[(bit, older)])
+            for previous in (0, 1):
+                predecessor = with_chain_bit(state, chain, previous)
+                branch = branch_metric(bit, previous, weight, coupling)
                 candidates.append(min(metrics[predecessor] + branch, METRIC_MAX))
             choice = 1 if candidates[1] < candidates[0] else 0
             new_metrics[state] = candidates[choice]

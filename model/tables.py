@@ -20,7 +20,22 @@ GRAM_WIDTH = 18
 # Register defaults
 LOOP_KP = 10
 LOOP_KI = 1
+TRELLIS_C0 = 0x4000
 FIT_SEED = 20240
+
+# Rail filter ahead of the combiner, y = (13 (z[n-1] + z[n+1]) + 16 z[n]) / 32.
+# Its outer tap, 13/16 of the centre, is near the rail pulse at one sample
+# from its centre (0.692 / 0.839 = 0.825); model/detection_limits.py
+# compares it with other filters.
+FILTER_OUTER = 13
+FILTER_CENTRE = 16
+FILTER_SHIFT = 5
+
+# Differential integrator preset at block start: the change of the delay
+# difference between the two pilots times 65,536 / 6,656 (= 315 / 32), over
+# two since each delay takes half of it (section 4.5).
+DIFFERENCE_SLOPE = 315
+DIFFERENCE_SHIFT = 6
 
 
 def pilot_reference(antenna):
@@ -87,16 +102,29 @@ def gram_table():
 
 
 def fit_trellis_coefficients(bit_count=20000):
-    """Least-squares fit of the rail sample o[i] to C0*x[i] + C1*x[i-2]."""
+    """C0 and C1 of the trellis metric.
+
+    C0 scales the observation and is fixed. C1 is C0 times the filtered
+    pulse of the other rail one bit from its centre (least-squares fit of
+    the quadrature part of the filtered waveform at in-phase bit centres,
+    and the reverse, to the two neighbouring bits), relative to the filtered
+    pulse at its centre.
+    """
     rng = np.random.default_rng(FIT_SEED)
     bits = rng.integers(0, 2, bit_count)
     wave = soqpsk_tg.modulate(bits, np.arange(2 * bit_count, dtype=float))
+    taps = np.array([FILTER_OUTER, FILTER_CENTRE, FILTER_OUTER], dtype=float) / (1 << FILTER_SHIFT)
+    filtered = np.convolve(wave, taps, mode='same')
     index = np.arange(16, bit_count - 16)
-    rail = np.where(index % 2 == 0, wave[2 * index].real, wave[2 * index].imag)
+    centre = filtered[2 * index]
+    own = np.where(index % 2 == 0, centre.real, centre.imag)
+    other = np.where(index % 2 == 0, centre.imag, centre.real)
     x = 2 * bits - 1
-    design = np.stack([x[index], x[index - 2]], axis=1).astype(float)
-    solution = np.linalg.lstsq(design, rail, rcond=None)[0]
-    return sat(round_away(32768 * solution[0]), 16), sat(round_away(32768 * solution[1]), 16)
+    level = np.linalg.lstsq(x[index, None].astype(float), own, rcond=None)[0][0]
+    neighbours = x[index - 1] + x[index + 1]
+    beta = np.linalg.lstsq(neighbours[:, None].astype(float), other, rcond=None)[0][0]
+    c1 = TRELLIS_C0 * beta / level
+    return TRELLIS_C0, sat(round_away(c1), 16)
 
 
 def register_defaults():
@@ -126,6 +154,14 @@ def write_package(path):
     lines += ['  localparam logic [11:0] LOOP_GAIN_RESET  = 12\'h%03X;' % loop_gain_word(defaults['KP'], defaults['KI'])]
     lines += ['  localparam logic [15:0] TRELLIS_C0_RESET = 16\'h%04X;' % to_unsigned(defaults['C0'], 16)]
     lines += ['  localparam logic [15:0] TRELLIS_C1_RESET = 16\'h%04X;' % to_unsigned(defaults['C1'], 16)]
+    lines += ['']
+    lines += ['  // Rail filter y = rnd(FILTER_OUTER * (z[n-1] + z[n+1]) + FILTER_CENTRE * z[n], FILTER_SHIFT)']
+    lines += ['  localparam int          FILTER_OUTER     = %d;' % FILTER_OUTER]
+    lines += ['  localparam int          FILTER_CENTRE    = %d;' % FILTER_CENTRE]
+    lines += ['  localparam int          FILTER_SHIFT     = %d;' % FILTER_SHIFT]
+    lines += ['  // Differential integrator preset rnd(change * DIFFERENCE_SLOPE, DIFFERENCE_SHIFT)']
+    lines += ['  localparam int          DIFFERENCE_SLOPE = %d;' % DIFFERENCE_SLOPE]
+    lines += ['  localparam int          DIFFERENCE_SHIFT = %d;' % DIFFERENCE_SHIFT]
     lines += ['']
 
     lines += ['  // ' + '-' * 74, '  // Pilot references, {I, Q} in Q1.7', '  // ' + '-' * 74, '']

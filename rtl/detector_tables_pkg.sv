@@ -8,8 +8,16 @@ package detector_tables_pkg;
   localparam logic [31:0] DETECTOR_ID      = 32'h5354_4344;
   localparam int          GRAM_SHIFT       = 31;
   localparam logic [11:0] LOOP_GAIN_RESET  = 12'h10A;
-  localparam logic [15:0] TRELLIS_C0_RESET = 16'h6BAD;
-  localparam logic [15:0] TRELLIS_C1_RESET = 16'hFFA4;
+  localparam logic [15:0] TRELLIS_C0_RESET = 16'h4000;
+  localparam logic [15:0] TRELLIS_C1_RESET = 16'h2098;
+
+  // Rail filter y = rnd(FILTER_OUTER * (z[n-1] + z[n+1]) + FILTER_CENTRE * z[n], FILTER_SHIFT)
+  localparam int          FILTER_OUTER     = 13;
+  localparam int          FILTER_CENTRE    = 16;
+  localparam int          FILTER_SHIFT     = 5;
+  // Differential integrator preset rnd(change * DIFFERENCE_SLOPE, DIFFERENCE_SHIFT)
+  localparam int          DIFFERENCE_SLOPE = 315;
+  localparam int          DIFFERENCE_SHIFT = 6;
 
   // --------------------------------------------------------------------------
   // Pilot references, {I, Q} in Q1.7
