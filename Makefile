@@ -47,8 +47,10 @@ $(BUILD_DIR)/%.sum: FORCE
 # The repair on the routed database runs in rounds. Each round reads the
 # parasitics that sign-off extracts from the final views of its input, and
 # the rounds stop once that extraction meets setup by ECO_SETUP_MARGIN (ns)
-# with hold and the electrical limits met, or after ECO_ROUNDS repairs.
-ECO_ROUNDS               ?= 2
+# with hold and the electrical limits met, or after ECO_ROUNDS repairs. The
+# output of the last repair is extracted and read as well, so the stage
+# never ends on a database that only the repair's own estimates have timed.
+ECO_ROUNDS               ?= 3
 export ECO_SETUP_MARGIN  ?= 0.02
 export ECO_REPAIR_MARGIN ?= 0.1
 ECO_DIR                  := $(abspath build/eco)
@@ -128,7 +130,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	rm -rf $(ECO_DIR) $(BUILD_DIR)/eco_*.odb $(BUILD_DIR)/eco_*.log
 	mkdir -p $(ECO_DIR)
 	input=route; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
 	    views=$(ECO_DIR)/views_$$round; \
 	    $(call round_views,$$views,$(BUILD_DIR)/$$input.odb); \
 	    signoff run signoff/stc_detector.toml -D flow=eco/views_$$round --only parasitics \
@@ -137,12 +139,13 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	        test $(ECO_DIR)/signoff_$$round/parasitics/$$corner.spef -nt $$views/final.odb; \
 	    done; \
 	    ECO_INPUT=$$input ECO_OUTPUT=eco_$$round ECO_ROUND=$$round \
+	        ECO_LAST=$$(( round > $(ECO_ROUNDS) )) \
 	        ECO_SPEF_DIR=$(ECO_DIR)/signoff_$$round/parasitics \
 	        $(OPENROAD) -log $(BUILD_DIR)/eco_$$round.log flow/eco.tcl; \
-	    if grep -q "^ECO converged" $(BUILD_DIR)/eco_$$round.log; then break; fi; \
+	    if grep -q "^ECO converged\|^ECO not converged" $(BUILD_DIR)/eco_$$round.log; then break; fi; \
 	    input=eco_$$round; \
 	done; \
-	grep -h "^Round .* input:\|^ECO converged" $(BUILD_DIR)/eco_*.log; \
+	grep -h "^Round .* input:\|^ECO converged\|^ECO not converged" $(BUILD_DIR)/eco_*.log; \
 	cp $(BUILD_DIR)/$$input.odb $@
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum

@@ -129,8 +129,10 @@ Address  Name                      Access  Reset         Content
 =======  ========================  ======  ============  ==========================================
 0x0000   ``ID``                    RO      0x5354_4344   block identifier
 0x0001   ``LOOP_GAIN``             RW      see below     3:0 ``KP``, 11:8 ``KI``
-0x0002   ``TRELLIS_C0``            RW      see below     15:0 ``C0``, Q1.15
-0x0003   ``TRELLIS_C1``            RW      see below     15:0 ``C1``, Q1.15
+0x0002   ``TRELLIS_C0``            RW      see below     15:0 ``C0``, Q1.15, weight of the
+                                                         observation in the trellis
+0x0003   ``TRELLIS_C1``            RW      see below     15:0 ``C1``, Q1.15, weight of the
+                                                         cross term in the trellis
 0x0004   ``STATUS``                RO      0             0 sequence running, 1 estimator busy,
                                                          2 block detecting
 0x0005   ``SCRATCH``               RW      0             31:0 free for software
@@ -143,8 +145,13 @@ Address  Name                      Access  Reset         Content
 =======  ========================  ======  ============  ==========================================
 
 The reset values of ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1`` are
-those of the reference model, written into ``rtl/detector_tables_pkg.sv``.
-Writes to them take effect at the start of the next block.
+those of the reference model, written into ``rtl/detector_tables_pkg.sv``
+(0x10A, 0x4000 and 0x2496). Writes to them take effect at the start of the
+next block. Only the ratio ``C1 / C0`` changes the decisions while ``C0`` is
+positive. It is the other rail's filtered pulse one bit from its centre,
+relative to the pulse's centre (0.572), and the default keeps it. A smaller
+``C1`` weakens the correction of the cross term at gain phases away from 0
+and 180 degrees, and ``C1`` = 0 leaves it out.
 
 A counter (RC) counts events and stops at 0xFFFF. A write of any value
 clears it. When an event comes in the cycle in which a write clears the

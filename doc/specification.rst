@@ -305,15 +305,20 @@ so the difference follows the pilots' estimates instead of a loop.
 --------------------------------------
 
 Each path's interpolated samples pass a rail filter, taken at even samples
-only, outside the tracking loop. With ``z[-1]`` (before the block) read as
-zero, per component::
+only, outside the tracking loop. With the taps *T* = (-6, -1, 14, 24, 25)
+and samples outside the block (``z[-4]`` to ``z[-1]`` and ``z[6400]`` to
+``z[6403]``) read as zero, per component::
 
-    y[n] = sat(rnd(13 * (z[n-1] + z[n+1]) + 16 * z[n], 5), 16)     n even
+    y[n] = sat(rnd(T[0]*(z[n-4] + z[n+4]) + T[1]*(z[n-3] + z[n+3])
+                 + T[2]*(z[n-2] + z[n+2]) + T[3]*(z[n-1] + z[n+1])
+                 + T[4]*z[n], 6), 16)                                 n even
 
-Its taps (``FILTER_OUTER``, ``FILTER_CENTRE``, ``FILTER_SHIFT`` in the
-generated tables) follow the rail pulse one sample from its centre
-(0.692 / 0.839 = 0.825 of its peak), so the filter collects most of each
-bit's energy on its rail. For Alamouti block *j*, with *n* = 8\ *j* + *i*,
+The taps (``FILTER_TAP0`` to ``FILTER_TAP4`` and ``FILTER_SHIFT`` in the
+generated tables) keep the filtered pulse's centre at 1.00 of the rail's
+peak. They minimize the noise together with the interference that the
+trellis does not hold, at 10.5 dB of Eb/N0 and gain phases of 0, 45 and 90
+degrees (section 4.11).
+For Alamouti block *j*, with *n* = 8\ *j* + *i*,
 *i* = 0 and 2, and ``P(x, y) = sat(rnd(x*y, 15), 16)`` per component::
 
     u[8j+i]   = sat(P(conj(G0[j]), y0[8j+i])   + P(G1[j], conj(y1[8j+4+i])), 16)
@@ -398,8 +403,10 @@ The conventions the detector relies on are these.
   data bits on each side, quantized as ``sat(round(128 s), 8)``.
 
 The register defaults fitted by the model are ``LOOP_GAIN`` = 0x10A
-(``KP`` = 10, ``KI`` = 1), ``TRELLIS_C0`` = 0x6BAD (0.8412) and
-``TRELLIS_C1`` = 0xFFA4 (-0.0028). ``GRAM_SHIFT`` is 31, and the Gram table's
+(``KP`` = 10, ``KI`` = 1), ``TRELLIS_C0`` = 0x4000 (0.5) and
+``TRELLIS_C1`` = 0x2496 (0.2858). ``C0`` is fixed and ``C1`` is ``C0`` times
+the filtered pulse of the other rail one bit from its centre (0.572 of the
+centre), fitted by least squares on a noiseless waveform. ``GRAM_SHIFT`` is 31, and the Gram table's
 entries lie between -9,498 and 68,419.
 
 4.10 Estimate precision

@@ -109,6 +109,13 @@ if {$setup_worst >= $::env(ECO_SETUP_MARGIN) && $hold_worst >= 0 && $limit_misse
     exit
 }
 
+# After the last repair the round only reads its input, so the stage ends on
+# a database that sign-off's extraction has timed.
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
+    puts "ECO not converged after round [expr {$::env(ECO_ROUND) - 1}]"
+    exit
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

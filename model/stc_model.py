@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 from fixed_point import asr, rnd, round_away_ratio, sat, to_unsigned, wrap
-from tables import DIFFERENCE_SHIFT, DIFFERENCE_SLOPE, FILTER_CENTRE, FILTER_OUTER, FILTER_SHIFT
+from tables import DIFFERENCE_SHIFT, DIFFERENCE_SLOPE, FILTER_SHIFT, FILTER_TAPS
 
 # ----------------------------------------------------------------------------
 # Frame timing
@@ -160,10 +160,6 @@ def interpolate(memory, position, mu, written):
     return tuple(out)
 
 
-# ----------------------------------------------------------------------------
-# Block detection
-# ----------------------------------------------------------------------------
-
 def product(x, y):
     return tuple(sat(rnd(v, 15), 16) for v in complex_multiply(x, y))
 
@@ -188,11 +184,25 @@ def timing_error(w, b):
     return asr(error_i + error_q, 1)
 
 
-def rail_filter(before, centre, after):
-    """y = sat(rnd(FILTER_OUTER * (before + after) + FILTER_CENTRE * centre, FILTER_SHIFT), 16)."""
-    return tuple(sat(rnd(FILTER_OUTER * (before[i] + after[i]) + FILTER_CENTRE * centre[i], FILTER_SHIFT), 16)
-                 for i in (0, 1))
+FILTER_HALF = len(FILTER_TAPS) - 1
 
+
+def rail_filter(samples, n):
+    """y[n] of one path; samples outside the block read as zero."""
+    def tap(m):
+        return samples[m] if 0 <= m < len(samples) else (0, 0)
+    out = []
+    for i in (0, 1):
+        total = FILTER_TAPS[FILTER_HALF] * tap(n)[i]
+        for k in range(FILTER_HALF):
+            total += FILTER_TAPS[k] * (tap(n - FILTER_HALF + k)[i] + tap(n + FILTER_HALF - k)[i])
+        out.append(sat(rnd(total, FILTER_SHIFT), 16))
+    return tuple(out)
+
+
+# ----------------------------------------------------------------------------
+# Block detection
+# ----------------------------------------------------------------------------
 
 def detect_block(memory, base, first, following, written, settings, trace=None):
     """400 bytes of the block whose position 256 is at absolute index base.
@@ -248,13 +258,11 @@ def detect_block(memory, base, first, following, written, settings, trace=None):
         tau[1] = wrap(tau[1] + step_common - step_difference, DELAY_WIDTH)
         tau_history.append((tau[0], tau[1]))
 
-    # Rail filters: y[n] for even n from z[n - 1], z[n] and z[n + 1]; z[-1]
-    # (before the block) reads as zero
+    # Rail filters at even samples
     filtered = ([None] * BLOCK_SAMPLES, [None] * BLOCK_SAMPLES)
     for path in (0, 1):
         for n in range(0, BLOCK_SAMPLES, 2):
-            before = z[path][n - 1] if n > 0 else (0, 0)
-            filtered[path][n] = rail_filter(before, z[path][n], z[path][n + 1])
+            filtered[path][n] = rail_filter(z[path], n)
 
     # Alamouti combiner, even samples only
     combined = [None] * BLOCK_SAMPLES

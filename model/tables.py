@@ -23,13 +23,16 @@ LOOP_KI = 1
 TRELLIS_C0 = 0x4000
 FIT_SEED = 20240
 
-# Rail filter ahead of the combiner, y = (13 (z[n-1] + z[n+1]) + 16 z[n]) / 32.
-# Its outer tap, 13/16 of the centre, is near the rail pulse at one sample
-# from its centre (0.692 / 0.839 = 0.825); model/detection_limits.py
-# compares it with other filters.
-FILTER_OUTER = 13
-FILTER_CENTRE = 16
-FILTER_SHIFT = 5
+# Rail filter ahead of the combiner, symmetric over nine samples:
+# y[n] = rnd(sum of FILTER_TAPS[k] * (z[n-4+k] + z[n+4-k]) for k < 4
+#            + FILTER_TAPS[4] * z[n], FILTER_SHIFT).
+# The taps minimize the noise and the interference left after the trellis
+# (the other rail's terms the trellis does not hold, the nonlinear part of
+# the SOQPSK-TG waveform, the same rail two bits away) at 10.5 dB of Eb/N0
+# over gain phases of 0, 45 and 90 degrees, with the centre's gain at 1.0;
+# model/detection_limits.py compares the outcome.
+FILTER_TAPS = (-6, -1, 14, 24, 25)
+FILTER_SHIFT = 6
 
 # Differential integrator preset at block start: the change of the delay
 # difference between the two pilots times 65,536 / 6,656 (= 315 / 32), over
@@ -113,7 +116,7 @@ def fit_trellis_coefficients(bit_count=20000):
     rng = np.random.default_rng(FIT_SEED)
     bits = rng.integers(0, 2, bit_count)
     wave = soqpsk_tg.modulate(bits, np.arange(2 * bit_count, dtype=float))
-    taps = np.array([FILTER_OUTER, FILTER_CENTRE, FILTER_OUTER], dtype=float) / (1 << FILTER_SHIFT)
+    taps = np.array(FILTER_TAPS + FILTER_TAPS[-2::-1], dtype=float) / (1 << FILTER_SHIFT)
     filtered = np.convolve(wave, taps, mode='same')
     index = np.arange(16, bit_count - 16)
     centre = filtered[2 * index]
@@ -155,9 +158,9 @@ def write_package(path):
     lines += ['  localparam logic [15:0] TRELLIS_C0_RESET = 16\'h%04X;' % to_unsigned(defaults['C0'], 16)]
     lines += ['  localparam logic [15:0] TRELLIS_C1_RESET = 16\'h%04X;' % to_unsigned(defaults['C1'], 16)]
     lines += ['']
-    lines += ['  // Rail filter y = rnd(FILTER_OUTER * (z[n-1] + z[n+1]) + FILTER_CENTRE * z[n], FILTER_SHIFT)']
-    lines += ['  localparam int          FILTER_OUTER     = %d;' % FILTER_OUTER]
-    lines += ['  localparam int          FILTER_CENTRE    = %d;' % FILTER_CENTRE]
+    lines += ['  // Rail filter taps from the outer pair to the centre, y = rnd(sum, FILTER_SHIFT)']
+    for k, tap in enumerate(FILTER_TAPS):
+        lines += ['  localparam int          FILTER_TAP%d      = %d;' % (k, tap)]
     lines += ['  localparam int          FILTER_SHIFT     = %d;' % FILTER_SHIFT]
     lines += ['  // Differential integrator preset rnd(change * DIFFERENCE_SLOPE, DIFFERENCE_SHIFT)']
     lines += ['  localparam int          DIFFERENCE_SLOPE = %d;' % DIFFERENCE_SLOPE]

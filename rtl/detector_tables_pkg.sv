@@ -9,12 +9,15 @@ package detector_tables_pkg;
   localparam int          GRAM_SHIFT       = 31;
   localparam logic [11:0] LOOP_GAIN_RESET  = 12'h10A;
   localparam logic [15:0] TRELLIS_C0_RESET = 16'h4000;
-  localparam logic [15:0] TRELLIS_C1_RESET = 16'h2098;
+  localparam logic [15:0] TRELLIS_C1_RESET = 16'h2496;
 
-  // Rail filter y = rnd(FILTER_OUTER * (z[n-1] + z[n+1]) + FILTER_CENTRE * z[n], FILTER_SHIFT)
-  localparam int          FILTER_OUTER     = 13;
-  localparam int          FILTER_CENTRE    = 16;
-  localparam int          FILTER_SHIFT     = 5;
+  // Rail filter taps from the outer pair to the centre, y = rnd(sum, FILTER_SHIFT)
+  localparam int          FILTER_TAP0      = -6;
+  localparam int          FILTER_TAP1      = -1;
+  localparam int          FILTER_TAP2      = 14;
+  localparam int          FILTER_TAP3      = 24;
+  localparam int          FILTER_TAP4      = 25;
+  localparam int          FILTER_SHIFT     = 6;
   // Differential integrator preset rnd(change * DIFFERENCE_SLOPE, DIFFERENCE_SHIFT)
   localparam int          DIFFERENCE_SLOPE = 315;
   localparam int          DIFFERENCE_SHIFT = 6;
