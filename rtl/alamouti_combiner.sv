@@ -1,9 +1,16 @@
 // ----------------------------------------------------------------------------
 // alamouti_combiner.sv
-// Alamouti block combiner with interpolated gains
+// Rail filters and Alamouti block combiner
 // ----------------------------------------------------------------------------
 
-module alamouti_combiner (
+module alamouti_combiner
+  import detector_tables_pkg::FILTER_TAP0;
+  import detector_tables_pkg::FILTER_TAP1;
+  import detector_tables_pkg::FILTER_TAP2;
+  import detector_tables_pkg::FILTER_TAP3;
+  import detector_tables_pkg::FILTER_TAP4;
+  import detector_tables_pkg::FILTER_SHIFT;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -11,266 +18,367 @@ module alamouti_combiner (
   input  logic        block_start,
   input  logic [31:0] gain0,
   input  logic [31:0] gain1,
-  input  logic [15:0] trellis_c0,
-  input  logic [15:0] trellis_c1,
   input  logic [31:0] path0_sample,
   input  logic [31:0] path1_sample,
   input  logic        path_valid,
-  output logic [31:0] combined,
-  output logic        combined_valid,
-  output logic [63:0] expected_even,
-  output logic [63:0] expected_odd
+  output logic [15:0] observation,
+  output logic        observation_valid,
+  output logic [15:0] cross_term
 );
 
-  // Product phases of the multipliers
-  localparam logic [1:0] PHASE_PATH0     = 2'd0;
-  localparam logic [1:0] PHASE_PATH1     = 2'd1;
-  localparam logic [1:0] PHASE_AMPLITUDE = 2'd2;
-  localparam logic [1:0] PHASE_EXPECTED  = 2'd3;
+  // y[n] is formed when z[n+4] arrives, and u[n] leaves ten samples after
+  // z[n]. The count runs on past the block's last sample to feed the filter
+  // its four zero samples and to release the last observations.
+  localparam logic [12:0] FIRST_EVENT   = 13'd4;
+  localparam logic [12:0] LAST_EVENT    = 13'd6402;
+  localparam logic [12:0] FIRST_RELEASE = 13'd10;
+  localparam logic [12:0] LAST_INDEX    = 13'd6408;
+
+  // The filter sum below is written as shifts and adds of these taps
+  if (FILTER_TAP0 != -6 || FILTER_TAP1 != -1 || FILTER_TAP2 != 14 || FILTER_TAP3 != 24 ||
+      FILTER_TAP4 != 25 || FILTER_SHIFT != 6) begin : tap_check
+    $error("alamouti_combiner: the generated rail filter taps differ from the shift-add form");
+  end
 
   // ==========================================================================
   // Position in the block
   // ==========================================================================
 
-  // The path samples come straight from the interpolators' output registers,
-  // which hold each sample from its strobe to the next, and the gains of
-  // Alamouti block j stay until the second cycle after the strobe of
-  // sample 8j+7. The position moves on with the second product of a sample.
-  logic       loaded;
-  logic [2:0] sample_index;
-  logic       block_parity;
-  logic       issue_path0;
-  logic       issue_path1;
-  logic       issue_amplitude;
+  // sample_index is m from the strobe after the one that loads z[m] up to
+  // the strobe that loads z[m+1]. The path samples hold for that whole
+  // period, and strobes are at least three cycles apart.
+  logic        loaded;
+  logic        settled;
+  logic [12:0] sample_index;
+  logic        counting;
+  logic        step_clock;
 
-  assign issue_path0 = loaded && path_valid;
+  assign counting = path_valid || (sample_index != 13'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loaded <= 1'b0;
+      loaded  <= 1'b0;
+      settled <= 1'b0;
     end else begin
-      loaded <= strobe;
+      loaded  <= strobe;
+      settled <= loaded;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_index <= 3'd0;
-      block_parity <= 1'b0;
-    end else if (block_start) begin
-      sample_index <= 3'd0;
-      block_parity <= 1'b0;
-    end else if (issue_path1) begin
-      sample_index <= sample_index + 3'd1;
-      if (sample_index == 3'd7) begin
-        block_parity <= !block_parity;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Multiplier schedule
-  // ==========================================================================
-
-  // Every sample takes the multipliers in the two cycles after its strobe,
-  // path 0 first. The first sample of each Alamouti block also takes the
-  // third cycle for the amplitude A, and the third and fourth samples take
-  // it for the trellis's expected values, two at a time. Strobes are at
-  // least three cycles apart, so the schedules of consecutive samples never
-  // overlap. The operands are selected in these cycles and multiplied in the
-  // next ones.
-  logic issue_expected;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_path1     <= 1'b0;
-      issue_amplitude <= 1'b0;
-      issue_expected  <= 1'b0;
-    end else begin
-      issue_path1     <= issue_path0;
-      issue_amplitude <= issue_path1 && (sample_index == 3'd0);
-      issue_expected  <= issue_path1 && (sample_index == 3'd2 || sample_index == 3'd3);
-    end
-  end
-
-  // ==========================================================================
-  // Expected value levels
-  // ==========================================================================
-
-  // level[2*b + b2] = sat(C0*x + C1*x2, 16), latched for the whole block
-  logic signed [15:0] level [4];
-  logic signed [17:0] level_sum [4];
-  logic               level_clock;
-
-  assign level_sum[0] = -18'($signed(trellis_c0)) - 18'($signed(trellis_c1));
-  assign level_sum[1] = -18'($signed(trellis_c0)) + 18'($signed(trellis_c1));
-  assign level_sum[2] =  18'($signed(trellis_c0)) - 18'($signed(trellis_c1));
-  assign level_sum[3] =  18'($signed(trellis_c0)) + 18'($signed(trellis_c1));
-
-  clock_gate level_gate (
+  clock_gate step_gate (
     .clk         (clk),
-    .enable      (block_start),
+    .enable      (block_start || (strobe && counting)),
     .test_enable (test_mode),
-    .gated_clk   (level_clock)
+    .gated_clk   (step_clock)
   );
 
-  for (genvar k = 0; k < 4; k++) begin : level_register
-    always_ff @(posedge level_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        level[k] <= 16'sd0;
-      end else if (level_sum[k] > 18'sd32767) begin
-        level[k] <= 16'sh7fff;
-      end else if (level_sum[k] < -18'sd32768) begin
-        level[k] <= 16'sh8000;
-      end else begin
-        level[k] <= level_sum[k][15:0];
-      end
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index <= 13'd0;
+    end else if (block_start || sample_index == LAST_INDEX) begin
+      sample_index <= 13'd0;
+    end else begin
+      sample_index <= sample_index + 13'd1;
+    end
+  end
+
+  // Filter events, gain loads, cross term and releases
+  logic       filter_issue;
+  logic       filter_second;
+  logic       gain_load;
+  logic       cross_issue;
+  logic       release_sample;
+  logic [1:0] event_kind;
+  logic [1:0] release_kind;
+
+  assign filter_issue   = loaded && counting && !sample_index[0] &&
+                          sample_index >= FIRST_EVENT && sample_index <= LAST_EVENT;
+  assign gain_load      = settled && path_valid && sample_index[2:0] == 3'd3;
+  assign cross_issue    = loaded && path_valid && sample_index[2:0] == 3'd4;
+  assign release_sample = loaded && counting && !sample_index[0] && sample_index >= FIRST_RELEASE;
+
+  // Position of y[m-4] and of u[m-10] in their Alamouti block, in pairs
+  // of samples: 0 and 1 are i = 0 and 2, 2 and 3 are i = 4 and 6
+  assign event_kind   = {~sample_index[2], sample_index[1]};
+  assign release_kind = sample_index[2:1] - 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_second <= 1'b0;
+    end else begin
+      filter_second <= filter_issue;
     end
   end
 
   // ==========================================================================
-  // Stage 1: operand selection
+  // Sample history
   // ==========================================================================
 
+  // history[p][k] holds z[m-1-k]. Samples outside the block enter as zero.
+  logic [31:0] live    [2];
+  logic [31:0] history [2][8];
+
+  assign live[0] = path_valid ? path0_sample : 32'd0;
+  assign live[1] = path_valid ? path1_sample : 32'd0;
+
+  for (genvar p = 0; p < 2; p++) begin : sample_history
+    logic        history_clock;
+    logic [31:0] delayed [8];
+
+    clock_gate history_gate (
+      .clk         (clk),
+      .enable      (block_start || (strobe && counting)),
+      .test_enable (test_mode),
+      .gated_clk   (history_clock)
+    );
+
+    always_ff @(posedge history_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < 8; k++) begin
+          delayed[k] <= 32'd0;
+        end
+      end else if (block_start) begin
+        for (int k = 0; k < 8; k++) begin
+          delayed[k] <= 32'd0;
+        end
+      end else begin
+        delayed[0] <= live[p];
+        for (int k = 1; k < 8; k++) begin
+          delayed[k] <= delayed[k - 1];
+        end
+      end
+    end
+
+    assign history[p] = delayed;
+  end
+
+  // ==========================================================================
+  // Stage 1: rail filter sums
+  // ==========================================================================
+
+  // Path 0 in the first cycle after the strobe and path 1 in the second, on
+  // z[m-8] to z[m] for y[m-4], with the rounding offset of stage 2
+  logic               filter_path;
+  logic               filter_valid;
+  logic               filter_clock;
+  logic [1:0]         filter_kind;
+  logic signed [22:0] filter_sum [2];
+
+  assign filter_path = filter_second;
+
+  clock_gate filter_gate (
+    .clk         (clk),
+    .enable      (filter_issue || filter_second),
+    .test_enable (test_mode),
+    .gated_clk   (filter_clock)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : filter_lane
+    logic signed [15:0] tap [9];
+    logic signed [22:0] sum_next;
+
+    // tap[k] = z[m-k], I in lane 0 and Q in lane 1
+    assign tap[0] = filter_path ? live[1][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
+
+    for (genvar k = 1; k < 9; k++) begin : tap_select
+      assign tap[k] = filter_path ? history[1][k - 1][31 - 16 * c -: 16] :
+                                    history[0][k - 1][31 - 16 * c -: 16];
+    end
+
+    // -6, -1, 14, 24 and 25 as one sum of shifted samples
+    assign sum_next = - (23'(tap[0]) <<< 2) - (23'(tap[0]) <<< 1)
+                      - (23'(tap[8]) <<< 2) - (23'(tap[8]) <<< 1)
+                      - 23'(tap[1]) - 23'(tap[7])
+                      + (23'(tap[2]) <<< 4) - (23'(tap[2]) <<< 1)
+                      + (23'(tap[6]) <<< 4) - (23'(tap[6]) <<< 1)
+                      + (23'(tap[3]) <<< 4) + (23'(tap[3]) <<< 3)
+                      + (23'(tap[5]) <<< 4) + (23'(tap[5]) <<< 3)
+                      + (23'(tap[4]) <<< 4) + (23'(tap[4]) <<< 3) + 23'(tap[4])
+                      + 23'sd32;
+
+    always_ff @(posedge filter_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        filter_sum[c] <= 23'sd0;
+      end else begin
+        filter_sum[c] <= sum_next;
+      end
+    end
+  end
+
+  always_ff @(posedge filter_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_kind <= 2'd0;
+    end else begin
+      filter_kind <= event_kind;
+    end
+  end
+
+  logic filter_path_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_valid     <= 1'b0;
+      filter_path_held <= 1'b0;
+    end else begin
+      filter_valid     <= filter_issue || filter_second;
+      filter_path_held <= filter_path;
+    end
+  end
+
+  // ==========================================================================
+  // Block gains
+  // ==========================================================================
+
+  // G[j] is taken from the broadcast once per Alamouti block, after the
+  // last product with G[j-1] and before the first with G[j]. The products
+  // of y[8j+4] and y[8j+6] come after the ramp has moved on to G[j+1].
+  logic               gain_clock;
   logic signed [15:0] gain0_real;
   logic signed [15:0] gain0_imag;
   logic signed [15:0] gain1_real;
   logic signed [15:0] gain1_imag;
-  logic signed [15:0] sample0_real;
-  logic signed [15:0] sample0_imag;
-  logic signed [15:0] sample1_real;
-  logic signed [15:0] sample1_imag;
 
-  assign gain0_real   = gain0[31:16];
-  assign gain0_imag   = gain0[15:0];
-  assign gain1_real   = gain1[31:16];
-  assign gain1_imag   = gain1[15:0];
-  assign sample0_real = path0_sample[31:16];
-  assign sample0_imag = path0_sample[15:0];
-  assign sample1_real = path1_sample[31:16];
-  assign sample1_imag = path1_sample[15:0];
+  clock_gate gain_gate (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (test_mode),
+    .gated_clk   (gain_clock)
+  );
 
-  // Operands by phase
-  //   path 0:    conj(G0) * z0, real m0 + m1, imaginary m2 - m3
-  //   path 1:    G1 * conj(z1), real m0 + m1, imaginary m2 - m3
-  //   amplitude: |G0|^2 in m0 + m1, |G1|^2 in m2 + m3
-  //   expected:  A * level in m0 and in m2, with m1 and m3 zero
-  logic signed [15:0] select_a [4];
-  logic signed [15:0] select_b [4];
-  logic signed [15:0] block_amplitude;
-  logic               expected_high;
-
-  // The position has already moved on, to 3 for the low pair and 4 for the
-  // high pair. A of the block is stored by then, because its operands were
-  // taken two samples earlier.
-  assign expected_high = sample_index[2];
-
-  always_comb begin
-    if (issue_expected) begin
-      select_a[0] = block_amplitude;
-      select_b[0] = level[{expected_high, 1'b0}];
-      select_a[1] = 16'sd0;
-      select_b[1] = gain0_imag;
-      select_a[2] = block_amplitude;
-      select_b[2] = level[{expected_high, 1'b1}];
-      select_a[3] = 16'sd0;
-      select_b[3] = gain1_imag;
-    end else if (issue_path1) begin
-      select_a[0] = gain1_real;
-      select_b[0] = sample1_real;
-      select_a[1] = gain1_imag;
-      select_b[1] = sample1_imag;
-      select_a[2] = gain1_imag;
-      select_b[2] = sample1_real;
-      select_a[3] = gain1_real;
-      select_b[3] = sample1_imag;
-    end else if (issue_amplitude) begin
-      select_a[0] = gain0_real;
-      select_b[0] = gain0_real;
-      select_a[1] = gain0_imag;
-      select_b[1] = gain0_imag;
-      select_a[2] = gain1_real;
-      select_b[2] = gain1_real;
-      select_a[3] = gain1_imag;
-      select_b[3] = gain1_imag;
-    end else begin
-      select_a[0] = gain0_real;
-      select_b[0] = sample0_real;
-      select_a[1] = gain0_imag;
-      select_b[1] = sample0_imag;
-      select_a[2] = gain0_real;
-      select_b[2] = sample0_imag;
-      select_a[3] = gain0_imag;
-      select_b[3] = sample0_real;
-    end
-  end
-
-  // The pipeline registers load in every cycle and the phase registers mark
-  // the valid ones.
-  logic signed [15:0] operand_a [4];
-  logic signed [15:0] operand_b [4];
-  logic               operand_valid;
-  logic [1:0]         operand_phase;
-  logic [2:0]         operand_index;
-  logic               operand_parity;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gain_clock or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        operand_a[k] <= 16'sd0;
-        operand_b[k] <= 16'sd0;
-      end
+      gain0_real <= 16'sd0;
+      gain0_imag <= 16'sd0;
+      gain1_real <= 16'sd0;
+      gain1_imag <= 16'sd0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        operand_a[k] <= select_a[k];
-        operand_b[k] <= select_b[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_valid  <= 1'b0;
-      operand_phase  <= PHASE_PATH0;
-      operand_index  <= 3'd0;
-      operand_parity <= 1'b0;
-    end else begin
-      operand_valid  <= issue_path0 || issue_path1 || issue_amplitude || issue_expected;
-      operand_index  <= sample_index;
-      operand_parity <= block_parity;
-      if (issue_expected) begin
-        operand_phase <= PHASE_EXPECTED;
-      end else if (issue_path1) begin
-        operand_phase <= PHASE_PATH1;
-      end else if (issue_amplitude) begin
-        operand_phase <= PHASE_AMPLITUDE;
-      end else begin
-        operand_phase <= PHASE_PATH0;
-      end
+      gain0_real <= gain0[31:16];
+      gain0_imag <= gain0[15:0];
+      gain1_real <= gain1[31:16];
+      gain1_imag <= gain1[15:0];
     end
   end
 
   // ==========================================================================
-  // Stage 2: partial products
+  // Stage 2: filter rounding and multiplier operands
+  // ==========================================================================
+
+  // rnd(x, 6) from the biased sum s = x + 32. A negative x rounds from
+  // s - 1, which differs from s only when the six low bits of s are zero.
+  function automatic logic signed [15:0] round_filter(input logic signed [22:0] biased);
+    logic               correction;
+    logic signed [16:0] scaled;
+    correction = (biased[5:0] == 6'd0) && (biased[22] || biased[22:6] == 17'd0);
+    scaled     = 17'(biased >>> 6) - 17'(correction);
+    if (scaled > 17'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (scaled < -17'sd32768) begin
+      return 16'sh8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  // Operands b of the two multipliers, whose operands a are the block
+  // gains of the item's path (G0 for path 0 and the cross term)
+  //   real part:       Gr * yr and Gi * yi
+  //   imaginary part:  Gr * yi and Gi * yr
+  //   cross term:      G0r * G1i and G0i * G1r
+  logic signed [15:0] filtered_real;
+  logic signed [15:0] filtered_imag;
+  logic signed [15:0] operand_a_side;
+  logic signed [15:0] operand_b_side;
+  logic signed [15:0] operand_first;
+  logic signed [15:0] operand_second;
+  logic               operand_valid;
+  logic               operand_path;
+  logic               operand_cross;
+  logic [1:0]         operand_kind;
+  logic               operand_clock;
+
+  assign filtered_real = round_filter(filter_sum[0]);
+  assign filtered_imag = round_filter(filter_sum[1]);
+
+  always_comb begin
+    if (cross_issue) begin
+      operand_a_side = gain1_imag;
+      operand_b_side = gain1_real;
+    end else if (filter_kind[0]) begin
+      operand_a_side = filtered_imag;
+      operand_b_side = filtered_real;
+    end else begin
+      operand_a_side = filtered_real;
+      operand_b_side = filtered_imag;
+    end
+  end
+
+  clock_gate operand_gate (
+    .clk         (clk),
+    .enable      (filter_valid || cross_issue),
+    .test_enable (test_mode),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_first  <= 16'sd0;
+      operand_second <= 16'sd0;
+      operand_path   <= 1'b0;
+      operand_cross  <= 1'b0;
+      operand_kind   <= 2'd0;
+    end else begin
+      operand_first  <= operand_a_side;
+      operand_second <= operand_b_side;
+      operand_path   <= filter_path_held && !cross_issue;
+      operand_cross  <= cross_issue;
+      operand_kind   <= filter_kind;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= filter_valid || cross_issue;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: partial products
   // ==========================================================================
 
   // Each 16 x 16 product is formed as two 16 x 8 products on the halves of
-  // operand b, added in stage 3.
-  logic signed [23:0] partial_low  [4];
-  logic signed [23:0] partial_high [4];
+  // operand b, added in stage 4.
+  logic signed [15:0] factor [2];
+  logic signed [15:0] operand [2];
+  logic signed [23:0] partial_low  [2];
+  logic signed [23:0] partial_high [2];
   logic               multiply_valid;
-  logic [1:0]         multiply_phase;
-  logic [2:0]         multiply_index;
-  logic               multiply_parity;
+  logic               multiply_path;
+  logic               multiply_cross;
+  logic [1:0]         multiply_kind;
+  logic               multiply_clock;
 
-  for (genvar k = 0; k < 4; k++) begin : multiplier
+  assign factor[0]  = operand_path ? gain1_real : gain0_real;
+  assign factor[1]  = operand_path ? gain1_imag : gain0_imag;
+  assign operand[0] = operand_first;
+  assign operand[1] = operand_second;
+
+  clock_gate multiply_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (test_mode),
+    .gated_clk   (multiply_clock)
+  );
+
+  for (genvar k = 0; k < 2; k++) begin : multiplier
     logic signed [23:0] low_product;
     logic signed [23:0] high_product;
 
-    assign low_product  = operand_a[k] * $signed({1'b0, operand_b[k][7:0]});
-    assign high_product = operand_a[k] * $signed(operand_b[k][15:8]);
+    assign low_product  = factor[k] * $signed({1'b0, operand[k][7:0]});
+    assign high_product = factor[k] * $signed(operand[k][15:8]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge multiply_clock or negedge rst_n) begin
       if (!rst_n) begin
         partial_low[k]  <= 24'sd0;
         partial_high[k] <= 24'sd0;
@@ -281,78 +389,90 @@ module alamouti_combiner (
     end
   end
 
+  always_ff @(posedge multiply_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_path  <= 1'b0;
+      multiply_cross <= 1'b0;
+      multiply_kind  <= 2'd0;
+    end else begin
+      multiply_path  <= operand_path;
+      multiply_cross <= operand_cross;
+      multiply_kind  <= operand_kind;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiply_valid  <= 1'b0;
-      multiply_phase  <= PHASE_PATH0;
-      multiply_index  <= 3'd0;
-      multiply_parity <= 1'b0;
+      multiply_valid <= 1'b0;
     end else begin
-      multiply_valid  <= operand_valid;
-      multiply_phase  <= operand_phase;
-      multiply_index  <= operand_index;
-      multiply_parity <= operand_parity;
+      multiply_valid <= operand_valid;
     end
   end
 
   // ==========================================================================
-  // Stage 3: exact sums
+  // Stage 4: exact sums
   // ==========================================================================
 
-  logic signed [32:0] product [4];
-  logic               subtract_imag;
-  logic signed [32:0] imag_addend;
-  logic signed [32:0] sum_real_next;
-  logic signed [32:0] sum_imag_next;
-  logic signed [32:0] sum_real;
-  logic signed [32:0] sum_imag;
+  // Path 0 imaginary parts and the cross term subtract the second product,
+  // path 1 imaginary parts the first. A product is negated as the inverse
+  // of both its shifted halves plus 2, and the sum carries the rounding
+  // offset of 2^14 for stage 5.
+  logic               negate [2];
+  logic signed [32:0] high_term [2];
+  logic signed [32:0] low_term  [2];
+  logic signed [32:0] sum_next;
+  logic signed [32:0] product_sum;
   logic               sum_valid;
-  logic [1:0]         sum_phase;
-  logic [2:0]         sum_index;
-  logic               sum_parity;
+  logic               sum_path;
+  logic               sum_cross;
+  logic [1:0]         sum_kind;
+  logic               sum_clock;
 
-  for (genvar k = 0; k < 4; k++) begin : product_join
-    assign product[k] = (33'(partial_high[k]) <<< 8) + 33'(partial_low[k]);
+  assign negate[0] = multiply_kind[0] && multiply_path && !multiply_cross;
+  assign negate[1] = multiply_cross || (multiply_kind[0] && !multiply_path);
+
+  for (genvar k = 0; k < 2; k++) begin : product_join
+    assign high_term[k] = negate[k] ? ~(33'(partial_high[k]) <<< 8) : (33'(partial_high[k]) <<< 8);
+    assign low_term[k]  = negate[k] ? ~33'(partial_low[k]) : 33'(partial_low[k]);
   end
 
-  // One adder for both signs, the inverted operand taking its carry in. Both
-  // sums carry the rounding offset of 2^14 for stage 4.
-  assign subtract_imag = (multiply_phase != PHASE_AMPLITUDE);
-  assign imag_addend   = subtract_imag ? ~product[3] : product[3];
-  assign sum_real_next = product[0] + product[1] + 33'sd16384;
-  assign sum_imag_next = product[2] + imag_addend + 33'(subtract_imag) + 33'sd16384;
+  assign sum_next = high_term[0] + low_term[0] + high_term[1] + low_term[1] + 33'sd16384 +
+                    (negate[0] || negate[1] ? 33'sd2 : 33'sd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (multiply_valid),
+    .test_enable (test_mode),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock or negedge rst_n) begin
     if (!rst_n) begin
-      sum_real <= 33'sd0;
-      sum_imag <= 33'sd0;
+      product_sum <= 33'sd0;
+      sum_path    <= 1'b0;
+      sum_cross   <= 1'b0;
+      sum_kind    <= 2'd0;
     end else begin
-      sum_real <= sum_real_next;
-      sum_imag <= sum_imag_next;
+      product_sum <= sum_next;
+      sum_path    <= multiply_path;
+      sum_cross   <= multiply_cross;
+      sum_kind    <= multiply_kind;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid  <= 1'b0;
-      sum_phase  <= PHASE_PATH0;
-      sum_index  <= 3'd0;
-      sum_parity <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
-      sum_valid  <= multiply_valid;
-      sum_phase  <= multiply_phase;
-      sum_index  <= multiply_index;
-      sum_parity <= multiply_parity;
+      sum_valid <= multiply_valid;
     end
   end
 
   // ==========================================================================
-  // Stage 4: rounding, saturation and block combining
+  // Stage 5: rounding and block combining
   // ==========================================================================
 
-  // The sum s = x + 2^14 arrives biased. A negative x rounds from s - 1,
-  // which differs from s only when the 15 low bits of s are zero, so the
-  // correction is a decrement of the upper bits instead of a full-width add.
+  // rnd(x, 15) from the biased sum, as in stage 2
   function automatic logic signed [15:0] round_product(input logic signed [32:0] biased);
     logic               correction;
     logic signed [17:0] scaled;
@@ -367,85 +487,6 @@ module alamouti_combiner (
     return scaled[15:0];
   endfunction
 
-  logic [18:0]        energy_scaled;
-  logic signed [15:0] rounded_real;
-  logic signed [15:0] rounded_imag;
-  logic               amplitude_clock;
-
-  // Both energies are non-negative, so one rounding offset of the two sums
-  // is taken off again.
-  assign energy_scaled = 19'((34'(sum_real) + 34'(sum_imag) - 34'sd16384) >>> 15);
-  assign rounded_real  = round_product(sum_real);
-  assign rounded_imag  = round_product(sum_imag);
-
-  // A[j] is taken by the expected values of block j before the amplitude of
-  // block j+1 is stored.
-  clock_gate amplitude_gate (
-    .clk         (clk),
-    .enable      (sum_valid && (sum_phase == PHASE_AMPLITUDE)),
-    .test_enable (test_mode),
-    .gated_clk   (amplitude_clock)
-  );
-
-  always_ff @(posedge amplitude_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      block_amplitude <= 16'sd0;
-    end else if (energy_scaled > 19'd32767) begin
-      block_amplitude <= 16'sh7fff;
-    end else begin
-      block_amplitude <= energy_scaled[15:0];
-    end
-  end
-
-  // Expected values by block parity. The trellis reads the bank of its
-  // observation's block, and the bank of block j+2 is written after the
-  // last observation of block j has been taken.
-  logic [31:0] expected_pair [2][2];
-
-  for (genvar bank = 0; bank < 2; bank++) begin : expected_bank
-    for (genvar half = 0; half < 2; half++) begin : expected_half
-      logic        pair_clock;
-      logic [31:0] value;
-
-      clock_gate pair_gate (
-        .clk         (clk),
-        .enable      (sum_valid && (sum_phase == PHASE_EXPECTED) && (sum_parity == bank[0]) &&
-                      (sum_index[2] == half[0])),
-        .test_enable (test_mode),
-        .gated_clk   (pair_clock)
-      );
-
-      always_ff @(posedge pair_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          value <= 32'd0;
-        end else begin
-          value <= {rounded_imag, rounded_real};
-        end
-      end
-
-      assign expected_pair[bank][half] = value;
-    end
-  end
-
-  // Values e0 to e3 from the lowest bits up
-  assign expected_even = {expected_pair[0][1], expected_pair[0][0]};
-  assign expected_odd  = {expected_pair[1][1], expected_pair[1][0]};
-
-  // Terms of the first symbol wait for the second. A result goes into its
-  // slot of the result store in the cycle of its rounding, and results leave
-  // in sample order.
-  logic signed [15:0] term_real;
-  logic signed [15:0] term_imag;
-  logic               term_valid;
-  logic               term_phase;
-  logic [2:0]         term_index;
-
-  assign term_real  = rounded_real;
-  assign term_imag  = rounded_imag;
-  assign term_valid = sum_valid && (sum_phase == PHASE_PATH0 || sum_phase == PHASE_PATH1);
-  assign term_phase = (sum_phase == PHASE_PATH1);
-  assign term_index = sum_index;
-
   function automatic logic signed [15:0] saturate_sum(input logic signed [16:0] value);
     if (value > 17'sd32767) begin
       return 16'sh7fff;
@@ -456,153 +497,152 @@ module alamouti_combiner (
     return value[15:0];
   endfunction
 
-  logic [31:0]        first_term0 [4];
-  logic [31:0]        first_term1 [4];
-  logic [31:0]        result      [8];
-  logic [7:0]         result_ready;
-  logic [1:0]         pair;
-  logic               second_symbol;
-  logic signed [15:0] stored_real;
-  logic signed [15:0] stored_imag;
-  logic signed [16:0] combined_real;
-  logic signed [16:0] combined_imag;
-  logic [2:0]         result_slot;
-  logic               result_write;
-  logic [31:0]        result_value;
+  // Terms of samples i = 0 and 2 of a block wait for those of i + 4. Only
+  // the observed component of each combined sample is formed:
+  //   u[8j+i]   = P0[8j+i]   + P1[8j+4+i]  into the path 0 term's store
+  //   u[8j+4+i] = P0[8j+4+i] - P1[8j+i]    into the late store
+  logic signed [15:0] rounded;
+  logic               half;
+  logic               second_half;
+  logic signed [15:0] stored;
+  logic signed [16:0] joined;
+  logic signed [15:0] combined;
+  logic signed [15:0] path0_term  [2];
+  logic signed [15:0] path1_term  [2];
+  logic signed [15:0] late_result [2];
+  logic signed [15:0] block_cross;
+  logic               cross_clock;
 
-  assign pair          = term_index[1:0];
-  assign second_symbol = term_index[2];
-  assign result_write  = term_valid && second_symbol;
+  assign rounded     = round_product(product_sum);
+  assign half        = sum_kind[0];
+  assign second_half = sum_kind[1];
+  assign stored      = sum_path ? path0_term[half] : path1_term[half];
+  assign joined      = sum_path ? 17'(stored) + 17'(rounded) : 17'(rounded) - 17'(stored);
+  assign combined    = saturate_sum(joined);
 
-  // u[i] = P0[i] + P1[i+4] and u[i+4] = P0[i+4] - P1[i]
-  always_comb begin
-    if (term_phase) begin
-      stored_real   = first_term0[pair][31:16];
-      stored_imag   = first_term0[pair][15:0];
-      combined_real = 17'(stored_real) + 17'(term_real);
-      combined_imag = 17'(stored_imag) + 17'(term_imag);
-      result_slot   = {1'b0, pair};
-    end else begin
-      stored_real   = first_term1[pair][31:16];
-      stored_imag   = first_term1[pair][15:0];
-      combined_real = 17'(term_real) - 17'(stored_real);
-      combined_imag = 17'(term_imag) - 17'(stored_imag);
-      result_slot   = {1'b1, pair};
-    end
-  end
-
-  assign result_value = {saturate_sum(combined_real), saturate_sum(combined_imag)};
-
-  for (genvar slot = 0; slot < 4; slot++) begin : first_store
-    logic        path0_clock;
-    logic        path1_clock;
-    logic [31:0] path0_term;
-    logic [31:0] path1_term;
+  for (genvar h = 0; h < 2; h++) begin : term_store
+    logic path0_clock;
+    logic path1_clock;
+    logic late_clock;
 
     clock_gate path0_gate (
       .clk         (clk),
-      .enable      (term_valid && !second_symbol && !term_phase && (pair == slot[1:0])),
+      .enable      (sum_valid && !sum_cross && half == h[0] && (sum_path == second_half)),
       .test_enable (test_mode),
       .gated_clk   (path0_clock)
     );
 
     clock_gate path1_gate (
       .clk         (clk),
-      .enable      (term_valid && !second_symbol && term_phase && (pair == slot[1:0])),
+      .enable      (sum_valid && !sum_cross && half == h[0] && !second_half && sum_path),
       .test_enable (test_mode),
       .gated_clk   (path1_clock)
     );
 
+    clock_gate late_gate (
+      .clk         (clk),
+      .enable      (sum_valid && !sum_cross && half == h[0] && second_half && !sum_path),
+      .test_enable (test_mode),
+      .gated_clk   (late_clock)
+    );
+
+    logic signed [15:0] path0_value;
+    logic signed [15:0] path1_value;
+    logic signed [15:0] late_value;
+
     always_ff @(posedge path0_clock or negedge rst_n) begin
       if (!rst_n) begin
-        path0_term <= 32'd0;
+        path0_value <= 16'sd0;
       end else begin
-        path0_term <= {term_real, term_imag};
+        path0_value <= second_half ? combined : rounded;
       end
     end
 
     always_ff @(posedge path1_clock or negedge rst_n) begin
       if (!rst_n) begin
-        path1_term <= 32'd0;
+        path1_value <= 16'sd0;
       end else begin
-        path1_term <= {term_real, term_imag};
+        path1_value <= rounded;
       end
     end
 
-    assign first_term0[slot] = path0_term;
-    assign first_term1[slot] = path1_term;
-  end
-
-  for (genvar slot = 0; slot < 8; slot++) begin : result_store
-    logic        result_clock;
-    logic [31:0] value;
-
-    clock_gate result_gate (
-      .clk         (clk),
-      .enable      (result_write && (result_slot == slot[2:0])),
-      .test_enable (test_mode),
-      .gated_clk   (result_clock)
-    );
-
-    always_ff @(posedge result_clock or negedge rst_n) begin
+    always_ff @(posedge late_clock or negedge rst_n) begin
       if (!rst_n) begin
-        value <= 32'd0;
+        late_value <= 16'sd0;
       end else begin
-        value <= result_value;
+        late_value <= combined;
       end
     end
 
-    assign result[slot] = value;
+    assign path0_term[h]  = path0_value;
+    assign path1_term[h]  = path1_value;
+    assign late_result[h] = late_value;
   end
 
-  // ==========================================================================
-  // Output registers
-  // ==========================================================================
-
-  logic [2:0] emit_slot;
-  logic       emit;
-  logic       output_clock;
-
-  assign emit = strobe && result_ready[emit_slot];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_ready <= 8'd0;
-      emit_slot    <= 3'd0;
-    end else if (block_start) begin
-      result_ready <= 8'd0;
-      emit_slot    <= 3'd0;
-    end else begin
-      if (emit) begin
-        result_ready[emit_slot] <= 1'b0;
-        emit_slot               <= emit_slot + 3'd1;
-      end
-      if (result_write) begin
-        result_ready[result_slot] <= 1'b1;
-      end
-    end
-  end
-
-  clock_gate output_gate (
+  // X[j] waits here until u[8j] leaves, which is after the last
+  // observation of block j-1 has taken X[j-1].
+  clock_gate cross_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (sum_valid && sum_cross),
     .test_enable (test_mode),
-    .gated_clk   (output_clock)
+    .gated_clk   (cross_clock)
   );
 
-  always_ff @(posedge output_clock or negedge rst_n) begin
+  always_ff @(posedge cross_clock or negedge rst_n) begin
     if (!rst_n) begin
-      combined <= 32'd0;
+      block_cross <= 16'sd0;
     end else begin
-      combined <= result[emit_slot];
+      block_cross <= rounded;
+    end
+  end
+
+  // ==========================================================================
+  // Observations
+  // ==========================================================================
+
+  // u[n] leaves with the strobe of sample n + 10, so observations are two
+  // strobes apart. u[8j+2] is stored in the cycle before, at the shortest
+  // strobe spacing.
+  logic observation_clock;
+  logic cross_out_clock;
+
+  clock_gate observation_gate (
+    .clk         (clk),
+    .enable      (release_sample),
+    .test_enable (test_mode),
+    .gated_clk   (observation_clock)
+  );
+
+  clock_gate cross_out_gate (
+    .clk         (clk),
+    .enable      (release_sample && release_kind == 2'd0),
+    .test_enable (test_mode),
+    .gated_clk   (cross_out_clock)
+  );
+
+  always_ff @(posedge observation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      observation <= 16'd0;
+    end else if (release_kind[1]) begin
+      observation <= late_result[release_kind[0]];
+    end else begin
+      observation <= path0_term[release_kind[0]];
+    end
+  end
+
+  always_ff @(posedge cross_out_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_term <= 16'd0;
+    end else begin
+      cross_term <= block_cross;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      combined_valid <= 1'b0;
+      observation_valid <= 1'b0;
     end else begin
-      combined_valid <= emit;
+      observation_valid <= release_sample;
     end
   end
 

@@ -3,7 +3,10 @@
 // Joint delay tracking loop for both paths
 // ----------------------------------------------------------------------------
 
-module delay_tracking_loop (
+module delay_tracking_loop
+  import detector_tables_pkg::DIFFERENCE_SHIFT;
+  import detector_tables_pkg::DIFFERENCE_SLOPE;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -12,6 +15,7 @@ module delay_tracking_loop (
   input  logic [12:0] block_base,
   input  logic [23:0] block_delay0,
   input  logic [23:0] block_delay1,
+  input  logic [14:0] block_delay_change,
   input  logic [31:0] block_gain_first0,
   input  logic [31:0] block_gain_first1,
   input  logic [31:0] block_gain_next0,
@@ -299,6 +303,14 @@ module delay_tracking_loop (
   assign real_first  = ~output_index[1];
   assign error_valid = output_settled && !output_index[0];
 
+  // w[n] of each path in the strobe cycle (the component formed second),
+  // the component formed first, Im w[n-2] and w[n-4]
+  logic signed [15:0] path_w_value [2];
+  logic signed [15:0] path_w_first [2];
+  logic signed [15:0] path_w2_q [2];
+  logic signed [15:0] path_w4_i [2];
+  logic signed [15:0] path_w4_q [2];
+
   logic signed [17:0] error_low [2];
   logic signed [17:0] error_high [2];
   logic [1:0]         error_negative;
@@ -441,6 +453,132 @@ module delay_tracking_loop (
         error_negative[a] <= (difference[11] ^ w2_scaled[11]) && difference != '0 && w2_scaled != '0;
       end
     end
+
+    assign path_w_value[a] = w_value;
+    assign path_w_first[a] = w_first;
+    assign path_w2_q[a]    = w2_q;
+    assign path_w4_i[a]    = w4_i;
+    assign path_w4_q[a]    = w4_q;
+  end
+
+  // ==========================================================================
+  // Alamouti timing error
+  // ==========================================================================
+
+  // The factors of eu come from the history and the w components of
+  // samples 8j+4 and 8j+6. One multiplier forms eQ's product at the strobe
+  // of sample 8j+6 and eI's in the next phase 1, because Re w1[8j+6], a term
+  // of eI, is formed last. eI is rounded in phase 2, one stage behind the
+  // per-path errors.
+  logic alamouti_early;
+  logic alamouti_late;
+  logic block_sum_clock;
+
+  assign alamouti_early = output_valid && output_index == 3'd4;
+  assign alamouti_late  = output_valid && output_index == 3'd6;
+
+  clock_gate block_sum_gate (
+    .clk         (clk),
+    .enable      (strobe && alamouti_early),
+    .test_enable (test_mode),
+    .gated_clk   (block_sum_clock)
+  );
+
+  // Strobe of sample 8j+4: asr(uI0 - uI4, 5), asr(uQ4, 4) and the part of
+  // uQ2 - uQ6 from sample 8j+2, Im w0[8j+2] - Im w1[8j+2]
+  logic signed [17:0] slope_sum_i;
+  logic signed [16:0] middle_sum_q;
+  logic signed [12:0] slope_i;
+  logic signed [12:0] middle_q;
+  logic signed [16:0] early_q;
+
+  assign slope_sum_i  = 18'(path_w4_i[0]) + 18'(path_w4_i[1]) + 18'(path_w_first[1]) - 18'(path_w_first[0]);
+  assign middle_sum_q = 17'(path_w_value[0]) + 17'(path_w4_q[1]);
+
+  always_ff @(posedge block_sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_i  <= '0;
+      middle_q <= '0;
+      early_q  <= '0;
+    end else begin
+      slope_i  <= 13'(slope_sum_i >>> 5);
+      middle_q <= 13'(middle_sum_q >>> 4);
+      early_q  <= 17'(path_w2_q[0]) - 17'(path_w2_q[1]);
+    end
+  end
+
+  // Sample 8j+6: the multiplier starts from a register pair that takes
+  // asr(uQ2 - uQ6, 5) and asr(uQ4, 4) in phase 2, then asr(uI0 - uI4, 5) and
+  // asr(uI2, 4) at the strobe. The pair is zero at every other sample, so
+  // the products and eu are zero there.
+  logic signed [17:0] slope_sum_q;
+  logic signed [16:0] middle_sum_i;
+  logic               factor_clock;
+  logic signed [12:0] factor_slope;
+  logic signed [12:0] factor_middle;
+
+  assign slope_sum_q  = 18'(early_q) - 18'(path_w_value[0]) - 18'(path_w_value[1]);
+  assign middle_sum_i = 17'(path_w4_i[0]) + 17'(path_w_value[1]);
+
+  clock_gate factor_gate (
+    .clk         (clk),
+    .enable      (phase2 || strobe),
+    .test_enable (test_mode),
+    .gated_clk   (factor_clock)
+  );
+
+  always_ff @(posedge factor_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_slope  <= '0;
+      factor_middle <= '0;
+    end else if (!alamouti_late) begin
+      factor_slope  <= '0;
+      factor_middle <= '0;
+    end else if (phase2) begin
+      factor_slope  <= 13'(slope_sum_q >>> 5);
+      factor_middle <= middle_q;
+    end else begin
+      factor_slope  <= slope_i;
+      factor_middle <= 13'(middle_sum_i >>> 4);
+    end
+  end
+
+  // Strobe and phase 1: the product with its rounding bias for rnd(p, 8),
+  // whose sign is known from the factors
+  logic               product_negative;
+  logic signed [25:0] error_product;
+
+  assign product_negative = (factor_slope[12] ^ factor_middle[12]) && factor_slope != '0 && factor_middle != '0;
+
+  always_ff @(posedge coefficient_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      error_product <= '0;
+    end else begin
+      error_product <= 26'(factor_slope * factor_middle) + (product_negative ? 26'sd127 : 26'sd128);
+    end
+  end
+
+  // eQ in phase 1 and eI in phase 2, each sat(rnd(p, 8), 16)
+  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
+    if (value[17:15] != {3{value[17]}}) begin
+      return value[17] ? 16'sh8000 : 16'sh7FFF;
+    end
+    return value[15:0];
+  endfunction
+
+  logic signed [15:0] error_rounded;
+  logic signed [15:0] error_q;
+
+  assign error_rounded = saturate16(18'(error_product >>> 8));
+
+  always_ff @(posedge filter_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      error_q <= '0;
+    end else if (start) begin
+      error_q <= '0;
+    end else begin
+      error_q <= error_rounded;
+    end
   end
 
   // ==========================================================================
@@ -451,9 +589,9 @@ module delay_tracking_loop (
   // NCO's stage, which forms c + d and c - d in phase 2. The loop still takes
   // nine cycles from z to the delay register.
 
-  // Phase 1: rounded errors, then common and differential errors. Both stay
-  // within 16 bits because the error factors are 12 bits, so no saturation
-  // is built.
+  // Phase 1: rounded per-path errors and asr(e0 + e1, 1). Both errors stay
+  // within 16 bits because their factors are 12 bits, so no saturation is
+  // built.
   logic signed [15:0] error [2];
 
   for (genvar a = 0; a < 2; a++) begin : error_join
@@ -464,10 +602,25 @@ module delay_tracking_loop (
     assign error[a]  = 16'(error_sum >>> 8);
   end
 
-  logic signed [15:0] mode_error [2];
+  logic signed [15:0] path_error;
 
-  assign mode_error[0] = 16'((17'(error[0]) + 17'(error[1])) >>> 1);
-  assign mode_error[1] = 16'((17'(error[0]) - 17'(error[1])) >>> 1);
+  always_ff @(posedge filter_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      path_error <= '0;
+    end else if (start) begin
+      path_error <= '0;
+    end else begin
+      path_error <= 16'((17'(error[0]) + 17'(error[1])) >>> 1);
+    end
+  end
+
+  // Phase 2: ec = asr(e0 + e1, 1) + asr(eI + eQ, 1), then both shifts.
+  // The first term is even once doubled, so one sum and one shift give ec.
+  logic signed [17:0] common_sum;
+  logic signed [16:0] common_error;
+
+  assign common_sum   = (18'(path_error) <<< 1) + 18'(error_rounded) + 18'(error_q);
+  assign common_error = 17'(common_sum >>> 1);
 
   function automatic logic signed [31:0] saturate32(input logic signed [32:0] value);
     if (value[32] != value[31]) begin
@@ -477,6 +630,7 @@ module delay_tracking_loop (
   endfunction
 
   logic shift_clock;
+  logic start_clock;
 
   clock_gate shift_gate (
     .clk         (clk),
@@ -485,96 +639,144 @@ module delay_tracking_loop (
     .gated_clk   (shift_clock)
   );
 
+  clock_gate start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (start_clock)
+  );
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] unused_gain_bits;
   assign unused_gain_bits = loop_gain[7:4];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Index 0 is the common mode (c) and index 1 the differential mode (d).
-  logic signed [17:0] mode_step [2];
+  logic [3:0] kp;
+  logic [3:0] ki;
 
-  for (genvar m = 0; m < 2; m++) begin : mode
-
-    // Each mode keeps its own copy of the shifts, so that they do not drive
-    // all four shifters. The keep attribute stops synthesis from merging the
-    // copies.
-    logic [3:0] kp;
-    logic [3:0] ki;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        kp <= '0;
-        ki <= '0;
-      end else if (start) begin
-        kp <= loop_gain[3:0];
-        ki <= loop_gain[11:8];
-      end
+  always_ff @(posedge start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      kp <= '0;
+      ki <= '0;
+    end else begin
+      kp <= loop_gain[3:0];
+      ki <= loop_gain[11:8];
     end
+  end
 
-    logic signed [15:0] mode_value;
+  logic signed [31:0] integral_shifted;
+  logic signed [31:0] proportional_shifted;
 
-    always_ff @(posedge filter_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        mode_value <= '0;
-      end else if (start) begin
-        mode_value <= '0;
-      end else begin
-        mode_value <= mode_error[m];
-      end
+  always_ff @(posedge shift_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      integral_shifted     <= '0;
+      proportional_shifted <= '0;
+    end else if (start) begin
+      integral_shifted     <= '0;
+      proportional_shifted <= '0;
+    end else begin
+      integral_shifted     <= 32'(common_error) <<< ki;
+      proportional_shifted <= 32'(common_error) <<< kp;
     end
+  end
 
-    // Phase 2: both shifts
-    logic signed [30:0] integral_shifted;
-    logic signed [30:0] proportional_shifted;
+  // Strobe: integrator and the proportional term with the remainder
+  logic signed [31:0] integrator;
+  logic signed [32:0] partial;
+  logic [15:0]        remainder;
 
-    always_ff @(posedge shift_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        integral_shifted     <= '0;
-        proportional_shifted <= '0;
-      end else if (start) begin
-        integral_shifted     <= '0;
-        proportional_shifted <= '0;
-      end else begin
-        integral_shifted     <= 31'(mode_value) <<< ki;
-        proportional_shifted <= 31'(mode_value) <<< kp;
-      end
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator <= '0;
+      partial    <= '0;
+    end else if (start) begin
+      integrator <= '0;
+      partial    <= '0;
+    end else begin
+      integrator <= saturate32(33'(integrator) + 33'(integral_shifted));
+      partial    <= 33'(proportional_shifted) + $signed({17'h00000, remainder});
     end
+  end
 
-    // Strobe: integrator and the proportional term with the remainder
-    logic signed [31:0] integrator;
-    logic signed [32:0] partial;
-    logic [15:0]        remainder;
+  // Phase 1: sc = ec * 2^KP + ic + rc, c = asr(sc, 16), rc = sc mod 65536
+  logic signed [33:0] total;
+  logic signed [17:0] common_step;
 
-    always_ff @(posedge step_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        integrator <= '0;
-        partial    <= '0;
-      end else if (start) begin
-        integrator <= '0;
-        partial    <= '0;
-      end else begin
-        integrator <= saturate32(33'(integrator) + 33'(integral_shifted));
-        partial    <= 33'(proportional_shifted) + $signed({17'h00000, remainder});
-      end
+  assign total = 34'(partial) + 34'(integrator);
+
+  always_ff @(posedge filter_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder   <= '0;
+      common_step <= '0;
+    end else if (start) begin
+      remainder   <= '0;
+      common_step <= '0;
+    end else begin
+      remainder   <= total[15:0];
+      common_step <= total[33:16];
     end
+  end
 
-    // Phase 1: s = e * 2^KP + i + r, step = asr(s, 16), r = s mod 65536
-    logic signed [33:0] total;
+  // ==========================================================================
+  // Differential term
+  // ==========================================================================
 
-    assign total = 34'(partial) + 34'(integrator);
+  // id = rnd(change * DIFFERENCE_SLOPE, DIFFERENCE_SHIFT), taken at block
+  // start and kept through the block. The slope is positive, so the product
+  // has the sign of the change.
+  localparam int CHANGE_WIDTH  = 15;
+  localparam int PRODUCT_WIDTH = CHANGE_WIDTH + $clog2(DIFFERENCE_SLOPE + 1) + 1;
+  localparam int PRESET_WIDTH  = PRODUCT_WIDTH - DIFFERENCE_SHIFT;
+  localparam int SUM_WIDTH     = PRESET_WIDTH + 1;
 
-    always_ff @(posedge filter_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        remainder    <= '0;
-        mode_step[m] <= '0;
-      end else if (start) begin
-        remainder    <= '0;
-        mode_step[m] <= '0;
-      end else begin
-        remainder    <= total[15:0];
-        mode_step[m] <= total[33:16];
-      end
+  localparam logic signed [PRODUCT_WIDTH-1:0] SLOPE         = PRODUCT_WIDTH'(DIFFERENCE_SLOPE);
+  localparam logic signed [PRODUCT_WIDTH-1:0] HALF          = PRODUCT_WIDTH'(1) <<< (DIFFERENCE_SHIFT - 1);
+  localparam logic signed [PRODUCT_WIDTH-1:0] HALF_NEGATIVE = HALF - PRODUCT_WIDTH'(1);
+
+  logic signed [PRODUCT_WIDTH-1:0] difference_product;
+  logic signed [PRESET_WIDTH-1:0]  difference_preset;
+
+  assign difference_product = PRODUCT_WIDTH'($signed(block_delay_change)) * SLOPE
+                            + (block_delay_change[CHANGE_WIDTH-1] ? HALF_NEGATIVE : HALF);
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_preset <= '0;
+    end else begin
+      difference_preset <= PRESET_WIDTH'(difference_product >>> DIFFERENCE_SHIFT);
+    end
+  end
+
+  // Phase 1: sd = id + rd, d = asr(sd, 16), rd = sd mod 65536. The sum
+  // starts in the phase 1 that forms c of sample 0, four strobes into the
+  // run, because any earlier sum would add id to the delays of samples 0
+  // to 4.
+  logic                            difference_run;
+  logic                            difference_clock;
+  logic signed [SUM_WIDTH-1:0]     difference_sum;
+  logic signed [SUM_WIDTH-17:0]    difference_step;
+  logic [15:0]                     difference_remainder;
+
+  assign difference_run = sample_index[12:2] != '0;
+  assign difference_sum = SUM_WIDTH'(difference_preset) + $signed({{(SUM_WIDTH-16){1'b0}}, difference_remainder});
+
+  clock_gate difference_gate (
+    .clk         (clk),
+    .enable      (start || (phase1 && difference_run)),
+    .test_enable (test_mode),
+    .gated_clk   (difference_clock)
+  );
+
+  always_ff @(posedge difference_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_step      <= '0;
+      difference_remainder <= '0;
+    end else if (start) begin
+      difference_step      <= '0;
+      difference_remainder <= '0;
+    end else begin
+      difference_step      <= difference_sum[SUM_WIDTH-1:16];
+      difference_remainder <= difference_sum[15:0];
     end
   end
 
@@ -590,8 +792,8 @@ module delay_tracking_loop (
   logic signed [18:0] delay_step0;
   logic signed [18:0] delay_step1;
 
-  assign step_sum0 = 19'(mode_step[0]) + 19'(mode_step[1]);
-  assign step_sum1 = 19'(mode_step[0]) - 19'(mode_step[1]);
+  assign step_sum0 = 19'(common_step) + 19'(difference_step);
+  assign step_sum1 = 19'(common_step) - 19'(difference_step);
 
   always_ff @(posedge shift_clock or negedge rst_n) begin
     if (!rst_n) begin

@@ -32,6 +32,7 @@ module frame_sequencer (
   output logic [31:0] block_gain_next1,
   output logic [23:0] block_delay0,
   output logic [23:0] block_delay1,
+  output logic [14:0] block_delay_change,
   output logic        block_active,
   input  logic        block_done,
 
@@ -303,22 +304,36 @@ module frame_sequencer (
   logic [31:0] ready_gain_next1;
   logic [23:0] ready_delay0;
   logic [23:0] ready_delay1;
+  logic [14:0] ready_delay_change;
+
+  // Change of the delay difference from the opening pilot to the closing
+  // one. The estimator's delays lie between -2,176 and 2,048, so their low
+  // 13 bits hold them and 15 bits hold the change.
+  logic signed [14:0] opening_difference;
+  logic signed [14:0] closing_difference;
+  logic signed [14:0] delay_change;
+
+  assign opening_difference = 15'($signed(last_delay0[12:0])) - 15'($signed(last_delay1[12:0]));
+  assign closing_difference = 15'($signed(estimate_delay0[12:0])) - 15'($signed(estimate_delay1[12:0]));
+  assign delay_change       = closing_difference - opening_difference;
 
   always_ff @(posedge estimate_clock or negedge rst_n) begin
     if (!rst_n) begin
-      ready_gain_first0 <= 32'd0;
-      ready_gain_first1 <= 32'd0;
-      ready_gain_next0  <= 32'd0;
-      ready_gain_next1  <= 32'd0;
-      ready_delay0      <= 24'd0;
-      ready_delay1      <= 24'd0;
+      ready_gain_first0  <= 32'd0;
+      ready_gain_first1  <= 32'd0;
+      ready_gain_next0   <= 32'd0;
+      ready_gain_next1   <= 32'd0;
+      ready_delay0       <= 24'd0;
+      ready_delay1       <= 24'd0;
+      ready_delay_change <= 15'd0;
     end else if (buffered == BUFFERED_WAITING && estimate_complete) begin
-      ready_gain_first0 <= last_gain0;
-      ready_gain_first1 <= last_gain1;
-      ready_gain_next0  <= estimate_gain0;
-      ready_gain_next1  <= estimate_gain1;
-      ready_delay0      <= last_delay0;
-      ready_delay1      <= last_delay1;
+      ready_gain_first0  <= last_gain0;
+      ready_gain_first1  <= last_gain1;
+      ready_gain_next0   <= estimate_gain0;
+      ready_gain_next1   <= estimate_gain1;
+      ready_delay0       <= last_delay0;
+      ready_delay1       <= last_delay1;
+      ready_delay_change <= delay_change;
     end
   end
 
@@ -350,21 +365,23 @@ module frame_sequencer (
 
   always_ff @(posedge block_clock or negedge rst_n) begin
     if (!rst_n) begin
-      block_base        <= 13'd0;
-      block_gain_first0 <= 32'd0;
-      block_gain_first1 <= 32'd0;
-      block_gain_next0  <= 32'd0;
-      block_gain_next1  <= 32'd0;
-      block_delay0      <= 24'd0;
-      block_delay1      <= 24'd0;
+      block_base         <= 13'd0;
+      block_gain_first0  <= 32'd0;
+      block_gain_first1  <= 32'd0;
+      block_gain_next0   <= 32'd0;
+      block_gain_next1   <= 32'd0;
+      block_delay0       <= 24'd0;
+      block_delay1       <= 24'd0;
+      block_delay_change <= 15'd0;
     end else begin
-      block_base        <= buffered_base;
-      block_gain_first0 <= ready_gain_first0;
-      block_gain_first1 <= ready_gain_first1;
-      block_gain_next0  <= ready_gain_next0;
-      block_gain_next1  <= ready_gain_next1;
-      block_delay0      <= ready_delay0;
-      block_delay1      <= ready_delay1;
+      block_base         <= buffered_base;
+      block_gain_first0  <= ready_gain_first0;
+      block_gain_first1  <= ready_gain_first1;
+      block_gain_next0   <= ready_gain_next0;
+      block_gain_next1   <= ready_gain_next1;
+      block_delay0       <= ready_delay0;
+      block_delay1       <= ready_delay1;
+      block_delay_change <= ready_delay_change;
     end
   end
 

@@ -150,6 +150,7 @@ module stc_detector (
   logic [31:0] block_gain_next1;
   logic [23:0] block_delay0;
   logic [23:0] block_delay1;
+  logic [14:0] block_delay_change;
   logic        block_active;
   logic        block_done;
 
@@ -185,6 +186,7 @@ module stc_detector (
     .block_gain_next1    (block_gain_next1),
     .block_delay0        (block_delay0),
     .block_delay1        (block_delay1),
+    .block_delay_change  (block_delay_change),
     .block_active        (block_active),
     .block_done          (block_done),
     .mark_abnormal_event (mark_abnormal_event),
@@ -239,37 +241,38 @@ module stc_detector (
   logic [31:0] block_gain1;
 
   delay_tracking_loop loop (
-    .clk               (clk),
-    .rst_n             (main_rst_n),
-    .test_mode         (test_mode),
-    .strobe            (strobe[4]),
-    .block_start       (block_start),
-    .block_base        (block_base),
-    .block_delay0      (block_delay0),
-    .block_delay1      (block_delay1),
-    .block_gain_first0 (block_gain_first0),
-    .block_gain_first1 (block_gain_first1),
-    .block_gain_next0  (block_gain_next0),
-    .block_gain_next1  (block_gain_next1),
-    .loop_gain         (loop_gain),
-    .z0                (z0),
-    .z0_valid          (z0_valid),
-    .z1                (z1),
-    .z1_valid          (z1_valid),
-    .delay_fraction0   (delay_fraction0),
-    .delay_fraction1   (delay_fraction1),
-    .delay_valid       (delay_valid),
-    .path_ready        (path_ready),
-    .path_start        (path_start),
-    .path_address0     (path_address0),
-    .path_address1     (path_address1),
-    .path_take0        (path_take0),
-    .path_take1        (path_take1),
-    .path0_sample      (path0_sample),
-    .path1_sample      (path1_sample),
-    .path_valid        (path_valid),
-    .gain0             (block_gain0),
-    .gain1             (block_gain1)
+    .clk                (clk),
+    .rst_n              (main_rst_n),
+    .test_mode          (test_mode),
+    .strobe             (strobe[4]),
+    .block_start        (block_start),
+    .block_base         (block_base),
+    .block_delay0       (block_delay0),
+    .block_delay1       (block_delay1),
+    .block_delay_change (block_delay_change),
+    .block_gain_first0  (block_gain_first0),
+    .block_gain_first1  (block_gain_first1),
+    .block_gain_next0   (block_gain_next0),
+    .block_gain_next1   (block_gain_next1),
+    .loop_gain          (loop_gain),
+    .z0                 (z0),
+    .z0_valid           (z0_valid),
+    .z1                 (z1),
+    .z1_valid           (z1_valid),
+    .delay_fraction0    (delay_fraction0),
+    .delay_fraction1    (delay_fraction1),
+    .delay_valid        (delay_valid),
+    .path_ready         (path_ready),
+    .path_start         (path_start),
+    .path_address0      (path_address0),
+    .path_address1      (path_address1),
+    .path_take0         (path_take0),
+    .path_take1         (path_take1),
+    .path0_sample       (path0_sample),
+    .path1_sample       (path1_sample),
+    .path_valid         (path_valid),
+    .gain0              (block_gain0),
+    .gain1              (block_gain1)
   );
 
   delay_interpolator interpolator0 (
@@ -304,10 +307,9 @@ module stc_detector (
   // Combiner, trellis and outputs
   // ==========================================================================
 
-  logic [31:0] combined;
-  logic        combined_valid;
-  logic [63:0] expected_even;
-  logic [63:0] expected_odd;
+  logic [15:0] observation;
+  logic        observation_valid;
+  logic [15:0] cross_term;
 
   alamouti_combiner combiner (
     .clk               (clk),
@@ -317,32 +319,30 @@ module stc_detector (
     .block_start       (block_start),
     .gain0             (block_gain0),
     .gain1             (block_gain1),
-    .trellis_c0        (trellis_c0),
-    .trellis_c1        (trellis_c1),
     .path0_sample      (path0_sample),
     .path1_sample      (path1_sample),
     .path_valid        (path_valid),
-    .combined          (combined),
-    .combined_valid    (combined_valid),
-    .expected_even     (expected_even),
-    .expected_odd      (expected_odd)
+    .observation       (observation),
+    .observation_valid (observation_valid),
+    .cross_term        (cross_term)
   );
 
   logic [7:0] byte_data;
   logic       byte_valid;
 
   trellis_detector trellis (
-    .clk            (clk),
-    .rst_n          (main_rst_n),
-    .test_mode      (test_mode),
-    .block_start    (block_start),
-    .combined       (combined),
-    .combined_valid (combined_valid),
-    .expected_even  (expected_even),
-    .expected_odd   (expected_odd),
-    .byte_data      (byte_data),
-    .byte_valid     (byte_valid),
-    .block_done     (block_done)
+    .clk               (clk),
+    .rst_n             (main_rst_n),
+    .test_mode         (test_mode),
+    .block_start       (block_start),
+    .trellis_c0        (trellis_c0),
+    .trellis_c1        (trellis_c1),
+    .observation       (observation),
+    .observation_valid (observation_valid),
+    .cross_term        (cross_term),
+    .byte_data         (byte_data),
+    .byte_valid        (byte_valid),
+    .block_done        (block_done)
   );
 
   output_registers outputs (

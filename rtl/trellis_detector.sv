@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // trellis_detector.sv
-// Four-state trellis detector with traceback
+// Four-state chain trellis detector with traceback
 // ----------------------------------------------------------------------------
 
 module trellis_detector (
@@ -8,10 +8,11 @@ module trellis_detector (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        block_start,
-  input  logic [31:0] combined,
-  input  logic        combined_valid,
-  input  logic [63:0] expected_even,
-  input  logic [63:0] expected_odd,
+  input  logic [15:0] trellis_c0,
+  input  logic [15:0] trellis_c1,
+  input  logic [15:0] observation,
+  input  logic        observation_valid,
+  input  logic [15:0] cross_term,
   output logic [7:0]  byte_data,
   output logic        byte_valid,
   output logic        block_done
@@ -19,122 +20,261 @@ module trellis_detector (
 
   localparam int          DEPTH           = 48;
   localparam int          TRACEBACK_STEPS = 40;
-  localparam logic [11:0] LAST_BIT        = 12'd3199;
+  localparam logic [11:0] BLOCK_BITS      = 12'd3200;
   localparam logic [19:0] METRIC_MAX      = 20'hfffff;
   localparam logic [5:0]  BYTE_SPACING    = 6'd47;
 
   // ==========================================================================
-  // Observations
+  // Coefficients
   // ==========================================================================
 
-  // Only even combined samples carry a bit. Observations are therefore at
-  // least six cycles apart, and the observation register holds each one
-  // until its branch metrics are taken six cycles later.
-  logic               sample_odd;
-  logic [11:0]        bit_index;
-  logic               observe;
-  logic signed [15:0] observation;
-  logic               observed_parity;
-  logic               observed_trigger;
-  logic               observed_last;
-  logic [5:0]         observation_delay;
-  logic               observation_clock;
+  // Register writes during a block apply from the next block
+  logic               coefficient_clock;
+  logic signed [15:0] c0;
+  logic signed [15:0] c1;
 
-  assign observe = combined_valid && !sample_odd;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_odd <= 1'b0;
-      bit_index  <= 12'd0;
-    end else if (block_start) begin
-      sample_odd <= 1'b0;
-      bit_index  <= 12'd0;
-    end else if (combined_valid) begin
-      sample_odd <= !sample_odd;
-      if (sample_odd) begin
-        bit_index <= bit_index + 12'd1;
-      end
-    end
-  end
-
-  clock_gate observation_gate (
+  clock_gate coefficient_gate (
     .clk         (clk),
-    .enable      (observe),
+    .enable      (block_start),
     .test_enable (test_mode),
-    .gated_clk   (observation_clock)
+    .gated_clk   (coefficient_clock)
   );
 
-  always_ff @(posedge observation_clock or negedge rst_n) begin
+  always_ff @(posedge coefficient_clock or negedge rst_n) begin
     if (!rst_n) begin
-      observation      <= 16'sd0;
-      observed_parity  <= 1'b0;
-      observed_trigger <= 1'b0;
-      observed_last    <= 1'b0;
+      c0 <= 16'sd0;
+      c1 <= 16'sd0;
     end else begin
-      observation      <= bit_index[0] ? combined[15:0] : combined[31:16];
-      observed_parity  <= bit_index[2];
-      observed_trigger <= (bit_index[2:0] == 3'd7) && (bit_index >= 12'd39);
-      observed_last    <= (bit_index == LAST_BIT);
+      c0 <= trellis_c0;
+      c1 <= trellis_c1;
     end
   end
+
+  // ==========================================================================
+  // Bit schedule
+  // ==========================================================================
+
+  // Observations are at least six cycles apart. From the cycle of
+  // observation_valid (cycle 1):
+  //   cycles 1 and 2   o * C0, low and high halves
+  //   cycles 3 and 4   X * C1, low and high halves
+  //   cycles 3 and 5   product sums
+  //   cycles 4 and 6   w and k rounded to magnitude and sign
+  //   cycle 7          branch metrics
+  //   cycle 8          add, compare, select
+  //   cycle 9          minimum
+  //   cycle 10         metrics reduced by the minimum
+  // observation holds until the next observation_valid, and cross_term
+  // until four observations later.
+  logic [5:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      observation_delay <= 6'd0;
+      stage <= 6'd0;
     end else if (block_start) begin
-      observation_delay <= 6'd0;
+      stage <= 6'd0;
     end else begin
-      observation_delay <= {observation_delay[4:0], observe};
+      stage <= {stage[4:0], observation_valid};
     end
   end
 
   // ==========================================================================
-  // Expected values
+  // Weights
   // ==========================================================================
 
-  // e[2*b + b2] of the observation's Alamouti block, from the combiner's
-  // bank of that block's parity
-  logic [63:0]        expected_bank;
-  logic signed [15:0] expected [4];
+  // One 16 x 9 multiplier forms each 16 x 16 product in two halves, the low
+  // byte of the coefficient unsigned and the high byte signed.
+  logic               low_phase;
+  logic               high_phase;
+  logic               weight_phase;
+  logic signed [15:0] factor;
+  logic signed [8:0]  coefficient_byte;
+  logic signed [23:0] half_product;
+  logic signed [23:0] partial_low;
+  logic signed [23:0] partial_high;
+  logic signed [32:0] product_sum;
+  logic               low_clock;
+  logic               high_clock;
+  logic               sum_clock;
 
-  assign expected_bank = observed_parity ? expected_odd : expected_even;
+  assign low_phase    = observation_valid || stage[1];
+  assign high_phase   = stage[0] || stage[2];
+  assign weight_phase = observation_valid || stage[0];
+  assign factor       = weight_phase ? observation : cross_term;
 
-  for (genvar k = 0; k < 4; k++) begin : expected_value
-    assign expected[k] = expected_bank[16 * k +: 16];
+  always_comb begin
+    case ({weight_phase, low_phase})
+      2'b11:   coefficient_byte = $signed({1'b0, c0[7:0]});
+      2'b10:   coefficient_byte = $signed({c0[15], c0[15:8]});
+      2'b01:   coefficient_byte = $signed({1'b0, c1[7:0]});
+      default: coefficient_byte = $signed({c1[15], c1[15:8]});
+    endcase
+  end
+
+  assign half_product = factor * coefficient_byte;
+
+  clock_gate low_gate (
+    .clk         (clk),
+    .enable      (low_phase),
+    .test_enable (test_mode),
+    .gated_clk   (low_clock)
+  );
+
+  clock_gate high_gate (
+    .clk         (clk),
+    .enable      (high_phase),
+    .test_enable (test_mode),
+    .gated_clk   (high_clock)
+  );
+
+  clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (stage[1] || stage[3]),
+    .test_enable (test_mode),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low <= 24'sd0;
+    end else begin
+      partial_low <= half_product;
+    end
+  end
+
+  always_ff @(posedge high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_high <= 24'sd0;
+    end else begin
+      partial_high <= half_product;
+    end
+  end
+
+  // With the rounding offset of 2^14
+  always_ff @(posedge sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      product_sum <= 33'sd0;
+    end else begin
+      product_sum <= (33'(partial_high) <<< 8) + 33'(partial_low) + 33'sd16384;
+    end
+  end
+
+  // rnd(x, 15) from the biased sum s = x + 2^14. A negative x rounds from
+  // s - 1, which differs from s only when the 15 low bits of s are zero.
+  function automatic logic signed [15:0] round_product(input logic signed [32:0] biased);
+    logic               correction;
+    logic signed [17:0] scaled;
+    correction = (biased[14:0] == 15'd0) && (biased[32] || biased[32:15] == 18'd0);
+    scaled     = 18'(biased >>> 15) - 18'(correction);
+    if (scaled > 18'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (scaled < -18'sd32768) begin
+      return 16'sh8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  // Both products of 16-bit factors stay above -2^30 + 2^15, so w and k
+  // never round to -32768 and their magnitudes fit 15 bits. k changes sign
+  // on bits 4j + 2 and 4j + 3.
+  logic signed [15:0] rounded;
+  logic [14:0]        magnitude;
+  logic [11:0]        bit_index;
+  logic [14:0]        w_magnitude;
+  logic               w_negative;
+  logic [14:0]        k_magnitude;
+  logic               k_negative;
+  logic               w_clock;
+  logic               k_clock;
+
+  assign rounded   = round_product(product_sum);
+  assign magnitude = rounded[15] ? 15'(-rounded) : rounded[14:0];
+
+  clock_gate w_gate (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (test_mode),
+    .gated_clk   (w_clock)
+  );
+
+  clock_gate k_gate (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (test_mode),
+    .gated_clk   (k_clock)
+  );
+
+  always_ff @(posedge w_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      w_magnitude <= 15'd0;
+      w_negative  <= 1'b0;
+    end else begin
+      w_magnitude <= magnitude;
+      w_negative  <= rounded[15];
+    end
+  end
+
+  always_ff @(posedge k_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      k_magnitude <= 15'd0;
+      k_negative  <= 1'b0;
+    end else begin
+      k_magnitude <= magnitude;
+      k_negative  <= rounded[15] ^ bit_index[1];
+    end
   end
 
   // ==========================================================================
   // Branch metrics
   // ==========================================================================
 
+  // branch[2*b + bp] for new bit b and predecessor bp on the bit's chain:
+  // |w| when b disagrees with the sign of w, plus |k| when x * xp * k > 0.
+  // A zero w or k adds nothing either way.
+  logic [15:0] both_terms;
+  logic [15:0] branch [4];
+  logic        branch_clock;
   logic        branch_valid;
-  logic        branch_trigger;
-  logic        branch_last;
-  logic [16:0] branch [4];
+
+  assign both_terms = 16'(w_magnitude) + 16'(k_magnitude);
+
+  clock_gate branch_gate (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (test_mode),
+    .gated_clk   (branch_clock)
+  );
 
   for (genvar k = 0; k < 4; k++) begin : branch_metric
-    logic signed [16:0] difference;
+    localparam logic BIT      = k[1];
+    localparam logic PREVIOUS = k[0];
 
-    assign difference = 17'(observation) - 17'(expected[k]);
+    logic w_term;
+    logic k_term;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign w_term = (BIT == w_negative);
+    assign k_term = (BIT == PREVIOUS) ^ k_negative;
+
+    always_ff @(posedge branch_clock or negedge rst_n) begin
       if (!rst_n) begin
-        branch[k] <= 17'd0;
+        branch[k] <= 16'd0;
       end else begin
-        branch[k] <= difference[16] ? 17'(-difference) : 17'(difference);
+        case ({w_term, k_term})
+          2'b11:   branch[k] <= both_terms;
+          2'b10:   branch[k] <= 16'(w_magnitude);
+          2'b01:   branch[k] <= 16'(k_magnitude);
+          default: branch[k] <= 16'd0;
+        endcase
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      branch_valid   <= 1'b0;
-      branch_trigger <= 1'b0;
-      branch_last    <= 1'b0;
+      branch_valid <= 1'b0;
     end else begin
-      branch_valid   <= observation_delay[5];
-      branch_trigger <= observed_trigger;
-      branch_last    <= observed_last;
+      branch_valid <= stage[5] && !block_start;
     end
   end
 
@@ -142,20 +282,29 @@ module trellis_detector (
   // Add, compare, select
   // ==========================================================================
 
-  // New state 2*b + b1 comes from 2*b1 + b2 over the branch of (b, b2).
-  // The metric registers take the survivors first. The smallest survivor is
-  // found in the next cycle and subtracted in place in the cycle after.
+  // State 2*A + B holds the latest bit of each chain. Bits 4j and 4j + 1
+  // move chain A, bits 4j + 2 and 4j + 3 chain B, and the other chain's bit
+  // stays. The metric registers hold the states in the order of the bit's
+  // chain, position 2*b + k for the moving bit b and the kept bit k, so
+  // states 1 and 2 trade places while chain B moves. Position 2*b + k then
+  // comes from positions k and 2 + k on either chain, and no chain select
+  // sits in the add, compare, select. The smallest survivor is found in the
+  // next cycle, and the cycle after subtracts it and reorders the metrics
+  // when the next bit moves the other chain.
   logic [19:0] metric [4];
-  logic [3:0]  decision;
+  logic        swapped;
   logic [3:0]  select_second;
+  logic [3:0]  decision;
   logic [19:0] survivor [4];
   logic        settle_valid;
-  logic        settle_trigger;
-  logic        settle_last;
+  logic        normalize_valid;
+  logic        reorder;
   logic [1:0]  best;
   logic [19:0] minimum;
-  logic        normalize_valid;
+  logic [5:0]  write_pointer;
   logic        metric_clock;
+
+  assign reorder = bit_index[1] ^ swapped;
 
   clock_gate metric_gate (
     .clk         (clk),
@@ -164,59 +313,73 @@ module trellis_detector (
     .gated_clk   (metric_clock)
   );
 
-  for (genvar state = 0; state < 4; state++) begin : compare_select
-    localparam int NEWEST   = state / 2;
-    localparam int PREVIOUS = state % 2;
+  for (genvar position = 0; position < 4; position++) begin : compare_select
+    localparam logic MOVING = 1'(position / 2);
+    localparam int   KEPT   = position % 2;
+    localparam int   OTHER  = (position == 1) ? 2 : (position == 2) ? 1 : position;
 
     logic [20:0] sum0;
     logic [20:0] sum1;
     logic [19:0] candidate0;
     logic [19:0] candidate1;
 
-    assign sum0                 = 21'(metric[2 * PREVIOUS]) + 21'(branch[2 * NEWEST]);
-    assign sum1                 = 21'(metric[2 * PREVIOUS + 1]) + 21'(branch[2 * NEWEST + 1]);
-    assign candidate0           = (sum0 > 21'(METRIC_MAX)) ? METRIC_MAX : sum0[19:0];
-    assign candidate1           = (sum1 > 21'(METRIC_MAX)) ? METRIC_MAX : sum1[19:0];
-    assign select_second[state] = candidate1 < candidate0;
-    assign survivor[state]      = select_second[state] ? candidate1 : candidate0;
+    assign sum0                    = 21'(metric[KEPT]) + 21'(branch[{MOVING, 1'b0}]);
+    assign sum1                    = 21'(metric[2 + KEPT]) + 21'(branch[{MOVING, 1'b1}]);
+    assign candidate0              = (sum0 > 21'(METRIC_MAX)) ? METRIC_MAX : sum0[19:0];
+    assign candidate1              = (sum1 > 21'(METRIC_MAX)) ? METRIC_MAX : sum1[19:0];
+    assign select_second[position] = candidate1 < candidate0;
+    assign survivor[position]      = select_second[position] ? candidate1 : candidate0;
 
     always_ff @(posedge metric_clock or negedge rst_n) begin
       if (!rst_n) begin
-        metric[state] <= 20'd0;
+        metric[position] <= 20'd0;
       end else if (block_start) begin
-        metric[state] <= 20'd0;
+        metric[position] <= 20'd0;
       end else if (branch_valid) begin
-        metric[state] <= survivor[state];
-      end else if (normalize_valid) begin
-        metric[state] <= metric[state] - minimum;
+        metric[position] <= survivor[position];
+      end else if (reorder) begin
+        metric[position] <= metric[OTHER] - minimum;
+      end else begin
+        metric[position] <= metric[position] - minimum;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Decisions by state
+  assign decision = swapped ? {select_second[3], select_second[1], select_second[2], select_second[0]} :
+                              select_second;
+
+  always_ff @(posedge metric_clock or negedge rst_n) begin
     if (!rst_n) begin
-      decision <= 4'd0;
-    end else begin
-      decision <= select_second;
+      swapped <= 1'b0;
+    end else if (block_start) begin
+      swapped <= 1'b0;
+    end else if (normalize_valid) begin
+      swapped <= bit_index[1];
+    end
+  end
+
+  // The bit count moves on with the survivors, so it names the bit under
+  // way until its add, compare, select.
+  always_ff @(posedge metric_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_index     <= 12'd0;
+      write_pointer <= 6'd0;
+    end else if (block_start) begin
+      bit_index     <= 12'd0;
+      write_pointer <= 6'd0;
+    end else if (branch_valid) begin
+      bit_index     <= bit_index + 12'd1;
+      write_pointer <= (write_pointer == 6'(DEPTH - 1)) ? 6'd0 : write_pointer + 6'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_valid   <= 1'b0;
-      settle_trigger <= 1'b0;
-      settle_last    <= 1'b0;
-    end else begin
-      settle_valid   <= branch_valid;
-      settle_trigger <= branch_trigger;
-      settle_last    <= branch_last;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      settle_valid    <= 1'b0;
       normalize_valid <= 1'b0;
     end else begin
+      settle_valid    <= branch_valid;
       normalize_valid <= settle_valid;
     end
   end
@@ -227,19 +390,26 @@ module trellis_detector (
 
   // All six comparisons run in parallel. The best state is the lowest index
   // among those with the smallest metric.
-  logic less10;
-  logic less20;
-  logic less30;
-  logic less21;
-  logic less31;
-  logic less32;
+  logic [19:0] state_metric [4];
+  logic        less10;
+  logic        less20;
+  logic        less30;
+  logic        less21;
+  logic        less31;
+  logic        less32;
+  logic        minimum_clock;
 
-  assign less10 = metric[1] < metric[0];
-  assign less20 = metric[2] < metric[0];
-  assign less30 = metric[3] < metric[0];
-  assign less21 = metric[2] < metric[1];
-  assign less31 = metric[3] < metric[1];
-  assign less32 = metric[3] < metric[2];
+  assign state_metric[0] = metric[0];
+  assign state_metric[1] = swapped ? metric[2] : metric[1];
+  assign state_metric[2] = swapped ? metric[1] : metric[2];
+  assign state_metric[3] = metric[3];
+
+  assign less10 = state_metric[1] < state_metric[0];
+  assign less20 = state_metric[2] < state_metric[0];
+  assign less30 = state_metric[3] < state_metric[0];
+  assign less21 = state_metric[2] < state_metric[1];
+  assign less31 = state_metric[3] < state_metric[1];
+  assign less32 = state_metric[3] < state_metric[2];
 
   always_comb begin
     if (!less10 && !less20 && !less30) begin
@@ -253,11 +423,18 @@ module trellis_detector (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate minimum_gate (
+    .clk         (clk),
+    .enable      (settle_valid),
+    .test_enable (test_mode),
+    .gated_clk   (minimum_clock)
+  );
+
+  always_ff @(posedge minimum_clock or negedge rst_n) begin
     if (!rst_n) begin
       minimum <= 20'd0;
-    end else if (settle_valid) begin
-      minimum <= metric[best];
+    end else begin
+      minimum <= state_metric[best];
     end
   end
 
@@ -265,18 +442,8 @@ module trellis_detector (
   // Decision store
   // ==========================================================================
 
+  // Each entry holds, per new state, the predecessor bit that was dropped
   logic [3:0] decisions [DEPTH];
-  logic [5:0] write_pointer;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pointer <= 6'd0;
-    end else if (block_start) begin
-      write_pointer <= 6'd0;
-    end else if (settle_valid) begin
-      write_pointer <= (write_pointer == 6'(DEPTH - 1)) ? 6'd0 : write_pointer + 6'd1;
-    end
-  end
 
   for (genvar step = 0; step < DEPTH; step++) begin : decision_store
     logic       store_clock;
@@ -284,7 +451,7 @@ module trellis_detector (
 
     clock_gate store_gate (
       .clk         (clk),
-      .enable      (settle_valid && (write_pointer == 6'(step))),
+      .enable      (branch_valid && (write_pointer == 6'(step))),
       .test_enable (test_mode),
       .gated_clk   (store_clock)
     );
@@ -304,29 +471,47 @@ module trellis_detector (
   // Traceback
   // ==========================================================================
 
-  // A walk starts from the best state of every eighth bit and takes one step
-  // a cycle. The walk of the last bit keeps all 40 bits for the final bytes,
-  // which are shifted out of the same register.
+  // After every eighth bit from bit 39 on, a walk starts from the best state
+  // and takes one step a cycle. A walk starts on bit 4j + 3, so its steps
+  // read chain B twice, then chain A twice. The walk of the last bit keeps
+  // all 40 bits for the final bytes, which are shifted out of the same
+  // register.
+  logic        trigger;
+  logic        last_bit;
   logic        walking;
   logic        walk_final;
+  logic        walk_chain_b;
   logic [5:0]  walk_pointer;
   logic [5:0]  walk_count;
   logic [1:0]  walk_state;
+  logic        walk_decision;
   logic [39:0] walk_bits;
   logic        walk_done;
-  logic [3:0]  walk_decisions;
   logic        walk_released;
   logic [2:0]  final_remaining;
   logic [5:0]  final_wait;
   logic        final_release;
+  logic        walk_clock;
+  logic        final_clock;
   logic        bits_clock;
+  logic        byte_clock;
   logic        last_release;
 
-  assign walk_decisions = decisions[walk_pointer];
-  assign walk_done      = walking && (walk_count == 6'(TRACEBACK_STEPS - 1));
-  assign final_release  = (final_remaining != 3'd0) && (final_wait == 6'd0);
+  assign trigger       = settle_valid && (bit_index[2:0] == 3'd0) && (bit_index >= 12'(TRACEBACK_STEPS));
+  assign last_bit      = (bit_index == BLOCK_BITS);
+  assign walk_chain_b  = !walk_count[1];
+  assign walk_decision = decisions[walk_pointer][walk_state];
+  assign walk_done     = walking && (walk_count == 6'(TRACEBACK_STEPS - 1));
+  assign final_release = (final_remaining != 3'd0) && (final_wait == 6'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate walk_gate (
+    .clk         (clk),
+    .enable      (block_start || trigger || walking),
+    .test_enable (test_mode),
+    .gated_clk   (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       walking      <= 1'b0;
       walk_final   <= 1'b0;
@@ -337,17 +522,17 @@ module trellis_detector (
       walking      <= 1'b0;
       walk_final   <= 1'b0;
       walk_count   <= 6'd0;
-    end else if (settle_valid && settle_trigger) begin
+    end else if (trigger) begin
       walking      <= 1'b1;
-      walk_final   <= settle_last;
-      walk_pointer <= write_pointer;
+      walk_final   <= last_bit;
+      walk_pointer <= (write_pointer == 6'd0) ? 6'(DEPTH - 1) : write_pointer - 6'd1;
       walk_count   <= 6'd0;
       walk_state   <= best;
     end else if (walking) begin
       walking      <= !walk_done;
       walk_pointer <= (walk_pointer == 6'd0) ? 6'(DEPTH - 1) : walk_pointer - 6'd1;
       walk_count   <= walk_count + 6'd1;
-      walk_state   <= {walk_state[0], walk_decisions[walk_state]};
+      walk_state   <= walk_chain_b ? {walk_state[1], walk_decision} : {walk_decision, walk_state[0]};
     end
   end
 
@@ -362,7 +547,7 @@ module trellis_detector (
     if (!rst_n) begin
       walk_bits <= 40'd0;
     end else if (walking) begin
-      walk_bits <= {walk_state[1], walk_bits[39:1]};
+      walk_bits <= {walk_chain_b ? walk_state[0] : walk_state[1], walk_bits[39:1]};
     end else begin
       walk_bits[31:0] <= {walk_bits[23:0], 8'd0};
     end
@@ -382,7 +567,14 @@ module trellis_detector (
   end
 
   // Final bytes, 48 cycles apart
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate final_gate (
+    .clk         (clk),
+    .enable      (block_start || walk_released || final_release || final_wait != 6'd0),
+    .test_enable (test_mode),
+    .gated_clk   (final_clock)
+  );
+
+  always_ff @(posedge final_clock or negedge rst_n) begin
     if (!rst_n) begin
       final_remaining <= 3'd0;
       final_wait      <= 6'd0;
@@ -400,9 +592,25 @@ module trellis_detector (
     end
   end
 
+  clock_gate byte_gate (
+    .clk         (clk),
+    .enable      (walk_released || final_release),
+    .test_enable (test_mode),
+    .gated_clk   (byte_clock)
+  );
+
+  always_ff @(posedge byte_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_data <= 8'd0;
+    end else if (walk_released) begin
+      byte_data <= walk_bits[39:32];
+    end else begin
+      byte_data <= walk_bits[31:24];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_data    <= 8'd0;
       byte_valid   <= 1'b0;
       last_release <= 1'b0;
       block_done   <= 1'b0;
@@ -410,11 +618,6 @@ module trellis_detector (
       byte_valid   <= walk_released || final_release;
       last_release <= final_release && (final_remaining == 3'd1);
       block_done   <= last_release;
-      if (walk_released) begin
-        byte_data <= walk_bits[39:32];
-      end else if (final_release) begin
-        byte_data <= walk_bits[31:24];
-      end
     end
   end
 
