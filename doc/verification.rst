@@ -68,60 +68,78 @@ Each run is one entry of the bench's plusargs, to which ``+period_ns=8.68``
 is added. ``reg_clk`` runs at 20 ns in every run. The runs and the review
 findings (``doc/design_review.rst``) that they cover are listed below.
 
-===========================================================================================  ==================================================  ========
-Run                                                                                          Checks                                              Finding
-===========================================================================================  ==================================================  ========
-``+test=workload``                                                                           workload case at the full rate, bit-exact, the      R1, R8,
-                                                                                             counters, and the three figures of section 4. Its   R10, R14
-                                                                                             activity gives the power figure.
-``+test=pauses +seed=1``                                                                     workload case with random pauses, a pause of 1,500  R7
-                                                                                             to 3,000 cycles at frame positions 200 (in the
-                                                                                             first pass) and 256 (right after the pilot), and
-                                                                                             frequent pauses from position 160 to 600
-``+test=overrun +seed=2 +case=mark_odd``                                                     a valid one or two cycles after a quarter of the    R2
-                                                                                             samples each, with a mark and random data, which
-                                                                                             must be dropped and counted in ``OVERRUN_COUNT``
-``+test=registers``                                                                          register reset values, every ``SCRATCH`` bit,       R5
-                                                                                             field masks, read-only and unmapped addresses,
-                                                                                             ``STATUS`` during a pilot and a block, coefficient
-                                                                                             writes during a block, counter clears, a clear
-                                                                                             among events and saturation at 0xFFFF
-``+test=resets``                                                                             ``rst_n`` alone in traffic and during accesses, a   R4, R5,
-                                                                                             request during ``rst_n``, ``reg_rst_n`` cutting     S3
-                                                                                             that request, ``reg_rst_n`` alone during accesses
-                                                                                             in traffic, and an access in the first cycle after
-                                                                                             each reset
-``+test=main_reset``                                                                         ``rst_n`` alone, 13 times, in back-to-back          R4
-                                                                                             register traffic and in the workload stream, at
-                                                                                             every stage of an access and of the first frames,
-                                                                                             with the first sample at the third edge after each
-                                                                                             release
-``+test=port_reset +case=loop_settings``                                                     ``reg_rst_n`` alone, sixteen times, at every stage  R5, S3
-                                                                                             of an access while the case streams with its own
-                                                                                             register values, with a request in the first
-                                                                                             ``reg_clk`` cycle after each release
-``+test=marks +case=mark_late,mark_early,mark_extra,mark_abort``                             late, early and extra marks, and an abnormal mark   R3, S4
-                                                                                             166 samples after a mark, in the first pass
-``+test=marks +case=mark_missing,frame_6655_6657,bounds_normal,bounds_short,bounds_expiry``  a missing mark, then a second one, frames of 6,655  R2, R3
-                                                                                             and 6,657 samples, intervals of 6,648 and 6,664
-                                                                                             samples (normal), 6,647 and 6,665 samples
-                                                                                             (abnormal)
-``+test=marks +case=drift,mark_after_reset,wrap_high,low_snr,drift_fast,strong_signal``      delays drifting 3 samples per frame, a first mark   R6, R7
-                                                                                             5 samples after a reset with the buffer still
-                                                                                             holding the previous case, a block whose first tap
-                                                                                             passes the buffer's last address, 13% bit errors
-                                                                                             (Eb/N0 1.8 dB), delays ramping 11 samples per
-                                                                                             frame with a block whose first tap lies before
-                                                                                             address 0, and gains that clip the samples and
-                                                                                             saturate the amplitude ``A``
-``+test=settings +case=loop_settings``                                                       ``LOOP_GAIN`` with ``KP`` = 12 and ``KI`` = 3,      none
-                                                                                             ``TRELLIS_C0`` = 0x7000 and ``TRELLIS_C1`` =
-                                                                                             0x2000, whose sums saturate the expected values
-``+test=block_write +case=gain_change``                                                      ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1``    none
-                                                                                             written 20 bytes into the first block, which keeps
-                                                                                             the reset values, while the second block uses the
-                                                                                             new ones
-===========================================================================================  ==================================================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 48 12
+
+   * - Run
+     - Checks
+     - Finding
+   * - ``+test=workload``
+     - workload case at the full rate, bit-exact, the counters, and the
+       three figures of section 4. Its activity gives the power figure.
+     - R1, R8, R10, R14
+   * - ``+test=pauses +seed=1``
+     - workload case with random pauses, a pause of 1,500 to 3,000 cycles
+       at frame positions 200 (in the first pass) and 256 (right after the
+       pilot), and frequent pauses from position 160 to 600
+     - R7
+   * - ``+test=overrun +seed=2 +case=mark_odd``
+     - a valid one or two cycles after a quarter of the samples each, with
+       a mark and random data, which must be dropped and counted in
+       ``OVERRUN_COUNT``
+     - R2
+   * - ``+test=registers``
+     - register reset values, every ``SCRATCH`` bit, field masks, read-only
+       and unmapped addresses, ``STATUS`` during a pilot and a block,
+       coefficient writes during a block, counter clears, a clear among
+       events and saturation at 0xFFFF
+     - R5
+   * - ``+test=resets``
+     - ``rst_n`` alone in traffic and during accesses, a request during
+       ``rst_n``, ``reg_rst_n`` cutting that request, ``reg_rst_n`` alone
+       during accesses in traffic, and an access in the first cycle after
+       each reset
+     - R4, R5, S3
+   * - ``+test=main_reset``
+     - ``rst_n`` alone, 13 times, in back-to-back register traffic and in
+       the workload stream, at every stage of an access and of the first
+       frames, with the first sample at the third edge after each release
+     - R4
+   * - ``+test=port_reset +case=loop_settings``
+     - ``reg_rst_n`` alone, sixteen times, at every stage of an access
+       while the case streams with its own register values, with a request
+       in the first ``reg_clk`` cycle after each release
+     - R5, S3
+   * - ``+test=marks +case=mark_late,mark_early,mark_extra,mark_abort,phase_90,phase_135``
+     - late, early and extra marks, an abnormal mark 166 samples after a
+       mark, in the first pass, and antenna 1 at 90 and 135 degrees from
+       antenna 0
+     - R3, S4
+   * - ``+test=marks +case=mark_missing,frame_6655_6657,bounds_normal,bounds_short,bounds_expiry,ratio_2_1,antenna_alone``
+     - a missing mark, then a second one, frames of 6,655 and 6,657
+       samples, intervals of 6,648 and 6,664 samples (normal), 6,647 and
+       6,665 samples (abnormal), gain magnitudes in a ratio of 2:1, and
+       antenna 1 alone
+     - R2, R3
+   * - ``+test=marks +case=drift,mark_after_reset,wrap_high,low_snr,drift_fast,strong_signal,skew_90``
+     - delays drifting 3 samples per frame, a first mark 5 samples after a
+       reset with the buffer still holding the previous case, a block whose
+       first tap passes the buffer's last address, 5.1% bit errors (Eb/N0
+       1.8 dB), delays ramping 11 samples per frame with a block whose
+       first tap lies before address 0, gains that clip the samples and
+       saturate the rail filters and the combiner, and antenna 1 at 90
+       degrees and 1 sample later than antenna 0
+     - R6, R7
+   * - ``+test=settings +case=loop_settings``
+     - ``LOOP_GAIN`` with ``KP`` = 12 and ``KI`` = 3, ``TRELLIS_C0`` =
+       0x7000 and ``TRELLIS_C1`` = 0x2000 written before the stream
+     - none
+   * - ``+test=block_write +case=gain_change``
+     - ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1`` written 20 bytes
+       into the first block, which keeps the reset values, while the second
+       block uses the new ones
+     - none
 
 2.1 Registers
 -------------
@@ -398,12 +416,11 @@ cycles.
 The cases near 20 dB Eb/N0 decide every bit with a wide margin, so a change
 of a few LSB in the interpolated samples or a delay step of 1/256 sample
 never changes a byte. ``low_snr`` is therefore played at 1.8 dB (noise
-sigma 0.4 per component), where 13% of the bits are in error against the
-transmitted ones and the output is still bit-exact to the model. There the
-trellis decisions depend on the loop's remainders and on every bit of the
-interpolator, which the mutants of section 7 showed. At 5 dB (about 7% bit
-errors) a remainder left over from the previous block changed no byte in
-most trials of the model, so the lower value was chosen.
+sigma 0.4 per component), where 5.1% of the bits (154 and 175 in its two
+blocks) are in error against the transmitted ones and the output is still
+bit-exact to the model. There the trellis decisions depend on the loop's
+remainders and on every bit of the interpolator, which the mutants of
+section 7 showed on release 1.1.
 
 ``drift_fast`` ramps both delays between -6 and +5 samples in every frame
 (about 0.43/256 sample per sample), with an extra 0.15 sample per frame on
@@ -412,9 +429,9 @@ Its marks start at sample 260, which places the base of its second block at
 address 4 with a delay of -6 samples, so the first tap wraps below address
 0. ``wrap_high`` places a block base at address 7,164 with a delay of +5
 samples, so the first tap wraps past address 7,167. ``strong_signal``
-scales both gains by 3.5. The samples clip, the estimated gains give
-``|G0|^2 + |G1|^2`` of about 1.08, so the amplitude ``A`` saturates, and the
-projected errors ``w`` reach their saturation.
+scales both gains by 3.5. The samples clip, and the interpolated samples,
+the projected samples ``w`` of the loop, the rail filters and the
+combiner's products and sums all reach their saturation.
 
 ``mark_abort`` places an abnormal mark 166 samples after a mark, right
 after the first pass over that mark's pilot has started. The pilot is
@@ -425,23 +442,50 @@ pass must not reach the lanes.
 ``loop_settings`` is generated with the register values in ``settings.hex``
 and played by ``+test=settings``, at 13.6 dB with delays ramping from -2 to
 +2 samples over the case. It is the only case that starts with a loop gain
-other than the default, and its coefficients saturate two of the four
-expected-value bases.
+and trellis coefficients other than the defaults.
 
 ``gain_change`` is played by ``+test=block_write`` at 4.1 dB with delays
 ramping from -2 to +2 samples and an extra 0.1 sample per frame on antenna
-1, which gives 7.5% and 8.8% bit errors in its two blocks. Once 20 bytes of
-the first block have been received, ``LOOP_GAIN`` is written with ``KP`` =
-11 and ``KI`` = 3, ``TRELLIS_C0`` with 0x7000 and ``TRELLIS_C1`` with
-0x1000, and the three are read back. The writes must end before the block's
-last byte, or the run fails. The first block's bytes come from the model
-with the reset values and the second block's with the new ones, so both
-halves of the rule of ``doc/interface.rst`` section 7 are checked bit for
-bit. The writes start at about sample 413 of the first block. When the
-model takes the new ``KI`` from sample 420 of that block on, 43 of its
-bytes change through the common path and 9 through the differential path.
-The new ``KP`` changes 29 and 14 bytes, and the new values change 118 bytes
-of the second block.
+1, which gives 55 and 63 bit errors (1.7% and 2.0%) in its two blocks. Once
+20 bytes of the first block have been received, ``LOOP_GAIN`` is written
+with ``KP`` = 11 and ``KI`` = 3, ``TRELLIS_C0`` with 0x7000 and
+``TRELLIS_C1`` with 0x1000, and the three are read back. The writes must
+end before the block's last byte, or the run fails. The first block's bytes
+come from the model with the reset values and the second block's with the
+new ones, so both halves of the rule of ``doc/interface.rst`` section 7 are
+checked bit for bit. The writes start at about sample 413 of the first
+block. When the model takes the new ``KI`` from sample 420 of that block
+on, 4 of its bytes change, the first at byte 287. The new ``KP`` changes 6
+bytes from byte 36, and the new values change 26 bytes of the second block.
+
+2.7 Gain phase, gain ratio and delay difference
+-----------------------------------------------
+
+The detector must decide at every gain phase between the antennas. Five
+cases at the moderate noise of the others (sigma 0.05, about 20 dB) set the
+channel of antenna 1 against antenna 0 as listed below. Each is played
+bit-exact with its two blocks, and the bit errors are the model's against
+the transmitted bits.
+
+=================  =====  ===========  ===========  ==========
+Case               Phase  Magnitudes   Delay of     Bit errors
+                                       antenna 1
+=================  =====  ===========  ===========  ==========
+``phase_90``       90°    drawn        drawn        0, 0
+``phase_135``      135°   drawn        drawn        0, 0
+``ratio_2_1``      45°    0.44, 0.22   drawn        0, 0
+``antenna_alone``  drawn  0, 0.45      drawn        0, 0
+``skew_90``        90°    drawn        +1 sample    20, 24
+=================  =====  ===========  ===========  ==========
+
+A drawn phase lies within 20 degrees, drawn magnitudes between 0.30 and
+0.40, and a drawn delay of antenna 1 within half a sample of antenna 0's.
+``phase_90`` and ``skew_90`` also tell the new function from the old one,
+because the model of release 1.1 decides 689 and 848 bits of their bytes
+differently. On the other three it gives the same bytes. In
+``antenna_alone`` the estimated gain of antenna 0 is below 0.004 and its
+delay lies at the edge of the search (-8 samples), so path 0 and the cross
+term ``X`` carry almost nothing.
 
 3 Port Rules
 ============
@@ -604,9 +648,9 @@ and the interpolator's coefficients. The cut of a waiting request by
 not clear, and ``mark_abort`` catches lanes that take samples outside a
 pass. ``block_write`` catches ``start`` stuck at 1 in the load of ``ki`` in
 ``delay_tracking_loop``, with which the loop takes a new ``LOOP_GAIN``
-within a block instead of from the next block on. Its first wrong byte is
-byte 39 of the first block of ``gain_change``, as the model predicts
-(section 2.6).
+within a block instead of from the next block on. On release 1.1 its
+first wrong byte was byte 39 of the first block of ``gain_change``, as the
+model of that release predicted.
 
 The draw on the RTL of commit fead2bf is the same with and without
 ``block_write``, and its six survivors (two over all modules, four in
@@ -623,6 +667,14 @@ the ``marks`` runs merged, on the same RTL, took no count, because the
 mutant check needs every run to pass without a mutant and ``main_reset``
 then failed on the RTL (section 2.3.1). With the corrected check the same
 six mutants survive, and the mutant check took 692 s.
+
+For detector 1.2 the draw was repeated on the RTL of release 1.1 in a
+separate checkout. It caught 26 of 30 and 17 of 20 in 406 s, with the same
+seven survivors as the release's sign-off run. Survivor 92 lies in the
+trellis detector, which 1.2 rewrites. The other six were traced again from
+the mutated register to every output. None of them can change an output
+under any input sequence, so no test at the ports can catch them, and no
+test was added for them. Section 7.1 gives the reasons.
 
 7.1 Surviving mutants
 ---------------------
@@ -670,8 +722,11 @@ their reasons below come from reading the RTL.
      - The coefficient registers then also load in every cycle outside the
        two phases. The phase-1 select is low there, so they load the Q
        coefficients of taps that change only at a strobe, and at a strobe
-       the taps and these registers load together. Every extra load writes
-       the value already held, so the fault only costs power.
+       the taps and these registers load together. ``sample_input`` takes a
+       valid only two or more cycles after the last one it took, so strobes
+       are at least three cycles apart and no strobe falls in a phase.
+       Every extra load writes the value already held, so the fault only
+       costs power.
    * - ``trellis_detector``, ``sample_odd`` never reset (92)
      - ``block_start`` clears it. No combined sample comes between a reset
        and the next block start, because the valid chain from the loop
@@ -679,15 +734,19 @@ their reasons below come from reading the RTL.
        fill state after a block start.
    * - ``frame_sequencer``, ``sequence_stop`` stuck at 0 in the clear of
        ``estimating`` (93)
-     - A stop comes 6,665 samples after a placed mark. The placed mark's
-       estimate is complete once 262 positions are written and the solver
-       has run, within 1,200 cycles, so ``estimating`` is already low at
-       every stop.
+     - The mutant differs only when ``estimating`` is high at a stop. A
+       stop comes 6,655 strobes, at least 19,965 cycles, after a placed
+       mark is taken, and no estimate starts in between. The placed mark's
+       estimate starts when it is taken, its pilot's last sample comes 246
+       samples later, and the estimate ends within 1,200 cycles of that
+       sample, so ``estimating`` is already low at every stop.
    * - ``estimate_solver``, ``solving`` held at 1 after the solve (105)
-     - The extra ``done`` cycles come after the estimator has left its
-       solve state, and ``pilot_estimator`` passes ``done`` on only in that
-       state. The next start clears ``solving``, ``done`` and both finished
-       flags before a new solve can end.
+     - ``solving`` stays high until the next clear, so ``done`` stays high
+       after a solve for as long as the solver's clock runs. That clock
+       stops one cycle after the estimator leaves its solve state, and
+       ``pilot_estimator`` passes ``done`` on only in that state. The solve
+       state is reached only after a start, whose clear lowers ``solving``,
+       ``done`` and both finished flags before a new solve can end.
    * - ``pilot_estimator``, the test ``written_position >= START_POSITION``
        inverted in ``position_reached`` (109, and the start test of an
        earlier draw)

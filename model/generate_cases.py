@@ -23,14 +23,16 @@ FRAME = soqpsk_tg.FRAME_SAMPLES
 
 # first: sample at which frame 0 starts for zero delay. marks: samples with
 # smp_sof. delay: (sample, delay) knots common to both antennas, linear in
-# between, two knots one sample apart make a step. Every channel keeps the
-# antennas' relative gain phase within 30 degrees and their delays within
-# one sample of each other. skew: extra delay of antenna 1 per frame.
-# noise: standard deviation of each noise component, NOISE_SIGMA if absent.
-# scale: factor on both gain magnitudes. settings: register values written
-# before the stream, which go to settings.hex. change: register values
-# written during the first block, which apply from the second block on and
-# go to change.hex.
+# between, two knots one sample apart make a step. Unless a case sets them,
+# the gain phase of antenna 1 against antenna 0 is drawn within 20 degrees
+# and its delay within half a sample of antenna 0's. phase: gain phase of
+# antenna 1 against antenna 0 in degrees. magnitudes: gain magnitudes of
+# antennas 0 and 1. offset: extra delay of antenna 1 in samples. skew: extra
+# delay of antenna 1 per frame. noise: standard deviation of each noise
+# component, NOISE_SIGMA if absent. scale: factor on both gain magnitudes.
+# settings: register values written before the stream, which go to
+# settings.hex. change: register values written during the first block,
+# which apply from the second block on and go to change.hex.
 CASES = {
     'workload': {
         'seed': 101, 'first': 0, 'total': 20512,
@@ -137,6 +139,38 @@ CASES = {
         'noise': 0.3,
         'change': {'KP': 11, 'KI': 3, 'C0': 0x7000, 'C1': 0x1000},
     },
+    'phase_90': {
+        'seed': 118, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, 0.0)],
+        'phase': 90.0,
+    },
+    'phase_135': {
+        'seed': 119, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, 0.0)],
+        'phase': 135.0,
+    },
+    'ratio_2_1': {
+        'seed': 120, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, 0.0)],
+        'phase': 45.0,
+        'magnitudes': (0.44, 0.22),
+    },
+    'antenna_alone': {
+        'seed': 121, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, 0.0)],
+        'magnitudes': (0.0, 0.45),
+    },
+    'skew_90': {
+        'seed': 122, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, 0.0)],
+        'phase': 90.0,
+        'offset': 1.0,
+    },
 }
 
 NOISE_SIGMA = 0.05
@@ -168,10 +202,16 @@ def build_case(name, relative_phase=None, noise_sigma=None):
     relative = rng.uniform(-0.35, 0.35)
     if relative_phase is not None:
         relative = relative_phase
+    elif 'phase' in case:
+        relative = np.radians(case['phase'])
     rotation = rng.uniform(-0.2, 0.2)
     fade = rng.uniform(-0.05, 0.05)
     offset0 = rng.uniform(-0.4, 0.4)
     offset1 = offset0 + rng.uniform(-0.5, 0.5)
+    if 'magnitudes' in case:
+        magnitude0, magnitude1 = case['magnitudes']
+    if 'offset' in case:
+        offset1 = offset0 + case['offset']
 
     def gain(magnitude, phase):
         return lambda index: magnitude * (1.0 + fade * np.asarray(index) / FRAME) * np.exp(1j * (phase + rotation * np.asarray(index) / FRAME))
