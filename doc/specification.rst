@@ -440,29 +440,135 @@ gain and 0.29/256 sample of delay.
 4.11 Detection limits
 ---------------------
 
-The sample-domain combiner of 4.6 cancels the other antenna exactly only
-when the rails are not staggered. Because SOQPSK's I and Q rails are offset
-by one bit, one cross term remains in ``Re u``, proportional to
-``Im(conj(g0) g1)``. The model measured the bit errors of one noiseless block
-against the phase between the two gains as listed below.
+The figures of this section are from the bit-exact model of the whole
+detector (pilot estimates, tracking loop, rail filters, combiner and
+trellis). ``model/detection_limits.py --jobs 8`` produced the tables of
+4.11.1 to 4.11.4, recorded in ``runs/detection_limits.txt``, and
+``model/loss_budget.py`` the figures of 4.11.5, recorded in
+``runs/loss_budget.txt``. Gains are 0.35 each unless stated, the delays
+0.3 sample, and antenna 0's phase is drawn at random for each stream.
 
-===============  =========  =====  =====  ======  ======  ======
-Gain phase       0 to 50°   60°    90°    120°    150°    180°
-===============  =========  =====  =====  ======  ======  ======
-Bit errors       0          7      448    9       0       0
-===============  =========  =====  =====  ======  ======  ======
+4.11.1 Gain phase and ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A delay difference of 1 sample between the antennas gives no errors, and one
-of 2 samples gives 72 and 493 errors in two blocks. The detector is
-therefore specified for gain phases within 50 degrees of 0 or 180 degrees and
-delay differences within 1 sample. The bit error rate measured by the model
-at 0 degrees without delay difference is listed below (25,600 bits a point).
+One noiseless frame (3,200 bits) was detected for every phase of antenna 1
+against antenna 0 from 0 to 345 degrees in steps of 15, at the gain ratios
+1:1, 2:1 (0.44 and 0.22) and 1:2, and with each antenna alone at 0.45 and
+the other gain zero. None of the 120 frames has a bit error. The detector
+is specified for every gain phase and for either antenna alone.
 
-=========  ========  ========  ========  ========  ========  ========  ====
-Eb/N0 dB   4         6         8         10        12        15        20
-=========  ========  ========  ========  ========  ========  ========  ====
-BER        7.6e-2    3.9e-2    1.5e-2    4.8e-3    1.3e-3    1.2e-4    0
-=========  ========  ========  ========  ========  ========  ========  ====
+4.11.2 Delay difference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the bit errors of one noiseless frame against the
+delay of antenna 1 minus that of antenna 0 and the gain phase.
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+Difference  0°     45°    90°    135°   180°   225°   270°   315°
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+-2.00       15     194    362    143    1232   132    352    204
+-1.50       3      77     148    8      2      12     242    96
+-1.00       0      0      14     0      0      0      66     0
+-0.75       0      0      0      0      0      0      6      0
+-0.50 to    0      0      0      0      0      0      0      0
++0.75
++1.00       0      0      18     0      0      0      44     0
++1.50       2      30     168    25     810    30     185    25
++2.00       9      163    333    155    1356   150    353    175
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+Each path is interpolated at its own antenna's delay, so the other
+antenna's signal in that path is sampled off by the difference, and the
+pairs of the combiner no longer cancel exactly. At 90 and 270 degrees the
+remainder couples bits 4\ *m* and 4\ *m* + 3, and 4\ *m* + 1 and
+4\ *m* + 2, by about 0.32 of a bit's level at one sample of difference,
+and the four-state trellis holds only one of the two pairs. The detector is
+specified for delay differences within 0.5 sample at every gain phase, and
+within 1 sample at phases within 45 degrees of 0 or 180 degrees. Beyond
+that it keeps running without any loss of lock, and its error count rises
+with the difference as the table shows.
+
+4.11.3 Error rate
+~~~~~~~~~~~~~~~~~
+
+Eb/N0 is the total received power of both antennas times the bit period,
+over the noise density, with the noise taken over the bandwidth of two
+samples a bit. Each noise component of a sample then has the variance
+``(|g0|^2 + |g1|^2) / (Eb/N0)``, as in 4.10. The table below gives the bit
+error rate with equal gains and delays at four gain phases and with one
+antenna alone (0.5), each point running until it has 100 errors or
+3.3 million bits.
+
+=========  ========  ========  ========  ========  ========  ========
+Eb/N0 dB   0°        45°       90°       135°      One       OQPSK
+=========  ========  ========  ========  ========  ========  ========
+4          2.16e-2   2.30e-2   2.57e-2   2.24e-2   2.11e-2   1.25e-2
+6          6.93e-3   6.88e-3   6.99e-3   6.65e-3   6.23e-3   2.39e-3
+8          1.55e-3   1.35e-3   1.20e-3   1.20e-3   9.96e-4   1.91e-4
+9          5.81e-4   5.62e-4   3.05e-4   3.91e-4   3.26e-4   3.36e-5
+10         2.01e-4   1.40e-4   8.71e-5   1.34e-4   1.04e-4   3.87e-6
+10.5       1.28e-4   7.25e-5   4.06e-5   7.59e-5   3.87e-5   1.08e-6
+11         6.64e-5   3.56e-5   1.69e-5   4.27e-5   1.95e-5   2.61e-7
+12         1.98e-5   9.47e-6   2.66e-6   6.51e-6   2.07e-6   9.01e-9
+=========  ========  ========  ========  ========  ========  ========
+
+Interpolated between the two points around it, each with at least 100
+errors, a bit error rate of 1e-4 is reached at the Eb/N0 listed below.
+
+================  ========  ========  ========  ========  ===========
+Gain phase        0°        45°       90°       135°      One antenna
+================  ========  ========  ========  ========  ===========
+Eb/N0 (dB)        10.69     10.25     9.92      10.26     10.02
+From OQPSK (dB)   2.29      1.85      1.52      1.86      1.62
+================  ========  ========  ========  ========  ===========
+
+Every phase stays within 2.5 dB of coherent OQPSK (8.40 dB). The spread
+between phases is 0.76 dB, and the specification's limit of 0.5 dB is not
+met (section 4.11.5 gives the cause). Release 1.1 needed about 15 dB at
+0 degrees and lost the link at 90 degrees.
+
+4.11.4 Tracking
+~~~~~~~~~~~~~~~
+
+The channels of the ``drift``, ``drift_fast`` and ``gain_change`` cases
+(delay drift of up to 3 samples a frame, delay differences changing by up
+to 0.15 sample a frame, gain rotation and fade, and register changes during
+the first block) were run without noise at gain phases of 90 and 135
+degrees. None of their blocks has a bit error.
+
+4.11.5 Parts of the loss
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below splits the loss at a bit error rate of 1e-4 into its parts
+for the observation of release 1.1 (one sample a bit) and of this release
+(rail filter). The energy column is the rail pulse's energy that the
+observation misses against a matched filter. The rest is what remains of
+an observation after its own bit and the terms that the trellis holds,
+relative to the bit's level. The ideal column is the Eb/N0 that a detector
+with exact gains and timing needs when the rest acts as noise, and the
+last column adds the estimates, the tracking loop and the integer
+arithmetic.
+
+=======  ======  =========  ======  ==========  ============
+Release  Phase   Energy dB  Rest    Ideal (dB)  Model (dB)
+=======  ======  =========  ======  ==========  ============
+1.1      0°      4.40       0.189   15.18       about 15
+1.1      45°     4.40       0.272   above 16    no lock
+1.1      90°     4.40       0.335   above 16    no lock
+1.2      0°      0.24       0.141   10.31       10.69
+1.2      45°     0.24       0.128   9.91        10.25
+1.2      90°     0.24       0.113   9.50        9.92
+=======  ======  =========  ======  ==========  ============
+
+The rail filter recovers 4.16 dB of the pulse's energy. The chain trellis
+holds the cross term that 1.1 left in the observation at phases away from 0
+and 180 degrees. Estimates, loop and arithmetic cost about 0.4 dB at every
+phase. What remains is the nonlinear part of the SOQPSK-TG waveform, which
+the linear combiner does not cancel. Near 0 and 180 degrees it adds up
+across the two antennas (rest 0.141), near 90 degrees it falls on the other
+rail (0.113), and that difference is the spread of 4.11.3. Filters of 3, 9
+and 11 taps gave spreads of 0.92, 0.76 and about 0.55 dB, the last by
+losing at 90 degrees rather than gaining at 0 degrees.
 
 5 Pipeline
 ==========
@@ -488,10 +594,10 @@ narrow product or one wide sum.
 ==============  ====================================================  ========
 Part            Content                                               Cycles
 ==============  ====================================================  ========
-Timing error    gain products and the two halves of the error         3
-                product
-Loop filter     error rounding, common and differential terms,        4
-                shifts, integrators and steps
+Timing error    gain products, the two halves of each path's error    3
+                product and the Alamouti error's two products
+Loop filter     error rounding, the common error, shifts, the         4
+                integrator and both steps
 Joint NCO       ``c + d`` and ``c - d``, then both 24-bit delay sums  2
 ==============  ====================================================  ========
 
@@ -669,6 +775,10 @@ Signal                     From        Meaning
 ``block_base[12:0]``       sequencer   sample address of position 256 of the block's frame
 ``block_active``           sequencer   a block is being detected
 ``block_gain*, _delay*``   sequencer   estimates of both pilots, held for the block
+``block_delay_change``     sequencer   change of the delay difference from the block's
+                                       opening pilot to its closing pilot (4.5)
+``observation[15:0]``      combiner    observation *o* of one bit (4.7)
+``cross[15:0]``            combiner    cross term *X* of the bit's Alamouti block
 ``byte_valid, byte[7:0]``  trellis     one output byte
 ``block_done``             trellis     last byte of the block sent
 =========================  ==========  =====================================================
@@ -677,9 +787,9 @@ One ``gain_interpolator`` inside the loop forms the gains of 4.3 for both
 the loop and the combiner. It advances in the second cycle after the strobe
 that loads the interpolator outputs of sample 8\ *j* + 7, which serves the
 loop's timing error and the combiner's products of the next block. The
-combiner also forms the trellis's four expected values of 4.7 in idle
-multiplier cycles on the third and fourth samples of each Alamouti block,
-one bank for each block parity, so the trellis holds no multiplier.
+combiner holds the rail filters, forms the cross term of each Alamouti
+block in idle multiplier cycles and passes each bit's observation with it
+to the trellis, which scales both by ``C0`` and ``C1``.
 
 The buffer's estimator port streams consecutive samples from a start address
 at one sample per cycle at most, and waits while a sample is not yet written.

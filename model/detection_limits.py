@@ -13,7 +13,8 @@
 #
 # parts: phase, delay, rate, tracking (all by default). --quick cuts the bit
 # counts of the error rate part for a short look; its figures are not the
-# specification's.
+# specification's. The error rate part adds streams in batches of
+# RATE_BATCH, each with its own seed, so its figures do not depend on --jobs.
 
 import argparse
 import math
@@ -49,6 +50,7 @@ RATE_PHASES = (0, 45, 90, 135, None)
 RATE_EBN0 = (4.0, 5.0, 6.0, 7.0, 8.0, 9.0, 9.5, 10.0, 10.5, 11.0, 11.5, 12.0)
 RATE_TARGET = 1e-4
 RATE_MIN_ERRORS = 100
+RATE_BATCH = 8
 TRACKING_CASES = ('drift', 'drift_fast', 'gain_change')
 TRACKING_PHASES = (90, 135)
 
@@ -159,7 +161,7 @@ def part_rate(pool, out, quick):
             bits = 0
             batch = 0
             while errors < min_errors and bits < max_bits:
-                count = pool._processes
+                count = RATE_BATCH
                 tasks = [(BASE_SEED + 10_000_000 * (c + 1) + 100_000 * e + 100 * batch + k, frames_per_task,
                           magnitudes, phase or 0, (DELAY, DELAY), sigma) for k in range(count)]
                 for err, n in pool.map(run_stream, tasks):
