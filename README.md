@@ -48,6 +48,32 @@ release 1.0 to 40.4 mW. DRC runs the kit's main rules; its extra rules are
 left out, as a release of this size leaves them out, since one of their
 decks had not finished in 180 minutes on this die.
 
+## Detector 1.2
+
+Detector 1.2 changes the function so that the block detects at every gain
+phase between the two antennas and comes within 2.5 dB of coherent OQPSK.
+The model changed first (1081f53, d7172ee) and the RTL follows it bit for
+bit (8b4e12e): a nine-tap rail filter on each interpolated path, a combiner
+that forms only the observed samples, a four-state trellis over two bit
+chains with linear branch metrics, and a timing error taken on the
+Alamouti-combined samples in the tracking loop (specification, sections
+4.3 and 4.5 to 4.7). The cases were regenerated and five new ones added
+(dc22ad5); all twelve bench runs pass bit-exact at RTL.
+
+The model's figures (`model/detection_limits.py --jobs 8`, specification
+section 4.11) are listed below.
+
+| Target | Limit | 1.1 (dfb4708) | 1.2 model (ca7a1ed) |
+|---|---|---|---|
+| F1 gain phase 0 to 345 degrees, ratios 1:1, 2:1, 1:2, each antenna alone, noiseless | no bit error | 448 errors at 90 degrees | no bit error in 120 frames |
+| F2 delay difference -1 to +1 sample, every 45 degrees, noiseless | no bit error | errors beyond 50 degrees | none within 0.5 sample; 6 to 66 a frame at 0.75 and 1 sample near 90 and 270 degrees |
+| F3 Eb/N0 at 1e-4, equal gains, 0/45/90/135 degrees | <= 10.9 dB, spread <= 0.5 dB | about 15 dB at 0 degrees, no lock at 90 | 10.69 / 10.25 / 9.92 / 10.26 dB (one antenna 10.02), spread 0.76 dB |
+| F4 drift, drift_fast, gain_change at 90 and 135 degrees, noiseless | no bit error | not met | no bit error |
+
+F1 and F4 are met. F2 and the spread of F3 are open (Status, below). The
+closing run of `make signoff` on the 1.2 RTL started at ca7a1ed; until its
+results are recorded here, release 1.1 is the signed-off design.
+
 ## Releases
 
 Release 1.1 is commit dfb4708, described above. Its hand-off views (`make
@@ -174,6 +200,18 @@ Closed:
 
 Open:
 
+- Detector 1.2 is not yet signed off, and the figures of this section are
+  release 1.1's. Its model misses two targets. Delay differences of 0.75
+  and 1 sample near 90 and 270 degrees give 6 to 66 bit errors in a
+  noiseless frame: the remainder of the combiner then couples bits 4m and
+  4m + 3 as well as 4m + 1 and 4m + 2 (0.32 of a bit's level), and a
+  four-state trellis holds one of the two pairs (attempts: the chain trellis
+  with a three-tap and with a nine-tap filter, 38 to 81 and 14 to 66
+  errors; specification 4.11.2). The error rate's spread between gain
+  phases is 0.76 dB against 0.5 dB, from the nonlinear part of the
+  SOQPSK-TG waveform that the linear combiner leaves near 0 and 180
+  degrees (attempts: filters of 3, 9 and 11 taps, spreads 0.92, 0.76 and
+  about 0.55 dB, the last by losing at 90 degrees; specification 4.11.5).
 - The setup margin at the slow corner is 9.7 ps on sign-off's extraction.
   The repair rounds aim 0.1 ns past their stop margin on their own
   estimates, and the extraction of the nets they change reads about
