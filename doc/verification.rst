@@ -878,3 +878,139 @@ which each gate is open and in which each free-running group loads
 (``runs/gate_share.txt``), and fails when a listed signal is missing from
 the elaborated design. ``make gate-share-fails`` adds a register name that
 does not exist and passes only if the measurement fails naming it.
+
+11 Unit Benches
+===============
+
+The combiner, the trellis detector and the tracking loop also have benches
+of their own in ``tests/unit``, which drive a single unit's ports and compare
+its outputs bit for bit with the reference model. The generators
+(``detector_vectors.py`` and ``loop_golden.py``) take every expected value
+from the model's functions or from the trace of ``detect_block``, and the
+benches are built with Verilator. ``make -C tests/unit/detector`` runs the
+detector benches, their lint and their failure check, and
+``tests/unit/loop/run_loop_tests.py`` runs the loop. The benches are listed
+below.
+
+================================  ==============================  ========================================
+Bench                             Drives                          Compares
+================================  ==============================  ========================================
+``alamouti_combiner_tb.sv``       path samples and strobes, the   every observation and its cross term,
+                                  gain ramp as the loop drives    observations per block and their spacing
+                                  it
+``trellis_detector_tb.sv``        observations, cross terms,      every byte, the byte spacing,
+                                  ``C0`` and ``C1``               ``block_done``
+``detector_chain_tb.sv``          combiner and trellis together   every byte
+``loop_testbench.sv``             loop, both interpolators and a  every interpolated sample and the gains
+                                  model of the buffer's path      passed to the combiner
+                                  ports
+``gain_testbench.sv``             gain ramp alone, irregular      the gains of 801 Alamouti blocks
+                                  advances
+================================  ==============================  ========================================
+
+11.1 Combiner and rail filters
+------------------------------
+
+The filters are inside the combiner, so they are checked at the
+observations. The first four blocks of each case use the gain 1 or j on
+one antenna and zero on the other, so that every observation carries one
+component of one path's filter output. Their samples hold runs of
+full-scale values, which saturate the filter, and full-scale or small
+samples at both ends of the block, where the filter reads zeros. Idle
+strobes and the strobes after a block carry random samples, and two of the
+four blocks follow a block cut short by their ``block_start``, which must
+clear the filter's history. The observations of a cut block are not
+checked. The other blocks have random gains and samples, and one of them
+takes the cross term from positive to negative saturation. Strobes are 3
+cycles apart, or 3 to 9 cycles in the paused case, and ``path_valid`` stays
+high from a block's first sample to its last, as the loop drives it.
+
+11.2 Trellis detector
+---------------------
+
+The trellis bench plays synthetic blocks whose observations carry the chain
+coupling of section 4.7. They cover both signs of ``X`` and ``C1``,
+saturated ``w`` and ``k`` (``C0`` = ``C1`` = -32,768 with full-scale inputs),
+``C0`` = 0 and all-zero observations, in which most candidates tie, and
+small values that tie on the survivor paths. The observation is held only
+in its own cycle and the next, and the cross term for four cycles, as the
+port allows. The generator also steps through the trellis itself and checks
+that it gives the model's bytes.
+
+The cap on the candidate sums cannot be reached. With the metrics reduced
+by their minimum after every bit, a metric never exceeds three branch
+values (196,602) and a candidate sum four (262,136), far below
+2\ :sup:`20` - 1. The largest sum in the cases is 196,602, so no test at the
+ports can show the cap.
+
+11.3 Chain
+----------
+
+The chain bench feeds the combiner's cases to the combiner and trellis
+together, with the block start waiting for ``block_done`` as the sequencer
+does. Its third case holds three blocks of the whole model on received
+streams, at gain phases of 90 and 270 degrees with noise (sigma 0.2), and
+at 90 degrees with ``C1`` negated. The generator checks that the model's
+bytes of each block change when ``C1`` is zero (74, 56 and 230 bytes), so
+the chain coupling decides bits in each of them.
+
+11.4 Tracking loop
+------------------
+
+The loop bench runs the loop and both interpolators on a circular buffer
+model. The expected samples and gains come from ``detect_block`` on the
+same buffer. Beside random and offset-QPSK samples, the cases take the
+differential preset to its extremes (delay changes of -16,384, +16,383 and
++-8,448) and to rounding ties of either sign (+-8,416), and two cases are
+blocks of the whole model at 90 degrees, where each path's own error
+vanishes. The generator checks that the Alamouti error changes the
+interpolated samples of those blocks.
+
+11.5 Results and failure checks
+-------------------------------
+
+On the RTL of 8b4e12e every bench passes, with the counts below.
+
+==============================  ==================================================
+Bench and case                  Result
+==============================  ==================================================
+combiner, plain and paused      22,400 observations of 7 blocks each, 0 errors
+combiner, streams               9,600 observations of 3 blocks, 0 errors
+trellis, each case              2,800 bytes of 7 blocks, 0 errors
+chain, plain and paused         2,800 bytes of 7 blocks each, 0 errors
+chain, streams                  1,200 bytes of 3 blocks, 0 errors
+loop                            10 passed, 0 failed
+==============================  ==================================================
+
+Each check was seen to fail. ``make fails`` changes one expected value of
+each detector bench, and ``run_loop_tests.py --wrong`` one expected sample
+or gain of every loop case, and each bench must then fail. A cross term
+changed alone in the combiner's expected values also fails. Faults were also
+put into scratch copies of the RTL, with the results below. The cap is the
+only one that no bench catches, for the reason of section 11.2.
+
+================================================  ====================================
+Fault in a copy of the RTL                        Failing benches
+================================================  ====================================
+filter history not cleared by ``block_start``     combiner
+filter takes idle samples instead of zeros        combiner, chain
+filter without saturation                         combiner, chain
+outer tap -2 in place of -1 on one side           combiner, chain
+filter rounding without the tie correction        combiner
+product rounding without saturation               combiner, chain
+tie to the candidate with ``bp`` = 1              trellis, chain
+``k`` not negated on chain B                      trellis, chain
+coupling condition inverted                       trellis, chain
+metric order kept when chain B moves              trellis, chain
+decisions stored in the wrong state order         trellis, chain
+best state on a tie with 3 not 0                  trellis
+``w`` and ``k`` without saturation                trellis
+candidate sums not capped                         none
+last four bytes 31 cycles apart                   trellis, chain
+``block_done`` after the last byte but one        trellis, chain
+Alamouti error left out                           every loop case
+sign of one term of ``eQ`` inverted               every loop case
+one term of ``uI2`` left out                      every loop case
+differential preset left at zero                  every loop case
+preset rounding of negative ties as positive      ``delay_change_limits``
+================================================  ====================================

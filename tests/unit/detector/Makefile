@@ -16,14 +16,15 @@ KIT_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 lint.vlt
 
-COMBINER_SOURCES := $(RTL)/clock_gate.sv $(RTL)/gain_interpolator.sv $(RTL)/alamouti_combiner.sv \
-                    alamouti_combiner_tb.sv $(KIT_CELLS)
-TRELLIS_SOURCES  := $(RTL)/clock_gate.sv $(RTL)/trellis_detector.sv trellis_detector_tb.sv $(KIT_CELLS)
-CHAIN_SOURCES    := $(RTL)/clock_gate.sv $(RTL)/gain_interpolator.sv $(RTL)/alamouti_combiner.sv \
-                    $(RTL)/trellis_detector.sv detector_chain_tb.sv $(KIT_CELLS)
+COMBINER_SOURCES := $(RTL)/detector_tables_pkg.sv $(RTL)/clock_gate.sv $(RTL)/gain_interpolator.sv \
+                    $(RTL)/alamouti_combiner.sv alamouti_combiner_tb.sv $(KIT_CELLS)
+TRELLIS_SOURCES  := $(RTL)/detector_tables_pkg.sv $(RTL)/clock_gate.sv $(RTL)/trellis_detector.sv \
+                    trellis_detector_tb.sv $(KIT_CELLS)
+CHAIN_SOURCES    := $(RTL)/detector_tables_pkg.sv $(RTL)/clock_gate.sv $(RTL)/gain_interpolator.sv \
+                    $(RTL)/alamouti_combiner.sv $(RTL)/trellis_detector.sv detector_chain_tb.sv $(KIT_CELLS)
 OUTPUT_SOURCES   := $(RTL)/clock_gate.sv $(RTL)/output_registers.sv output_registers_tb.sv $(KIT_CELLS)
 
-CASES := plain paused
+CASES := plain paused streams
 
 .PHONY: all lint test fails
 
@@ -35,7 +36,7 @@ all: lint test fails
 
 lint:
 	for top in alamouti_combiner trellis_detector output_registers; do \
-	    verilator --lint-only -Wall --timescale 1ns/1ps lint.vlt --top-module $$top \
+	    verilator --lint-only -Wall --timescale 1ns/1ps lint.vlt --top-module $$top $(RTL)/detector_tables_pkg.sv \
 	        $(RTL)/clock_gate.sv $(RTL)/gain_interpolator.sv $(RTL)/$$top.sv $(KIT_CELLS); \
 	done
 
@@ -49,6 +50,11 @@ $(BUILD_DIR)/cases/plain/done: detector_vectors.py $(wildcard $(ROOT)/model/*.py
 
 $(BUILD_DIR)/cases/paused/done: detector_vectors.py $(wildcard $(ROOT)/model/*.py)
 	$(PYTHON) detector_vectors.py $(@D) --seed 2 --blocks 3 --paused
+	touch $@
+
+# Blocks of the whole model at gain phases of 90 and 270 degrees
+$(BUILD_DIR)/cases/streams/done: detector_vectors.py $(wildcard $(ROOT)/model/*.py)
+	$(PYTHON) detector_vectors.py $(@D) --seed 3 --blocks 3 --streams
 	touch $@
 
 # ============================================================================

@@ -1,12 +1,14 @@
 // ----------------------------------------------------------------------------
 // alamouti_combiner_tb.sv
-// Combiner against the reference's combined samples
+// Filters and combiner against the reference's observations
 // ----------------------------------------------------------------------------
 
 module alamouti_combiner_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
+
+  localparam int BLOCK_BITS = 3200;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -20,18 +22,29 @@ module alamouti_combiner_tb;
   logic [31:0] path0_sample = '0;
   logic [31:0] path1_sample = '0;
   logic        path_valid = 1'b0;
-  logic [31:0] combined;
-  logic        combined_valid;
-  logic [15:0] trellis_c0 = '0;
-  logic [15:0] trellis_c1 = '0;
-  logic [63:0] expected_even;
-  logic [63:0] expected_odd;
+  logic [15:0] observation;
+  logic        observation_valid;
+  logic [15:0] cross_term;
   logic        gain_load = 1'b0;
   logic        gain_advance;
   logic [31:0] gain0;
   logic [31:0] gain1;
 
-  alamouti_combiner dut (.*);
+  alamouti_combiner dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .strobe            (strobe),
+    .block_start       (block_start),
+    .gain0             (gain0),
+    .gain1             (gain1),
+    .path0_sample      (path0_sample),
+    .path1_sample      (path1_sample),
+    .path_valid        (path_valid),
+    .observation       (observation),
+    .observation_valid (observation_valid),
+    .cross_term        (cross_term)
+  );
 
   // ==========================================================================
   // Gain ramp
@@ -39,7 +52,7 @@ module alamouti_combiner_tb;
 
   // As in the tracking loop, the ramp is loaded in the cycle after
   // block_start and advances in the second cycle after the strobe of sample
-  // 8j+7, the earliest cycle the combiner allows.
+  // 8j+7.
   logic after_strobe1 = 1'b0;
   logic after_strobe2 = 1'b0;
   int   sample_count = 0;
@@ -80,6 +93,7 @@ module alamouti_combiner_tb;
   int    checked = 0;
   int    cycle = 0;
   bit    stimulus_done = 1'b0;
+  bit    cut_block = 1'b0;
 
   always @(negedge clk) cycle <= cycle + 1;
 
@@ -112,11 +126,12 @@ module alamouti_combiner_tb;
     repeat (3) @(negedge clk);
 
     while ($fscanf(stimulus_file, "%s", kind) == 1) begin
-      if (kind == "B") begin
+      if (kind == "B" || kind == "C") begin
         items = $fscanf(stimulus_file, "%h %h %h %h %h %h", word[0], word[1], word[2], word[3], word[4], word[5]);
         if (items != 6) begin
           $fatal(1, "bad block line");
         end
+        cut_block = (kind == "C");
         @(negedge clk);
         strobe            <= 1'b1;
         block_start       <= 1'b1;
@@ -124,14 +139,10 @@ module alamouti_combiner_tb;
         block_gain_first1 <= word[1];
         block_gain_next0  <= word[2];
         block_gain_next1  <= word[3];
-        trellis_c0        <= word[4][15:0];
-        trellis_c1        <= word[5][15:0];
         @(negedge clk);
         strobe      <= 1'b0;
         block_start <= 1'b0;
         path_valid  <= 1'b0;
-        trellis_c0  <= 16'($urandom());
-        trellis_c1  <= 16'($urandom());
         repeat (2) @(negedge clk);
       end else begin
         items = $fscanf(stimulus_file, "%h %d %h %h", gap, valid, word[0], word[1]);
@@ -145,8 +156,8 @@ module alamouti_combiner_tb;
         @(negedge clk);
         strobe       <= 1'b0;
         path_valid   <= valid[0];
-        path0_sample <= valid[0] ? word[0] : $urandom();
-        path1_sample <= valid[0] ? word[1] : $urandom();
+        path0_sample <= word[0];
+        path1_sample <= word[1];
       end
     end
     repeat (20) @(negedge clk);
@@ -165,55 +176,82 @@ module alamouti_combiner_tb;
   // Checks
   // ==========================================================================
 
+  // Observations of a cut block, and those still leaving until the next
+  // block's first sample, are not checked
   int last_valid_cycle = -100;
+  int block_bits = 0;
+  int starts_seen = 0;
+  int cut_blocks = 0;
+  int ignored = 0;
+  bit block_is_cut = 1'b0;
+  bit draining = 1'b0;
+  bit valid_before = 1'b0;
 
   always @(negedge clk) begin
-    logic [31:0] expected_sample;
-    logic [63:0] expected_values;
-    logic [63:0] bank;
+    logic [15:0] expected_observation;
+    logic [15:0] expected_cross;
     int          items;
 
-    if (combined_valid) begin
-      if (cycle - last_valid_cycle < 3) begin
+    if (observation_valid && (block_is_cut || draining)) begin
+      ignored++;
+    end else if (observation_valid) begin
+      if (cycle - last_valid_cycle < 6) begin
         errors++;
-        $display("ERROR cycle %0d: combined_valid %0d cycles after the last", cycle, cycle - last_valid_cycle);
+        $display("ERROR cycle %0d: observation_valid %0d cycles after the last", cycle, cycle - last_valid_cycle);
       end
       last_valid_cycle = cycle;
-      items = $fscanf(expected_file, "%h %h", expected_sample, expected_values);
-      bank  = checked[3] ? expected_odd : expected_even;
+      items = $fscanf(expected_file, "%h %h", expected_observation, expected_cross);
       if (items != 2) begin
         errors++;
-        $display("ERROR cycle %0d: combined sample beyond the expected ones", cycle);
+        if (errors < 20) begin
+          $display("ERROR cycle %0d: observation beyond the expected ones", cycle);
+        end
       end else begin
-        // Blocks of 6400 samples keep the parity of checked / 8
-        if (combined !== expected_sample || bank !== expected_values) begin
+        if (observation !== expected_observation || cross_term !== expected_cross) begin
           errors++;
           if (errors < 20) begin
-            $display("ERROR sample %0d: combined %h expected values %h, expected %h %h",
-                     checked, combined, bank, expected_sample, expected_values);
+            $display("ERROR block %0d bit %0d: observation %h cross %h, expected %h %h",
+                     checked / BLOCK_BITS, checked % BLOCK_BITS, observation, cross_term,
+                     expected_observation, expected_cross);
           end
         end
         checked++;
       end
+      block_bits++;
     end
 
-    // Every result slot is read out before it is written again
-    if (dut.result_write && dut.result_ready[dut.result_slot]) begin
-      errors++;
-      $display("ERROR cycle %0d: result slot %0d overwritten", cycle, dut.result_slot);
+    if (block_start) begin
+      if (starts_seen > 0 && !block_is_cut && block_bits != BLOCK_BITS) begin
+        errors++;
+        $display("ERROR cycle %0d: block %0d gave %0d observations", cycle, starts_seen - 1, block_bits);
+      end
+      draining     = block_is_cut;
+      block_is_cut = cut_block;
+      cut_blocks += int'(cut_block);
+      starts_seen++;
+      block_bits = 0;
     end
+    if (path_valid && !valid_before) begin
+      draining = 1'b0;
+    end
+    valid_before = path_valid;
   end
 
   initial begin
-    logic [31:0] extra_sample;
-    logic [63:0] extra_values;
+    logic [15:0] extra_observation;
+    logic [15:0] extra_cross;
 
     wait (stimulus_done);
-    if ($fscanf(expected_file, "%h %h", extra_sample, extra_values) == 2) begin
+    if ($fscanf(expected_file, "%h %h", extra_observation, extra_cross) == 2) begin
       errors++;
-      $display("ERROR combined samples missing after %0d", checked);
+      $display("ERROR observations missing after %0d", checked);
     end
-    $display("alamouti_combiner: %0d samples checked, %0d errors", checked, errors);
+    if (block_bits != BLOCK_BITS) begin
+      errors++;
+      $display("ERROR last block gave %0d observations", block_bits);
+    end
+    $display("alamouti_combiner: %0d observations of %0d blocks checked, %0d observations of %0d cut blocks ignored, %0d errors",
+             checked, starts_seen - cut_blocks, ignored, cut_blocks, errors);
     if (errors == 0 && checked > 0) begin
       $display("1 passed, 0 failed");
     end else begin

@@ -25,10 +25,9 @@ module detector_chain_tb;
   logic        path_valid = 1'b0;
   logic [15:0] trellis_c0 = '0;
   logic [15:0] trellis_c1 = '0;
-  logic [31:0] combined;
-  logic        combined_valid;
-  logic [63:0] expected_even;
-  logic [63:0] expected_odd;
+  logic [15:0] observation;
+  logic        observation_valid;
+  logic [15:0] cross_term;
   logic        gain_load = 1'b0;
   logic        gain_advance;
   logic [31:0] gain0;
@@ -45,29 +44,27 @@ module detector_chain_tb;
     .block_start       (block_start),
     .gain0             (gain0),
     .gain1             (gain1),
-    .trellis_c0        (trellis_c0),
-    .trellis_c1        (trellis_c1),
     .path0_sample      (path0_sample),
     .path1_sample      (path1_sample),
     .path_valid        (path_valid),
-    .combined          (combined),
-    .combined_valid    (combined_valid),
-    .expected_even     (expected_even),
-    .expected_odd      (expected_odd)
+    .observation       (observation),
+    .observation_valid (observation_valid),
+    .cross_term        (cross_term)
   );
 
   trellis_detector trellis (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .block_start    (block_start),
-    .combined       (combined),
-    .combined_valid (combined_valid),
-    .expected_even  (expected_even),
-    .expected_odd   (expected_odd),
-    .byte_data      (byte_data),
-    .byte_valid     (byte_valid),
-    .block_done     (block_done)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .block_start       (block_start),
+    .trellis_c0        (trellis_c0),
+    .trellis_c1        (trellis_c1),
+    .observation       (observation),
+    .observation_valid (observation_valid),
+    .cross_term        (cross_term),
+    .byte_data         (byte_data),
+    .byte_valid        (byte_valid),
+    .block_done        (block_done)
   );
 
   // ==========================================================================
@@ -129,13 +126,15 @@ module detector_chain_tb;
 
   // Inputs change and outputs are read on the falling edge, as in the unit
   // benches. The block start waits for the previous block_done, as the
-  // sequencer does.
+  // sequencer does. Cut blocks of the combiner's cases are skipped, since
+  // the sequencer never cuts a block.
   initial begin
     string       kind;
     int          gap;
     int          valid;
     int          items;
     logic [31:0] word [6];
+    bit          skipping;
 
     if (!$value$plusargs("cases=%s", directory)) begin
       $fatal(1, "no +cases= directory");
@@ -151,7 +150,10 @@ module detector_chain_tb;
     repeat (3) @(negedge clk);
 
     while ($fscanf(stimulus_file, "%s", kind) == 1) begin
-      if (kind == "B") begin
+      if (kind == "C") begin
+        items = $fscanf(stimulus_file, "%h %h %h %h %h %h", word[0], word[1], word[2], word[3], word[4], word[5]);
+        skipping = 1'b1;
+      end else if (kind == "B") begin
         items = $fscanf(stimulus_file, "%h %h %h %h %h %h", word[0], word[1], word[2], word[3], word[4], word[5]);
         if (items != 6) begin
           $fatal(1, "bad block line");
@@ -167,6 +169,7 @@ module detector_chain_tb;
         trellis_c0        <= word[4][15:0];
         trellis_c1        <= word[5][15:0];
         blocks_started++;
+        skipping = 1'b0;
         @(negedge clk);
         strobe      <= 1'b0;
         block_start <= 1'b0;
@@ -178,6 +181,9 @@ module detector_chain_tb;
         items = $fscanf(stimulus_file, "%h %d %h %h", gap, valid, word[0], word[1]);
         if (items != 4) begin
           $fatal(1, "bad strobe line");
+        end
+        if (skipping) begin
+          continue;
         end
         // The path samples stand for the interpolators' output registers
         repeat (gap - 1) @(negedge clk);

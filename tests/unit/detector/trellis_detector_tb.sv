@@ -15,15 +15,29 @@ module trellis_detector_tb;
   logic        rst_n = 1'b0;
   logic        test_mode = 1'b0;
   logic        block_start = 1'b0;
-  logic [31:0] combined = '0;
-  logic        combined_valid = 1'b0;
-  logic [63:0] expected_even = '0;
-  logic [63:0] expected_odd = '0;
+  logic [15:0] trellis_c0 = '0;
+  logic [15:0] trellis_c1 = '0;
+  logic [15:0] observation = '0;
+  logic        observation_valid = 1'b0;
+  logic [15:0] cross_term = '0;
   logic [7:0]  byte_data;
   logic        byte_valid;
   logic        block_done;
 
-  trellis_detector dut (.*);
+  trellis_detector dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .block_start       (block_start),
+    .trellis_c0        (trellis_c0),
+    .trellis_c1        (trellis_c1),
+    .observation       (observation),
+    .observation_valid (observation_valid),
+    .cross_term        (cross_term),
+    .byte_data         (byte_data),
+    .byte_valid        (byte_valid),
+    .block_done        (block_done)
+  );
 
   always #4.34 clk = !clk;
 
@@ -44,17 +58,19 @@ module trellis_detector_tb;
   // Stimulus
   // ==========================================================================
 
-  // Inputs change and outputs are read on the falling edge. Verilator clocks
-  // the gated registers after an initial block's rising-edge assignments have
-  // taken effect, which would shift them by a cycle.
+  // Inputs change and outputs are read on the falling edge. The observation
+  // is valid only in its own cycle and the next, the cross term from the
+  // valid to three cycles after it, and both carry random values outside
+  // those cycles. The coefficients change after block_start.
 
   initial begin
     string       kind;
     int          gap;
     int          items;
-    logic [31:0] sample;
-    logic [63:0] values;
-    int          sample_count;
+    logic [15:0] value;
+    logic [15:0] term;
+    logic [15:0] c0;
+    logic [15:0] c1;
 
     if (!$value$plusargs("cases=%s", directory)) begin
       $fatal(1, "no +cases= directory");
@@ -71,43 +87,39 @@ module trellis_detector_tb;
 
     while ($fscanf(stimulus_file, "%s", kind) == 1) begin
       if (kind == "B") begin
-        items = $fscanf(stimulus_file, "%h", values);
-        if (items != 1) begin
+        items = $fscanf(stimulus_file, "%h %h", c0, c1);
+        if (items != 2) begin
           $fatal(1, "bad block line");
         end
         @(negedge clk);
-        block_start   <= 1'b1;
-        expected_even <= values;
-        expected_odd  <= {$urandom(), $urandom()};
-        sample_count  = 0;
+        block_start <= 1'b1;
+        trellis_c0  <= c0;
+        trellis_c1  <= c1;
         @(negedge clk);
         block_start <= 1'b0;
+        trellis_c0  <= 16'($urandom());
+        trellis_c1  <= 16'($urandom());
         blocks_started++;
         repeat (5) @(negedge clk);
       end else if (kind == "D") begin
         wait (blocks_done == blocks_started);
         repeat (20) @(negedge clk);
       end else begin
-        items = $fscanf(stimulus_file, "%h %h %h", gap, sample, values);
+        items = $fscanf(stimulus_file, "%h %h %h", gap, value, term);
         if (items != 3) begin
-          $fatal(1, "bad sample line");
+          $fatal(1, "bad observation line");
         end
-        repeat (gap - 1) @(negedge clk);
-        combined_valid <= 1'b1;
-        combined       <= sample;
-        // The bank of the next Alamouti block is written with its second
-        // sample, while the trellis still works on the other bank.
-        if (sample_count % 8 == 1) begin
-          if ((sample_count / 8) % 2 == 0) begin
-            expected_odd <= values;
-          end else begin
-            expected_even <= values;
-          end
-        end
-        sample_count++;
+        repeat (gap - 6) @(negedge clk);
+        observation_valid <= 1'b1;
+        observation       <= value;
+        cross_term        <= term;
         @(negedge clk);
-        combined_valid <= 1'b0;
-        combined       <= $urandom();
+        observation_valid <= 1'b0;
+        @(negedge clk);
+        observation <= 16'($urandom());
+        repeat (2) @(negedge clk);
+        cross_term <= 16'($urandom());
+        repeat (2) @(negedge clk);
       end
     end
     repeat (20) @(negedge clk);
@@ -147,7 +159,8 @@ module trellis_detector_tb;
         if (byte_data !== expected_byte) begin
           errors++;
           if (errors < 20) begin
-            $display("ERROR byte %0d: %h, expected %h", checked, byte_data, expected_byte);
+            $display("ERROR block %0d byte %0d: %h, expected %h", checked / BLOCK_BYTES, checked % BLOCK_BYTES,
+                     byte_data, expected_byte);
           end
         end
         checked++;

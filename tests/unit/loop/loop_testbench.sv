@@ -8,7 +8,7 @@ module loop_testbench;
   localparam int BUFFER_SAMPLES = 7168;
   localparam int BLOCK_SAMPLES  = 6400;
   localparam int HEADER_WORDS   = 4;
-  localparam int BLOCK_WORDS    = 8;
+  localparam int BLOCK_WORDS    = 9;
   localparam int MAX_BLOCKS     = 4;
   localparam int READY_DELAY    = 12;
 
@@ -65,6 +65,7 @@ module loop_testbench;
   logic [12:0] block_base = '0;
   logic [23:0] block_delay0 = '0;
   logic [23:0] block_delay1 = '0;
+  logic [14:0] block_delay_change = '0;
   logic [31:0] block_gain_first0 = '0;
   logic [31:0] block_gain_first1 = '0;
   logic [31:0] block_gain_next0 = '0;
@@ -86,37 +87,38 @@ module loop_testbench;
   logic [31:0] gain0, gain1;
 
   delay_tracking_loop loop (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_mode         (test_mode),
-    .strobe            (strobe),
-    .block_start       (block_start),
-    .block_base        (block_base),
-    .block_delay0      (block_delay0),
-    .block_delay1      (block_delay1),
-    .block_gain_first0 (block_gain_first0),
-    .block_gain_first1 (block_gain_first1),
-    .block_gain_next0  (block_gain_next0),
-    .block_gain_next1  (block_gain_next1),
-    .loop_gain         (loop_gain),
-    .z0                (z0),
-    .z0_valid          (z0_valid),
-    .z1                (z1),
-    .z1_valid          (z1_valid),
-    .delay_fraction0   (delay_fraction0),
-    .delay_fraction1   (delay_fraction1),
-    .delay_valid       (delay_valid),
-    .path_ready        (path_ready),
-    .path_start        (path_start),
-    .path_address0     (path_address0),
-    .path_address1     (path_address1),
-    .path_take0        (path_take0),
-    .path_take1        (path_take1),
-    .path0_sample      (path0_sample),
-    .path1_sample      (path1_sample),
-    .path_valid        (path_valid),
-    .gain0             (gain0),
-    .gain1             (gain1)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .strobe             (strobe),
+    .block_start        (block_start),
+    .block_base         (block_base),
+    .block_delay0       (block_delay0),
+    .block_delay1       (block_delay1),
+    .block_delay_change (block_delay_change),
+    .block_gain_first0  (block_gain_first0),
+    .block_gain_first1  (block_gain_first1),
+    .block_gain_next0   (block_gain_next0),
+    .block_gain_next1   (block_gain_next1),
+    .loop_gain          (loop_gain),
+    .z0                 (z0),
+    .z0_valid           (z0_valid),
+    .z1                 (z1),
+    .z1_valid           (z1_valid),
+    .delay_fraction0    (delay_fraction0),
+    .delay_fraction1    (delay_fraction1),
+    .delay_valid        (delay_valid),
+    .path_ready         (path_ready),
+    .path_start         (path_start),
+    .path_address0      (path_address0),
+    .path_address1      (path_address1),
+    .path_take0         (path_take0),
+    .path_take1         (path_take1),
+    .path0_sample       (path0_sample),
+    .path1_sample       (path1_sample),
+    .path_valid         (path_valid),
+    .gain0              (gain0),
+    .gain1              (gain1)
   );
 
   delay_interpolator interpolator0 (
@@ -259,15 +261,16 @@ module loop_testbench;
       int expected;
       expected = (k + 1) * BLOCK_SAMPLES;
       @(negedge clk iff strobe);
-      block_start       = 1'b1;
-      block_base        = parameters[k * BLOCK_WORDS][12:0];
-      block_delay0      = parameters[k * BLOCK_WORDS + 1][23:0];
-      block_delay1      = parameters[k * BLOCK_WORDS + 2][23:0];
-      block_gain_first0 = parameters[k * BLOCK_WORDS + 3];
-      block_gain_first1 = parameters[k * BLOCK_WORDS + 4];
-      block_gain_next0  = parameters[k * BLOCK_WORDS + 5];
-      block_gain_next1  = parameters[k * BLOCK_WORDS + 6];
-      loop_gain         = parameters[k * BLOCK_WORDS + 7][11:0];
+      block_start        = 1'b1;
+      block_base         = parameters[k * BLOCK_WORDS][12:0];
+      block_delay0       = parameters[k * BLOCK_WORDS + 1][23:0];
+      block_delay1       = parameters[k * BLOCK_WORDS + 2][23:0];
+      block_gain_first0  = parameters[k * BLOCK_WORDS + 3];
+      block_gain_first1  = parameters[k * BLOCK_WORDS + 4];
+      block_gain_next0   = parameters[k * BLOCK_WORDS + 5];
+      block_gain_next1   = parameters[k * BLOCK_WORDS + 6];
+      loop_gain          = parameters[k * BLOCK_WORDS + 7][11:0];
+      block_delay_change = parameters[k * BLOCK_WORDS + 8][14:0];
       @(negedge clk);
       block_start = 1'b0;
       while (captured < expected) begin
