@@ -9,12 +9,14 @@
 # pilot estimates, tracking loop, rail filters, combiner and trellis, bit for
 # bit as in the RTL. Usage:
 #
-#   model/detection_limits.py [--jobs N] [--quick] [--output FILE] [parts]
+#   model/detection_limits.py [--jobs N] [--quick] [--taps LIST] [--output FILE] [parts]
 #
 # parts: phase, delay, rate, tracking (all by default). --quick cuts the bit
 # counts of the error rate part for a short look; its figures are not the
 # specification's. The error rate part adds streams in batches of
 # RATE_BATCH, each with its own seed, so its figures do not depend on --jobs.
+# --taps replaces the rail filter's taps (outer to centre, comma-separated)
+# and refits TRELLIS_C1 for them, to compare other filters.
 
 import argparse
 import math
@@ -29,6 +31,7 @@ import channel
 import generate_cases
 import soqpsk_tg
 import stc_model
+import tables
 
 FRAME = soqpsk_tg.FRAME_SAMPLES
 BASE_SEED = 4110
@@ -55,7 +58,15 @@ TRACKING_CASES = ('drift', 'drift_fast', 'gain_change')
 TRACKING_PHASES = (90, 135)
 
 
+def use_taps(taps):
+    tables.FILTER_TAPS = taps
+    stc_model.FILTER_TAPS = taps
+    stc_model.FILTER_HALF = len(taps) - 1
+
+
 def model_inputs():
+    if os.environ.get('DETECTION_TAPS'):
+        use_taps(tuple(int(v) for v in os.environ['DETECTION_TAPS'].split(',')))
     return generate_cases.model_inputs()
 
 
@@ -254,10 +265,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--quick', action='store_true')
+    parser.add_argument('--taps')
     parser.add_argument('--output')
     parser.add_argument('parts', nargs='*', default=['phase', 'delay', 'rate', 'tracking'])
     arguments = parser.parse_args()
     lines = []
+    if arguments.taps:
+        os.environ['DETECTION_TAPS'] = arguments.taps
 
     def out(text):
         print(text, flush=True)
@@ -265,6 +279,8 @@ def main():
 
     started = time.time()
     outcome = {}
+    out('rail filter taps %s, TRELLIS_C1 0x%04X' % (model_inputs()[3]['C1'] and ','.join(str(v) for v in tables.FILTER_TAPS),
+                                                   model_inputs()[3]['C1'] & 0xFFFF))
     with multiprocessing.Pool(arguments.jobs) as pool:
         for part in arguments.parts:
             if part == 'phase':
@@ -280,8 +296,11 @@ def main():
     out('summary: %s (%.0f s%s)' % (', '.join('%s %s' % (k, 'met' if v else 'MISSED') for k, v in outcome.items()),
                                      time.time() - started, ', quick' if arguments.quick else ''))
     if arguments.output:
+        options = ['--jobs %d' % arguments.jobs] + (['--quick'] if arguments.quick else [])
+        options += ['--taps=%s' % arguments.taps] if arguments.taps else []
+        header = '# Written by model/detection_limits.py %s %s' % (' '.join(options), ' '.join(arguments.parts))
         with open(arguments.output, 'w') as handle:
-            handle.write('\n'.join(lines) + '\n')
+            handle.write('\n'.join([header] + lines) + '\n')
     return 0 if all(outcome.values()) else 1
 
 

@@ -112,6 +112,7 @@ def main():
         else:
             high = middle
     oqpsk = (low + high) / 2
+    print('# Written by model/loss_budget.py')
     print('Rail pulse at -3..3 samples: %s' % ' '.join('%.3f' % v for v in pulse))
     print('Coherent OQPSK reaches %.0e at %.2f dB' % (TARGET, oqpsk))
     print('')
