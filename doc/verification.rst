@@ -122,18 +122,22 @@ findings (``doc/design_review.rst``) that they cover are listed below.
        6,665 samples (abnormal), gain magnitudes in a ratio of 2:1, and
        antenna 1 alone
      - R2, R3
-   * - ``+test=marks +case=drift,mark_after_reset,wrap_high,low_snr,drift_fast,strong_signal,skew_90``
+   * - ``+test=marks +case=drift,mark_after_reset,wrap_high,low_snr,drift_fast,strong_signal,skew_90,noise_floor``
      - delays drifting 3 samples per frame, a first mark 5 samples after a
        reset with the buffer still holding the previous case, a block whose
        first tap passes the buffer's last address, 5.1% bit errors (Eb/N0
        1.8 dB), delays ramping 11 samples per frame with a block whose
        first tap lies before address 0, gains that clip the samples and
-       saturate the rail filters and the combiner, and antenna 1 at 90
-       degrees and 1 sample later than antenna 0
+       saturate the rail filters and the combiner, antenna 1 at 90
+       degrees and 1 sample later than antenna 0, and 20% bit errors
+       (Eb/N0 about -3 dB), where a small change of a gain or a delay
+       moves some decisions
      - R6, R7
-   * - ``+test=settings +case=loop_settings``
+   * - ``+test=settings +case=loop_settings,metric_range``
      - ``LOOP_GAIN`` with ``KP`` = 12 and ``KI`` = 3, ``TRELLIS_C0`` =
-       0x7000 and ``TRELLIS_C1`` = 0x2000 written before the stream
+       0x7000 and ``TRELLIS_C1`` = 0x2000 written before the stream, then
+       ``TRELLIS_C0`` and ``TRELLIS_C1`` at 0x7FFF with gains of 2.5
+       times at 90 degrees, so path metrics pass 2\ :sup:`16`
      - none
    * - ``+test=block_write +case=gain_change``
      - ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1`` written 20 bytes

@@ -164,6 +164,22 @@ CASES = {
         'delay': [(0, 0.0)],
         'magnitudes': (0.0, 0.45),
     },
+    'metric_range': {
+        'seed': 123, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, 0.0)],
+        'phase': 90.0,
+        'scale': 2.5,
+        'noise': 0.3,
+        'settings': {'KP': 10, 'KI': 1, 'C0': 0x7FFF, 'C1': 0x7FFF},
+    },
+    'noise_floor': {
+        'seed': 124, 'first': 0, 'total': 20512,
+        'marks': [0, 6656, 13312, 19968],
+        'delay': [(0, -1.0), (20512, 1.5)],
+        'phase': 45.0,
+        'noise': 0.7,
+    },
     'skew_90': {
         'seed': 122, 'first': 0, 'total': 20512,
         'marks': [0, 6656, 13312, 19968],
