@@ -566,9 +566,24 @@ and 180 degrees. Estimates, loop and arithmetic cost about 0.4 dB at every
 phase. What remains is the nonlinear part of the SOQPSK-TG waveform, which
 the linear combiner does not cancel. Near 0 and 180 degrees it adds up
 across the two antennas (rest 0.141), near 90 degrees it falls on the other
-rail (0.113), and that difference is the spread of 4.11.3. Filters of 3, 9
-and 11 taps gave spreads of 0.92, 0.76 and about 0.55 dB, the last by
-losing at 90 degrees rather than gaining at 0 degrees.
+rail (0.113), and that difference is the spread of 4.11.3. The filters
+tried are listed below (``--taps`` of ``model/detection_limits.py``, rate
+part, recorded in ``runs/detection_limits.txt`` and
+``runs/detection_limits_11taps.txt``; the three-tap figures are from the
+model of the first 1.2 commit).
+
+=================================  =====  =====  =====  =====  ======
+Rail filter                        0°     45°    90°    135°   Spread
+=================================  =====  =====  =====  =====  ======
+3 taps (13, 16, 13) / 32           11.26  10.68  10.34  10.75  0.92
+9 taps, fitted at 0, 45 and 90°    10.69  10.25  9.92   10.26  0.76
+11 taps, fitted at 0° alone        10.66  10.33  10.16  10.40  0.50
+=================================  =====  =====  =====  =====  ======
+
+The eleven-tap filter narrows the spread by losing 0.24 dB at 90 degrees
+while it gains 0.03 dB at 0 degrees, and with 100 errors a point its spread
+is not told apart from 0.5 dB. The nine taps are kept, since they are
+better at every phase but 0 degrees.
 
 5 Pipeline
 ==========

@@ -122,6 +122,27 @@ latency are unchanged by each, and the bench passes bit-exact after each.
   select no longer fans out into the divider, and each divider step is one
   carry chain.
 
+The functional change of detector 1.2 changed the RTL again, each part with
+its cause measured on the model (specification, sections 4.5 and 4.11):
+
+- 8b4e12e, tracking loop: at 90 degrees with equal gains each path's timing
+  error has no gain on the common delay, and the 1.1 loop let the delays
+  drift by 2.6 samples over a noiseless block. The Alamouti-combined timing
+  error joins the common error, and the delay difference follows the two
+  pilots' estimates. The loop's gain shifts now load through a clock gate.
+- 8b4e12e, combiner: one sample a bit missed 4.4 dB of the rail pulse's
+  energy, and the cross term of the staggered rails gave 448 bit errors in
+  a noiseless block at 90 degrees. A nine-tap rail filter per path takes
+  the loss to 0.24 dB, the cross term of each Alamouti block replaces the
+  amplitude, and only the observed samples are formed, so the eight
+  odd-pair stores are gone.
+- 8b4e12e, trellis: the cross term couples each bit to its two chain
+  neighbours, which the four states over the two bit chains now hold, with
+  linear branch metrics in place of |o - e|. The branch metrics, minimum
+  and walk registers load through clock gates.
+- 8b4e12e, sequencer: it passes the change of the delay difference between
+  a block's two pilots to the loop.
+
 ## Targets and results
 
 The targets of the specification are listed below with the results of two
