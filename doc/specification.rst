@@ -275,12 +275,16 @@ NCO's least significant bit. The differential term keeps its starting slope.
     ic      = sat(ic + ec * 2^KI, 32)
     sc      = ec * 2^KP + ic + rc
     sd      = id + rd
-    c       = asr(sc, 16),  rc = sc mod 65536
+    c       = sat(asr(sc, 16), 8),  rc = sc mod 65536
     d       = asr(sd, 16),  rd = sd mod 65536
 
 The loop runs on every sample, with a zero error on odd samples. The
 integrator is updated before the sum uses it, the remainders ``rc`` and
-``rd`` are never negative, and ``tau`` wraps at 24 bits. The error's sign
+``rd`` are never negative, and ``tau`` wraps at 24 bits. The common step
+``c`` is held within -128 to 127 (half a sample) and ``d`` never exceeds 2
+in magnitude, so no sample moves an interpolator by more than one sample.
+Strong signals can ask for more: the Alamouti error of a block at 3.5 times
+the nominal gains reached -17,727, a step of -277. The error's sign
 makes a late interpolation point reduce the delay.
 
 The joint NCO adds both terms in one cycle::

@@ -32,6 +32,7 @@ COUNTER_MAX = 0xFFFF
 DELAY_WIDTH = 24
 LOOP_LATENCY = 5
 GAIN_STEP = 82
+STEP_WIDTH = 8
 METRIC_MAX = (1 << 20) - 1
 TRACEBACK_DEPTH = 40
 
@@ -250,7 +251,7 @@ def detect_block(memory, base, first, following, written, settings, trace=None):
         integral_difference = sat(integral_difference + error_difference * (1 << ki), 32)
         sum_common = error_common * (1 << kp) + integral_common + residue_common
         sum_difference = error_difference * (1 << kp) + integral_difference + residue_difference
-        step_common = asr(sum_common, 16)
+        step_common = sat(asr(sum_common, 16), STEP_WIDTH)
         residue_common = sum_common & 0xFFFF
         step_difference = asr(sum_difference, 16)
         residue_difference = sum_difference & 0xFFFF

@@ -704,6 +704,23 @@ module delay_tracking_loop
 
   assign total = 34'(partial) + 34'(integrator);
 
+  // The step is held to half a sample, so that with the differential step
+  // (at most one 1/256) no strobe moves an interpolator by more than one
+  // sample.
+  logic signed [17:0] common_full;
+  logic signed [17:0] common_limited;
+
+  assign common_full = $signed(total[33:16]);
+
+  always_comb begin
+    if (common_full > 18'sd127)
+      common_limited = 18'sd127;
+    else if (common_full < -18'sd128)
+      common_limited = -18'sd128;
+    else
+      common_limited = common_full;
+  end
+
   always_ff @(posedge filter_clock or negedge rst_n) begin
     if (!rst_n) begin
       remainder   <= '0;
@@ -713,7 +730,7 @@ module delay_tracking_loop
       common_step <= '0;
     end else begin
       remainder   <= total[15:0];
-      common_step <= total[33:16];
+      common_step <= common_limited;
     end
   end
 
@@ -785,8 +802,8 @@ module delay_tracking_loop
   // ==========================================================================
 
   // Phase 2: c + d and c - d, and the samples taken at the next strobe, one
-  // plus the change of the integer delay. Steps beyond one sample per strobe
-  // are not supported.
+  // plus the change of the integer delay, which the step limit keeps within
+  // one sample.
   logic signed [18:0] step_sum0;
   logic signed [18:0] step_sum1;
   logic signed [18:0] delay_step0;
