@@ -592,6 +592,11 @@ Target                        Result
 6 Coverage
 ==========
 
+On the 1.2 RTL (2dac963) coverage is 99.24% of lines and 97.67% of
+branches (section 7). The trellis's cap of the candidate sums is still
+never reached: with the linear metrics a sum stays at or below 262,136.
+The figures below are those of the 1.1 RTL.
+
 ``signoff run --only coverage`` over the runs of section 2 gives 99.3% of
 lines (1,858 of 1,872) and 97.8% of branches (745 of 762), against 90% for
 each, on the RTL of commit fead2bf, with or without ``block_write``. It takes
@@ -644,6 +649,9 @@ Operand registers and lane copies (fead2bf)            28 of 30         15 of 20
 ``block_write`` added, same RTL                        28 of 30         16 of 20
 Reset runs added, ``marks`` runs merged, same RTL      28 of 30         16 of 20
 Clock gating throughout, solver operands (33e45d8)     26 of 30         17 of 20
+Detector 1.2 (769b4f9's working tree, before the cases  23 of 30         17 of 20
+``noise_floor`` and ``metric_range``)
+Detector 1.2 with both cases (2dac963)                  27 of 30         17 of 20
 =====================================================  ===============  ===============
 
 ``low_snr`` catches the mutants of the loop's error path, its remainders
@@ -679,6 +687,24 @@ trellis detector, which 1.2 rewrites. The other six were traced again from
 the mutated register to every output. None of them can change an output
 under any input sequence, so no test at the ports can catch them, and no
 test was added for them. Section 7.1 gives the reasons.
+
+The draw on the 1.2 RTL first caught 23 of 30. Three of its survivors
+were new. Bit 3 of the loop's common integrator stuck at 0 (20) and bit 1
+of the gain ramp's difference stuck at 1 (21) move a delay or a gain by a
+fraction of an LSB, which changes no byte at the noise of the other cases.
+``noise_floor`` (about -3 dB of Eb/N0) decides enough bits near zero that
+both change bytes. Bit 16 of the trellis's surviving metric stuck at 0
+(24) matters only when a metric passes 2\ :sup:`16`, which
+``metric_range`` (``TRELLIS_C0`` and ``TRELLIS_C1`` at 0x7FFF, large gains)
+reaches. Each was first played alone with the draw's mutant bench. On
+2dac963 the draw catches 27 of 30 (one more proved equivalent) and 17 of 20
+in 538 s, and its survivors are 10, 19, 31, 92, 100 and 106 (the 1.1
+survivors renumbered, and ``written_position`` inverted in the estimator's
+start, 106). From the RTL and section 5.3 of the specification, 106 starts
+a pass early, and its reads then wait for their samples; this was not
+simulated. Coverage on the
+same commit is 99.24% of lines (1,967 of 1,982) and 97.67% of branches
+(798 of 817).
 
 7.1 Surviving mutants
 ---------------------
