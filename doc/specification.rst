@@ -728,7 +728,7 @@ the chains.
 
 Every register group that loads on an enable takes its clock through a
 ``clock_gate`` instance (an ``sg13g2_slgcp_1`` with ``test_mode`` on its test
-input) whose enable is that load condition. The RTL has 140 gates after
+input) whose enable is that load condition. The RTL has 148 gates after
 elaboration. A group stays on the free-running clock only in these cases:
 
 - it loads in more than half of the workload's cycles;
@@ -751,25 +751,27 @@ Group                                     Bits    Load share  Reason
 ========================================  ======  ==========  ========================
 Buffer index and word count               6       97.3%       most cycles
 Sample input (holdoff, strobe copies)     11      97.3%       most cycles
-Combiner control                          39      85.1%       most cycles
-Buffer tag pipeline                       50      65.1%       most cycles
-Trellis control                           59      61.6%       most cycles
-Combiner multipliers and sums             386     60.8%       most cycles
-Buffer SRAM enable, write and read        9       45.0%       one-cycle pulses
+Combiner control flags                    9       97.3%       one-cycle flags
+Loop control (state, phases, start)       7       97.3%       most cycles
+Buffer tag pipeline                       50      65.2%       most cycles
+Buffer SRAM enable, write and read        9       64.0%       one-cycle pulses
+Trellis schedule and flags                13      60.8%       most cycles
 Estimator control                         98      7.4%        decides the gates
 Output valids                             3       2.6%        one-cycle pulses
 Register port, reg_clk side               2       0.10%       handshake
 Register port, clk side                   3       0.06%       handshake
 Sequencer flags                           13      0.04%       one-cycle flags
 Register file ``released``                1       0.00%       opens its gate in reset
-Trellis branch metrics and minimum        100     20.3%       none (open item)
-Loop gain shifts ``kp`` and ``ki``        16      0.00%       none (open item)
+Loop path addresses                       26      0.00%       none (open item)
 ========================================  ======  ==========  ========================
 
-The last two groups load in few cycles and fall under no exception. They
-stay free-running in this release and are listed as open items. The
-workload opens the gates for 8.72% of their cycles on average, and the
-report gives each gate's share.
+Yosys counts 267 free-running register bits on ``clk``; the 16 that lie
+outside the groups above were not classified. The loop's two path
+addresses load once a block, at its start, and fall under no exception. They stay free-running in this release and are listed
+as an open item. The workload opens the gates for 10.69% of their cycles on
+average, and the report gives each gate's share. The trellis branch metrics
+and minimum and the loop's gain shifts, free-running in release 1.1, load
+through gates.
 
 8 Unit Interfaces
 =================

@@ -882,8 +882,15 @@ clock had no edge. The target fails on any miss. ``make gate-hold-fails``
 forces the first gate's ``test_enable`` to 0, its level in functional runs,
 and passes only when that hold is reported as missed.
 
-The results on the RTL of 33e45d8 are listed below (report in
-``runs/gate_hold.txt``).
+On the 1.2 RTL (2dac963) all 148 gates are caught (report in
+``runs/gate_hold.txt``, 1,084 s with three jobs): 126 by the workload run,
+10 by the third ``marks`` run, 7 by ``+test=port_reset``, 3 by the second
+``marks`` run and one each by the first ``marks`` run and
+``+test=overrun``. The combiner's odd-pair stores are gone, and the
+trellis's branch metrics, minimum and walk registers and the loop's gain
+shifts now load through gates, each of them caught.
+
+The results on the RTL of 33e45d8 are listed below.
 
 ===================  ==========================================================
 Target               Result

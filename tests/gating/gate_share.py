@@ -61,26 +61,18 @@ GROUPS = [
        'drain', 'unloading', 'unload_value', 'unload_phase', 'unload_hypothesis',
        'unload_last_pass', 'flush_count', 'flush_active',
        'valid_copy', 'shift_copy')]),
-    ('combiner datapath', 'clk',
-     ['dut.combiner.' + name for name in
-      ('operand_a', 'operand_b', 'partial_high', 'partial_low', 'sum_real', 'sum_imag')]),
     ('combiner control', 'clk',
      ['dut.combiner.' + name for name in
-      ('block_parity', 'loaded', 'sample_index', 'issue_amplitude', 'issue_expected',
-       'operand_phase', 'operand_index', 'operand_parity',
-       'multiply_index', 'multiply_parity', 'multiply_phase', 'multiply_valid',
-       'sum_index', 'sum_parity', 'sum_phase', 'sum_valid',
-       'emit_slot', 'result_ready', 'combined_valid')]),
-    ('trellis datapath', 'clk',
-     ['dut.trellis.' + name for name in ('branch', 'minimum', 'decision', 'byte_data')]),
+      ('loaded', 'settled', 'filter_second', 'filter_valid', 'filter_path_held',
+       'operand_valid', 'multiply_valid', 'sum_valid', 'observation_valid')]),
     ('trellis control', 'clk',
      ['dut.trellis.' + name for name in
-      ('bit_index', 'sample_odd', 'observation_delay', 'branch_trigger', 'branch_valid',
-       'branch_last', 'settle_last', 'settle_trigger', 'settle_valid', 'normalize_valid',
-       'write_pointer', 'walk_count', 'walk_final', 'walk_pointer', 'walk_state',
-       'final_remaining', 'final_wait', 'walk_released', 'block_done', 'byte_valid')]),
-    ('loop shifts', 'clk',
-     ['dut.loop.mode[%d].%s' % (mode, name) for mode in range(2) for name in ('kp', 'ki')]),
+      ('stage', 'branch_valid', 'settle_valid', 'normalize_valid', 'last_release',
+       'walk_released', 'block_done', 'byte_valid')]),
+    ('loop control', 'clk',
+     ['dut.loop.' + name for name in ('state', 'phase1', 'phase2', 'path_start')]),
+    ('loop path addresses', 'clk',
+     ['dut.loop.path_address0', 'dut.loop.path_address1']),
 ]
 
 
