@@ -149,7 +149,9 @@ module alamouti_combiner
       end
     end
 
-    assign history[p] = delayed;
+    for (genvar k = 0; k < 8; k++) begin : history_tap
+      assign history[p][k] = delayed[k];
+    end
   end
 
   // ==========================================================================
