@@ -70,9 +70,19 @@ section 4.11) are listed below.
 | F3 Eb/N0 at 1e-4, equal gains, 0/45/90/135 degrees | <= 10.9 dB, spread <= 0.5 dB | about 15 dB at 0 degrees, no lock at 90 | 10.69 / 10.25 / 9.92 / 10.26 dB (one antenna 10.02), spread 0.76 dB |
 | F4 drift, drift_fast, gain_change at 90 and 135 degrees, noiseless | no bit error | not met | no bit error |
 
-F1 and F4 are met. F2 and the spread of F3 are open (Status, below). The
-closing run of `make signoff` on the 1.2 RTL started at ca7a1ed; until its
-results are recorded here, release 1.1 is the signed-off design.
+F1 and F4 are met. F2 and the spread of F3 are open (Status, below). On
+the 1.2 RTL the bench passes all twelve runs, the mutant draw catches 27 of
+30 and 17 of 20, coverage is 99.24% of lines and 97.67% of branches
+(2dac963), and the gate hold test catches all 148 clock gates
+(`doc/verification.rst`, sections 7 and 10). The closing run of `make
+signoff` on the 1.2 RTL started at 2dac963, from an empty build folder in
+a checkout of its own; until its results are recorded here, release 1.1 is
+the signed-off design. Two earlier starts (ca7a1ed, 769b4f9) were stopped
+during synthesis and placement when the mutant draw fell short and when a
+strong-signal stream showed the loop stepping two samples in one strobe.
+At 0e89b22 the combiner passes its sample history to the filter taps
+element by element, with the same logic, since Icarus (the four-state
+check) did not elaborate the whole-array assignment of 2dac963.
 
 ## Releases
 
