@@ -153,11 +153,72 @@ module alamouti_combiner
   end
 
   // ==========================================================================
+  // Stage 0: filter sums over the history
+  // ==========================================================================
+
+  // The eight older taps of y[m-4] are summed a cycle ahead of stage 1, in
+  // two halves, so that stage 1 only adds z[m]. Path 0 is summed in the
+  // strobe cycle that loads z[m], from the samples ahead of the shift, and
+  // path 1 in the cycle after, from the shifted history.
+  logic               history_issue;
+  logic               history_path;
+  logic               history_sum_clock;
+  logic signed [22:0] centre_sum [2];
+  logic signed [21:0] outer_sum  [2];
+
+  assign history_issue = strobe && sample_index[0] &&
+                         sample_index >= FIRST_EVENT - 13'd1 && sample_index < LAST_EVENT;
+  assign history_path  = loaded;
+
+  clock_gate history_sum_gate (
+    .clk         (clk),
+    .enable      (history_issue || filter_issue),
+    .test_enable (test_mode),
+    .gated_clk   (history_sum_clock)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : history_lane
+    logic signed [15:0] older [8];
+    logic signed [22:0] centre_next;
+    logic signed [21:0] outer_next;
+
+    // older[k] = z[m-1-k], I in lane 0 and Q in lane 1
+    assign older[0] = history_path ? history[1][0][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
+
+    for (genvar k = 1; k < 8; k++) begin : older_select
+      assign older[k] = history_path ? history[1][k][31 - 16 * c -: 16] :
+                                       history[0][k - 1][31 - 16 * c -: 16];
+    end
+
+    // 24, 25 and 24 on z[m-3] to z[m-5]
+    assign centre_next = (23'(older[2]) <<< 4) + (23'(older[2]) <<< 3)
+                         + (23'(older[4]) <<< 4) + (23'(older[4]) <<< 3)
+                         + (23'(older[3]) <<< 4) + (23'(older[3]) <<< 3) + 23'(older[3]);
+
+    // -1, 14, 14, -1 and -6 on z[m-1], z[m-2], z[m-6], z[m-7] and z[m-8]
+    assign outer_next = - 22'(older[0]) - 22'(older[6])
+                        + (22'(older[1]) <<< 4) - (22'(older[1]) <<< 1)
+                        + (22'(older[5]) <<< 4) - (22'(older[5]) <<< 1)
+                        - (22'(older[7]) <<< 2) - (22'(older[7]) <<< 1);
+
+    always_ff @(posedge history_sum_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        centre_sum[c] <= 23'sd0;
+        outer_sum[c]  <= 22'sd0;
+      end else begin
+        centre_sum[c] <= centre_next;
+        outer_sum[c]  <= outer_next;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Stage 1: rail filter sums
   // ==========================================================================
 
-  // Path 0 in the first cycle after the strobe and path 1 in the second, on
-  // z[m-8] to z[m] for y[m-4], with the rounding offset of stage 2
+  // Path 0 in the first cycle after the strobe and path 1 in the second,
+  // -6 z[m] and the history sums of y[m-4], with the rounding offset of
+  // stage 2
   logic               filter_path;
   logic               filter_valid;
   logic               filter_clock;
@@ -174,26 +235,13 @@ module alamouti_combiner
   );
 
   for (genvar c = 0; c < 2; c++) begin : filter_lane
-    logic signed [15:0] tap [9];
+    logic signed [15:0] newest;
     logic signed [22:0] sum_next;
 
-    // tap[k] = z[m-k], I in lane 0 and Q in lane 1
-    assign tap[0] = filter_path ? live[1][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
+    assign newest = filter_path ? live[1][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
 
-    for (genvar k = 1; k < 9; k++) begin : tap_select
-      assign tap[k] = filter_path ? history[1][k - 1][31 - 16 * c -: 16] :
-                                    history[0][k - 1][31 - 16 * c -: 16];
-    end
-
-    // -6, -1, 14, 24 and 25 as one sum of shifted samples
-    assign sum_next = - (23'(tap[0]) <<< 2) - (23'(tap[0]) <<< 1)
-                      - (23'(tap[8]) <<< 2) - (23'(tap[8]) <<< 1)
-                      - 23'(tap[1]) - 23'(tap[7])
-                      + (23'(tap[2]) <<< 4) - (23'(tap[2]) <<< 1)
-                      + (23'(tap[6]) <<< 4) - (23'(tap[6]) <<< 1)
-                      + (23'(tap[3]) <<< 4) + (23'(tap[3]) <<< 3)
-                      + (23'(tap[5]) <<< 4) + (23'(tap[5]) <<< 3)
-                      + (23'(tap[4]) <<< 4) + (23'(tap[4]) <<< 3) + 23'(tap[4])
+    assign sum_next = centre_sum[c] + 23'(outer_sum[c])
+                      - (23'(newest) <<< 2) - (23'(newest) <<< 1)
                       + 23'sd32;
 
     always_ff @(posedge filter_clock or negedge rst_n) begin
