@@ -190,10 +190,13 @@ module alamouti_combiner
                                        history[0][k - 1][31 - 16 * c -: 16];
     end
 
-    // 24, 25 and 24 on z[m-3] to z[m-5]
+    // 24, 25 and 24 on z[m-3] to z[m-5]. The constant is the rounding
+    // offset of stage 2 and the two 1s that complete the inverted rows of
+    // -6 z[m] in stage 1.
     assign centre_next = (23'(older[2]) <<< 4) + (23'(older[2]) <<< 3)
                          + (23'(older[4]) <<< 4) + (23'(older[4]) <<< 3)
-                         + (23'(older[3]) <<< 4) + (23'(older[3]) <<< 3) + 23'(older[3]);
+                         + (23'(older[3]) <<< 4) + (23'(older[3]) <<< 3) + 23'(older[3])
+                         + 23'sd34;
 
     // -1, 14, 14, -1 and -6 on z[m-1], z[m-2], z[m-6], z[m-7] and z[m-8]
     assign outer_next = - 22'(older[0]) - 22'(older[6])
@@ -216,14 +219,18 @@ module alamouti_combiner
   // Stage 1: rail filter sums
   // ==========================================================================
 
-  // Path 0 in the first cycle after the strobe and path 1 in the second,
-  // -6 z[m] and the history sums of y[m-4], with the rounding offset of
-  // stage 2
+  // Path 0 in the first cycle after the strobe and path 1 in the second.
+  // The two history sums and -6 z[m] are reduced to two rows, which are
+  // added apart below and above bit 6, the rounding point. The carry
+  // between the two parts goes to stage 2, so no carry runs the full 23
+  // bits here.
   logic               filter_path;
   logic               filter_valid;
   logic               filter_clock;
   logic [1:0]         filter_kind;
-  logic signed [22:0] filter_sum [2];
+  logic [5:0]         filter_low   [2];
+  logic               filter_carry [2];
+  logic signed [16:0] filter_high  [2];
 
   assign filter_path = filter_second;
 
@@ -236,19 +243,39 @@ module alamouti_combiner
 
   for (genvar c = 0; c < 2; c++) begin : filter_lane
     logic signed [15:0] newest;
-    logic signed [22:0] sum_next;
+    logic [22:0]        row [4];
+    logic [22:0]        first_sum;
+    logic [22:0]        first_carry;
+    logic [22:0]        sum_row;
+    logic [22:0]        carry_row;
+    logic [6:0]         low_next;
+    logic [16:0]        high_next;
 
     assign newest = filter_path ? live[1][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
 
-    assign sum_next = centre_sum[c] + 23'(outer_sum[c])
-                      - (23'(newest) <<< 2) - (23'(newest) <<< 1)
-                      + 23'sd32;
+    assign row[0] = centre_sum[c];
+    assign row[1] = 23'(outer_sum[c]);
+    assign row[2] = ~(23'(newest) <<< 2);
+    assign row[3] = ~(23'(newest) <<< 1);
+
+    // Carry-save reduction of four rows to two
+    assign first_sum   = row[0] ^ row[1] ^ row[2];
+    assign first_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    assign sum_row     = first_sum ^ first_carry ^ row[3];
+    assign carry_row   = ((first_sum & first_carry) | (first_sum & row[3]) | (first_carry & row[3])) << 1;
+
+    assign low_next  = 7'(sum_row[5:0]) + 7'(carry_row[5:0]);
+    assign high_next = sum_row[22:6] + carry_row[22:6];
 
     always_ff @(posedge filter_clock or negedge rst_n) begin
       if (!rst_n) begin
-        filter_sum[c] <= 23'sd0;
+        filter_low[c]   <= 6'd0;
+        filter_carry[c] <= 1'b0;
+        filter_high[c]  <= 17'sd0;
       end else begin
-        filter_sum[c] <= sum_next;
+        filter_low[c]   <= low_next[5:0];
+        filter_carry[c] <= low_next[6];
+        filter_high[c]  <= high_next;
       end
     end
   end
@@ -311,17 +338,22 @@ module alamouti_combiner
   // Stage 2: filter rounding and multiplier operands
   // ==========================================================================
 
-  // rnd(x, 6) from the biased sum s = x + 32. A negative x rounds from
-  // s - 1, which differs from s only when the six low bits of s are zero.
-  function automatic logic signed [15:0] round_filter(input logic signed [22:0] biased);
+  // rnd(x, 6) from the biased sum s = x + 32, held as its six low bits, the
+  // carry out of them, and the upper bits without that carry. A negative x
+  // rounds from s - 1, which differs from s only when the six low bits of s
+  // are zero. q = upper + carry is at most 0 when the upper bits are
+  // negative, or zero without a carry.
+  function automatic logic signed [15:0] round_filter(input logic [5:0]         low,
+                                                      input logic               carry,
+                                                      input logic signed [16:0] upper);
     logic               correction;
-    logic signed [16:0] scaled;
-    correction = (biased[5:0] == 6'd0) && (biased[22] || biased[22:6] == 17'd0);
-    scaled     = 17'(biased >>> 6) - 17'(correction);
-    if (scaled > 17'sd32767) begin
+    logic signed [17:0] scaled;
+    correction = (low == 6'd0) && (upper[16] || (!carry && upper == 17'd0));
+    scaled     = 18'(upper) + 18'(carry) - 18'(correction);
+    if (scaled > 18'sd32767) begin
       return 16'sh7fff;
     end
-    if (scaled < -17'sd32768) begin
+    if (scaled < -18'sd32768) begin
       return 16'sh8000;
     end
     return scaled[15:0];
@@ -344,8 +376,8 @@ module alamouti_combiner
   logic [1:0]         operand_kind;
   logic               operand_clock;
 
-  assign filtered_real = round_filter(filter_sum[0]);
-  assign filtered_imag = round_filter(filter_sum[1]);
+  assign filtered_real = round_filter(filter_low[0], filter_carry[0], filter_high[0]);
+  assign filtered_imag = round_filter(filter_low[1], filter_carry[1], filter_high[1]);
 
   always_comb begin
     if (cross_issue) begin
