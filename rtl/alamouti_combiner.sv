@@ -161,14 +161,27 @@ module alamouti_combiner
   // strobe cycle that loads z[m], from the samples ahead of the shift, and
   // path 1 in the cycle after, from the shifted history.
   logic               history_issue;
-  logic               history_path;
+  logic [15:0]        history_path;
   logic               history_sum_clock;
   logic signed [22:0] centre_sum [2];
   logic signed [21:0] outer_sum  [2];
 
   assign history_issue = strobe && sample_index[0] &&
                          sample_index >= FIRST_EVENT - 13'd1 && sample_index < LAST_EVENT;
-  assign history_path  = loaded;
+
+  // Path select, high in the cycle after the strobe, one copy per tap and
+  // lane. The keep attribute stops synthesis from merging the copies back
+  // into one widely loaded flop.
+  for (genvar copy = 0; copy < 16; copy++) begin : path_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history_path[copy] <= 1'b0;
+      end else begin
+        history_path[copy] <= strobe;
+      end
+    end
+  end
 
   clock_gate history_sum_gate (
     .clk         (clk),
@@ -183,11 +196,12 @@ module alamouti_combiner
     logic signed [21:0] outer_next;
 
     // older[k] = z[m-1-k], I in lane 0 and Q in lane 1
-    assign older[0] = history_path ? history[1][0][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
+    assign older[0] = history_path[8 * c] ? history[1][0][31 - 16 * c -: 16] :
+                                            live[0][31 - 16 * c -: 16];
 
     for (genvar k = 1; k < 8; k++) begin : older_select
-      assign older[k] = history_path ? history[1][k][31 - 16 * c -: 16] :
-                                       history[0][k - 1][31 - 16 * c -: 16];
+      assign older[k] = history_path[8 * c + k] ? history[1][k][31 - 16 * c -: 16] :
+                                                  history[0][k - 1][31 - 16 * c -: 16];
     end
 
     // 24, 25 and 24 on z[m-3] to z[m-5]. The constant is the rounding
@@ -262,7 +276,8 @@ module alamouti_combiner
     assign first_sum   = row[0] ^ row[1] ^ row[2];
     assign first_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
     assign sum_row     = first_sum ^ first_carry ^ row[3];
-    assign carry_row   = ((first_sum & first_carry) | (first_sum & row[3]) | (first_carry & row[3])) << 1;
+    assign carry_row   = ((first_sum & first_carry) | (first_sum & row[3]) |
+                          (first_carry & row[3])) << 1;
 
     assign low_next  = 7'(sum_row[5:0]) + 7'(carry_row[5:0]);
     assign high_next = sum_row[22:6] + carry_row[22:6];
