@@ -114,42 +114,64 @@ module alamouti_combiner
   // Sample history
   // ==========================================================================
 
-  // history[p][k] holds z[m-1-k]. Samples outside the block enter as zero.
-  logic [31:0] live    [2];
-  logic [31:0] history [2][8];
+  // Entry k of each path's history holds z[m-1-k]. Samples outside the
+  // block enter as zero. Path 0 keeps seven samples, because its history
+  // sums are formed ahead of the shift that would fill an eighth.
+  logic [31:0] live          [2];
+  logic [31:0] path0_history [7];
+  logic [31:0] path1_history [8];
+  logic        path0_history_clock;
+  logic        path1_history_clock;
 
   assign live[0] = path_valid ? path0_sample : 32'd0;
   assign live[1] = path_valid ? path1_sample : 32'd0;
 
-  for (genvar p = 0; p < 2; p++) begin : sample_history
-    logic        history_clock;
-    logic [31:0] delayed [8];
+  clock_gate path0_history_gate (
+    .clk         (clk),
+    .enable      (block_start || (strobe && counting)),
+    .test_enable (test_mode),
+    .gated_clk   (path0_history_clock)
+  );
 
-    clock_gate history_gate (
-      .clk         (clk),
-      .enable      (block_start || (strobe && counting)),
-      .test_enable (test_mode),
-      .gated_clk   (history_clock)
-    );
+  clock_gate path1_history_gate (
+    .clk         (clk),
+    .enable      (block_start || (strobe && counting)),
+    .test_enable (test_mode),
+    .gated_clk   (path1_history_clock)
+  );
 
-    always_ff @(posedge history_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int k = 0; k < 8; k++) begin
-          delayed[k] <= 32'd0;
-        end
-      end else if (block_start) begin
-        for (int k = 0; k < 8; k++) begin
-          delayed[k] <= 32'd0;
-        end
-      end else begin
-        delayed[0] <= live[p];
-        for (int k = 1; k < 8; k++) begin
-          delayed[k] <= delayed[k - 1];
-        end
+  always_ff @(posedge path0_history_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 7; k++) begin
+        path0_history[k] <= 32'd0;
+      end
+    end else if (block_start) begin
+      for (int k = 0; k < 7; k++) begin
+        path0_history[k] <= 32'd0;
+      end
+    end else begin
+      path0_history[0] <= live[0];
+      for (int k = 1; k < 7; k++) begin
+        path0_history[k] <= path0_history[k - 1];
       end
     end
+  end
 
-    assign history[p] = delayed;
+  always_ff @(posedge path1_history_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        path1_history[k] <= 32'd0;
+      end
+    end else if (block_start) begin
+      for (int k = 0; k < 8; k++) begin
+        path1_history[k] <= 32'd0;
+      end
+    end else begin
+      path1_history[0] <= live[1];
+      for (int k = 1; k < 8; k++) begin
+        path1_history[k] <= path1_history[k - 1];
+      end
+    end
   end
 
   // ==========================================================================
@@ -196,12 +218,12 @@ module alamouti_combiner
     logic signed [21:0] outer_next;
 
     // older[k] = z[m-1-k], I in lane 0 and Q in lane 1
-    assign older[0] = history_path[8 * c] ? history[1][0][31 - 16 * c -: 16] :
+    assign older[0] = history_path[8 * c] ? path1_history[0][31 - 16 * c -: 16] :
                                             live[0][31 - 16 * c -: 16];
 
     for (genvar k = 1; k < 8; k++) begin : older_select
-      assign older[k] = history_path[8 * c + k] ? history[1][k][31 - 16 * c -: 16] :
-                                                  history[0][k - 1][31 - 16 * c -: 16];
+      assign older[k] = history_path[8 * c + k] ? path1_history[k][31 - 16 * c -: 16] :
+                                                  path0_history[k - 1][31 - 16 * c -: 16];
     end
 
     // 24, 25 and 24 on z[m-3] to z[m-5]. The constant is the rounding
