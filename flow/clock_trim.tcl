@@ -270,10 +270,16 @@ proc clock_trim::remove_delay_buffers {} {
             set parent [[driver $input_net] getInst]
             set pins [lmap iterm [lindex [below $parent] 1] {pin_name $iterm}]
             set before [dict values [arrivals_at $pins]]
+            if {![llength $before]} continue
             set saved [remove_buffer $cell]
             estimate_parasitics -placement
             sta::worst_slack_cmd max
             set after [dict values [arrivals_at $pins]]
+            if {![llength $after]} {
+                restore_buffer $saved
+                estimate_parasitics -placement
+                continue
+            }
             set latest_before [tcl::mathfunc::max {*}$before]
             set latest_after [tcl::mathfunc::max {*}$after]
             if {$latest_after < $latest_before - 0.01 && [tcl::mathfunc::min {*}$after] >= $floor} {

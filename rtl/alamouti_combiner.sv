@@ -114,43 +114,140 @@ module alamouti_combiner
   // Sample history
   // ==========================================================================
 
-  // history[p][k] holds z[m-1-k]. Samples outside the block enter as zero.
-  logic [31:0] live    [2];
-  logic [31:0] history [2][8];
+  // Entry k of each path's history holds z[m-1-k]. Samples outside the
+  // block enter as zero. Path 0 keeps seven samples, because its history
+  // sums are formed ahead of the shift that would fill an eighth.
+  logic [31:0] live          [2];
+  logic [31:0] path0_history [7];
+  logic [31:0] path1_history [8];
+  logic        path0_history_clock;
+  logic        path1_history_clock;
 
   assign live[0] = path_valid ? path0_sample : 32'd0;
   assign live[1] = path_valid ? path1_sample : 32'd0;
 
-  for (genvar p = 0; p < 2; p++) begin : sample_history
-    logic        history_clock;
-    logic [31:0] delayed [8];
+  clock_gate path0_history_gate (
+    .clk         (clk),
+    .enable      (block_start || (strobe && counting)),
+    .test_enable (test_mode),
+    .gated_clk   (path0_history_clock)
+  );
 
-    clock_gate history_gate (
-      .clk         (clk),
-      .enable      (block_start || (strobe && counting)),
-      .test_enable (test_mode),
-      .gated_clk   (history_clock)
-    );
+  clock_gate path1_history_gate (
+    .clk         (clk),
+    .enable      (block_start || (strobe && counting)),
+    .test_enable (test_mode),
+    .gated_clk   (path1_history_clock)
+  );
 
-    always_ff @(posedge history_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int k = 0; k < 8; k++) begin
-          delayed[k] <= 32'd0;
-        end
-      end else if (block_start) begin
-        for (int k = 0; k < 8; k++) begin
-          delayed[k] <= 32'd0;
-        end
-      end else begin
-        delayed[0] <= live[p];
-        for (int k = 1; k < 8; k++) begin
-          delayed[k] <= delayed[k - 1];
-        end
+  always_ff @(posedge path0_history_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 7; k++) begin
+        path0_history[k] <= 32'd0;
+      end
+    end else if (block_start) begin
+      for (int k = 0; k < 7; k++) begin
+        path0_history[k] <= 32'd0;
+      end
+    end else begin
+      path0_history[0] <= live[0];
+      for (int k = 1; k < 7; k++) begin
+        path0_history[k] <= path0_history[k - 1];
       end
     end
+  end
 
-    for (genvar k = 0; k < 8; k++) begin : history_tap
-      assign history[p][k] = delayed[k];
+  always_ff @(posedge path1_history_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        path1_history[k] <= 32'd0;
+      end
+    end else if (block_start) begin
+      for (int k = 0; k < 8; k++) begin
+        path1_history[k] <= 32'd0;
+      end
+    end else begin
+      path1_history[0] <= live[1];
+      for (int k = 1; k < 8; k++) begin
+        path1_history[k] <= path1_history[k - 1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 0: filter sums over the history
+  // ==========================================================================
+
+  // The eight older taps of y[m-4] are summed a cycle ahead of stage 1, in
+  // two halves, so that stage 1 only adds z[m]. Path 0 is summed in the
+  // strobe cycle that loads z[m], from the samples ahead of the shift, and
+  // path 1 in the cycle after, from the shifted history.
+  logic               history_issue;
+  logic [15:0]        history_path;
+  logic               history_sum_clock;
+  logic signed [22:0] centre_sum [2];
+  logic signed [21:0] outer_sum  [2];
+
+  assign history_issue = strobe && sample_index[0] &&
+                         sample_index >= FIRST_EVENT - 13'd1 && sample_index < LAST_EVENT;
+
+  // Path select, high in the cycle after the strobe, one copy per tap and
+  // lane. The keep attribute stops synthesis from merging the copies back
+  // into one widely loaded flop.
+  for (genvar copy = 0; copy < 16; copy++) begin : path_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history_path[copy] <= 1'b0;
+      end else begin
+        history_path[copy] <= strobe;
+      end
+    end
+  end
+
+  clock_gate history_sum_gate (
+    .clk         (clk),
+    .enable      (history_issue || filter_issue),
+    .test_enable (test_mode),
+    .gated_clk   (history_sum_clock)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : history_lane
+    logic signed [15:0] older [8];
+    logic signed [22:0] centre_next;
+    logic signed [21:0] outer_next;
+
+    // older[k] = z[m-1-k], I in lane 0 and Q in lane 1
+    assign older[0] = history_path[8 * c] ? path1_history[0][31 - 16 * c -: 16] :
+                                            live[0][31 - 16 * c -: 16];
+
+    for (genvar k = 1; k < 8; k++) begin : older_select
+      assign older[k] = history_path[8 * c + k] ? path1_history[k][31 - 16 * c -: 16] :
+                                                  path0_history[k - 1][31 - 16 * c -: 16];
+    end
+
+    // 24, 25 and 24 on z[m-3] to z[m-5]. The constant is the rounding
+    // offset of stage 2 and the two 1s that complete the inverted rows of
+    // -6 z[m] in stage 1.
+    assign centre_next = (23'(older[2]) <<< 4) + (23'(older[2]) <<< 3)
+                         + (23'(older[4]) <<< 4) + (23'(older[4]) <<< 3)
+                         + (23'(older[3]) <<< 4) + (23'(older[3]) <<< 3) + 23'(older[3])
+                         + 23'sd34;
+
+    // -1, 14, 14, -1 and -6 on z[m-1], z[m-2], z[m-6], z[m-7] and z[m-8]
+    assign outer_next = - 22'(older[0]) - 22'(older[6])
+                        + (22'(older[1]) <<< 4) - (22'(older[1]) <<< 1)
+                        + (22'(older[5]) <<< 4) - (22'(older[5]) <<< 1)
+                        - (22'(older[7]) <<< 2) - (22'(older[7]) <<< 1);
+
+    always_ff @(posedge history_sum_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        centre_sum[c] <= 23'sd0;
+        outer_sum[c]  <= 22'sd0;
+      end else begin
+        centre_sum[c] <= centre_next;
+        outer_sum[c]  <= outer_next;
+      end
     end
   end
 
@@ -158,13 +255,18 @@ module alamouti_combiner
   // Stage 1: rail filter sums
   // ==========================================================================
 
-  // Path 0 in the first cycle after the strobe and path 1 in the second, on
-  // z[m-8] to z[m] for y[m-4], with the rounding offset of stage 2
+  // Path 0 in the first cycle after the strobe and path 1 in the second.
+  // The two history sums and -6 z[m] are reduced to two rows, which are
+  // added apart below and above bit 6, the rounding point. The carry
+  // between the two parts goes to stage 2, so no carry runs the full 23
+  // bits here.
   logic               filter_path;
   logic               filter_valid;
   logic               filter_clock;
   logic [1:0]         filter_kind;
-  logic signed [22:0] filter_sum [2];
+  logic [5:0]         filter_low   [2];
+  logic               filter_carry [2];
+  logic signed [16:0] filter_high  [2];
 
   assign filter_path = filter_second;
 
@@ -176,33 +278,41 @@ module alamouti_combiner
   );
 
   for (genvar c = 0; c < 2; c++) begin : filter_lane
-    logic signed [15:0] tap [9];
-    logic signed [22:0] sum_next;
+    logic signed [15:0] newest;
+    logic [22:0]        row [4];
+    logic [22:0]        first_sum;
+    logic [22:0]        first_carry;
+    logic [22:0]        sum_row;
+    logic [22:0]        carry_row;
+    logic [6:0]         low_next;
+    logic [16:0]        high_next;
 
-    // tap[k] = z[m-k], I in lane 0 and Q in lane 1
-    assign tap[0] = filter_path ? live[1][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
+    assign newest = filter_path ? live[1][31 - 16 * c -: 16] : live[0][31 - 16 * c -: 16];
 
-    for (genvar k = 1; k < 9; k++) begin : tap_select
-      assign tap[k] = filter_path ? history[1][k - 1][31 - 16 * c -: 16] :
-                                    history[0][k - 1][31 - 16 * c -: 16];
-    end
+    assign row[0] = centre_sum[c];
+    assign row[1] = 23'(outer_sum[c]);
+    assign row[2] = ~(23'(newest) <<< 2);
+    assign row[3] = ~(23'(newest) <<< 1);
 
-    // -6, -1, 14, 24 and 25 as one sum of shifted samples
-    assign sum_next = - (23'(tap[0]) <<< 2) - (23'(tap[0]) <<< 1)
-                      - (23'(tap[8]) <<< 2) - (23'(tap[8]) <<< 1)
-                      - 23'(tap[1]) - 23'(tap[7])
-                      + (23'(tap[2]) <<< 4) - (23'(tap[2]) <<< 1)
-                      + (23'(tap[6]) <<< 4) - (23'(tap[6]) <<< 1)
-                      + (23'(tap[3]) <<< 4) + (23'(tap[3]) <<< 3)
-                      + (23'(tap[5]) <<< 4) + (23'(tap[5]) <<< 3)
-                      + (23'(tap[4]) <<< 4) + (23'(tap[4]) <<< 3) + 23'(tap[4])
-                      + 23'sd32;
+    // Carry-save reduction of four rows to two
+    assign first_sum   = row[0] ^ row[1] ^ row[2];
+    assign first_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    assign sum_row     = first_sum ^ first_carry ^ row[3];
+    assign carry_row   = ((first_sum & first_carry) | (first_sum & row[3]) |
+                          (first_carry & row[3])) << 1;
+
+    assign low_next  = 7'(sum_row[5:0]) + 7'(carry_row[5:0]);
+    assign high_next = sum_row[22:6] + carry_row[22:6];
 
     always_ff @(posedge filter_clock or negedge rst_n) begin
       if (!rst_n) begin
-        filter_sum[c] <= 23'sd0;
+        filter_low[c]   <= 6'd0;
+        filter_carry[c] <= 1'b0;
+        filter_high[c]  <= 17'sd0;
       end else begin
-        filter_sum[c] <= sum_next;
+        filter_low[c]   <= low_next[5:0];
+        filter_carry[c] <= low_next[6];
+        filter_high[c]  <= high_next;
       end
     end
   end
@@ -265,17 +375,22 @@ module alamouti_combiner
   // Stage 2: filter rounding and multiplier operands
   // ==========================================================================
 
-  // rnd(x, 6) from the biased sum s = x + 32. A negative x rounds from
-  // s - 1, which differs from s only when the six low bits of s are zero.
-  function automatic logic signed [15:0] round_filter(input logic signed [22:0] biased);
+  // rnd(x, 6) from the biased sum s = x + 32, held as its six low bits, the
+  // carry out of them, and the upper bits without that carry. A negative x
+  // rounds from s - 1, which differs from s only when the six low bits of s
+  // are zero. q = upper + carry is at most 0 when the upper bits are
+  // negative, or zero without a carry.
+  function automatic logic signed [15:0] round_filter(input logic [5:0]         low,
+                                                      input logic               carry,
+                                                      input logic signed [16:0] upper);
     logic               correction;
-    logic signed [16:0] scaled;
-    correction = (biased[5:0] == 6'd0) && (biased[22] || biased[22:6] == 17'd0);
-    scaled     = 17'(biased >>> 6) - 17'(correction);
-    if (scaled > 17'sd32767) begin
+    logic signed [17:0] scaled;
+    correction = (low == 6'd0) && (upper[16] || (!carry && upper == 17'd0));
+    scaled     = 18'(upper) + 18'(carry) - 18'(correction);
+    if (scaled > 18'sd32767) begin
       return 16'sh7fff;
     end
-    if (scaled < -17'sd32768) begin
+    if (scaled < -18'sd32768) begin
       return 16'sh8000;
     end
     return scaled[15:0];
@@ -298,8 +413,8 @@ module alamouti_combiner
   logic [1:0]         operand_kind;
   logic               operand_clock;
 
-  assign filtered_real = round_filter(filter_sum[0]);
-  assign filtered_imag = round_filter(filter_sum[1]);
+  assign filtered_real = round_filter(filter_low[0], filter_carry[0], filter_high[0]);
+  assign filtered_imag = round_filter(filter_low[1], filter_carry[1], filter_high[1]);
 
   always_comb begin
     if (cross_issue) begin
