@@ -75,14 +75,15 @@ the 1.2 RTL the bench passes all twelve runs, the mutant draw catches 27 of
 30 and 17 of 20, coverage is 99.24% of lines and 97.67% of branches
 (2dac963), and the gate hold test catches all 148 clock gates
 (`doc/verification.rst`, sections 7 and 10). The closing run of `make
-signoff` on the 1.2 RTL started at 2dac963, from an empty build folder in
+signoff` on the 1.2 RTL started at 83982b2, from an empty build folder in
 a checkout of its own; until its results are recorded here, release 1.1 is
-the signed-off design. Two earlier starts (ca7a1ed, 769b4f9) were stopped
-during synthesis and placement when the mutant draw fell short and when a
-strong-signal stream showed the loop stepping two samples in one strobe.
-At 0e89b22 the combiner passes its sample history to the filter taps
-element by element, with the same logic, since Icarus (the four-state
-check) did not elaborate the whole-array assignment of 2dac963.
+the signed-off design. Three earlier starts were stopped: at ca7a1ed and
+769b4f9 during synthesis and placement, when the mutant draw fell short and
+when a strong-signal stream showed the loop stepping two samples in one
+strobe, and at 2dac963 by an error of the clock trim in the clock tree
+stage, after a placement that ended at -0.336 ns of setup on the rail
+filter's single-cycle sum. 83982b2 fixes the trim and splits the filter's
+sum over two stages with the same outputs in the same cycles.
 
 ## Releases
 
@@ -152,6 +153,13 @@ its cause measured on the model (specification, sections 4.5 and 4.11):
   and walk registers load through clock gates.
 - 8b4e12e, sequencer: it passes the change of the delay difference between
   a block's two pilots to the loop.
+- 2dac963, loop: the common step is held to half a sample, since a strong
+  signal asked for 277/256 of a sample in one strobe, more than the
+  interpolators can take, and the RTL left the model.
+- 83982b2, combiner: the placement of the closing run at 2dac963 ended at
+  -0.336 ns on the filter's 17-term sum, so the eight older taps are summed
+  a cycle ahead and the last stage adds carry-save rows, with the same
+  outputs in the same cycles.
 
 ## Targets and results
 
