@@ -572,14 +572,14 @@ the linear combiner does not cancel. Near 0 and 180 degrees it adds up
 across the two antennas (rest 0.141), near 90 degrees it falls on the other
 rail (0.113), and that difference is the spread of 4.11.3. The filters
 tried are listed below (``--taps`` of ``model/detection_limits.py``, rate
-part, recorded in ``runs/detection_limits.txt`` and
-``runs/detection_limits_11taps.txt``; the three-tap figures are from the
-model of the first 1.2 commit).
+part, recorded in ``runs/detection_limits_3taps.txt``,
+``runs/detection_limits.txt`` and ``runs/detection_limits_11taps.txt``;
+the three taps are given as (26, 32, 26) / 64).
 
 =================================  =====  =====  =====  =====  ======
 Rail filter                        0°     45°    90°    135°   Spread
 =================================  =====  =====  =====  =====  ======
-3 taps (13, 16, 13) / 32           11.26  10.68  10.34  10.75  0.92
+3 taps (13, 16, 13) / 32           11.27  10.75  10.34  10.75  0.93
 9 taps, fitted at 0, 45 and 90°    10.69  10.25  9.92   10.26  0.76
 11 taps, fitted at 0° alone        10.66  10.33  10.16  10.40  0.50
 =================================  =====  =====  =====  =====  ======

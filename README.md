@@ -246,11 +246,13 @@ Open:
   4m + 3 as well as 4m + 1 and 4m + 2 (0.32 of a bit's level), and a
   four-state trellis holds one of the two pairs (attempts: the chain trellis
   with a three-tap and with a nine-tap filter, 38 to 81 and 14 to 66
-  errors; specification 4.11.2). The error rate's spread between gain
+  errors at one sample, `runs/detection_limits_3taps_delay.txt` and
+  `runs/detection_limits.txt`; specification 4.11.2). The error rate's spread between gain
   phases is 0.76 dB against 0.5 dB, from the nonlinear part of the
   SOQPSK-TG waveform that the linear combiner leaves near 0 and 180
-  degrees (attempts: filters of 3, 9 and 11 taps, spreads 0.92, 0.76 and
-  about 0.55 dB, the last by losing at 90 degrees; specification 4.11.5).
+  degrees (attempts: filters of 3, 9 and 11 taps, spreads 0.93, 0.76 and
+  0.50 dB, the last by losing 0.24 dB at 90 degrees while gaining 0.03 dB
+  at 0 degrees, so the nine taps are kept; specification 4.11.5).
 - The setup margin at the slow corner is 9.7 ps on sign-off's extraction.
   The repair rounds aim 0.1 ns past their stop margin on their own
   estimates, and the extraction of the nets they change reads about
