@@ -728,7 +728,7 @@ the chains.
 
 Every register group that loads on an enable takes its clock through a
 ``clock_gate`` instance (an ``sg13g2_slgcp_1`` with ``test_mode`` on its test
-input) whose enable is that load condition. The RTL has 148 gates after
+input) whose enable is that load condition. The RTL has 149 gates after
 elaboration. A group stays on the free-running clock only in these cases:
 
 - it loads in more than half of the workload's cycles;
@@ -751,7 +751,7 @@ Group                                     Bits    Load share  Reason
 ========================================  ======  ==========  ========================
 Buffer index and word count               6       97.3%       most cycles
 Sample input (holdoff, strobe copies)     11      97.3%       most cycles
-Combiner control flags                    9       97.3%       one-cycle flags
+Combiner control flags, path selects      25      97.3%       one-cycle flags
 Loop control (state, phases, start)       7       97.3%       most cycles
 Buffer tag pipeline                       50      65.2%       most cycles
 Buffer SRAM enable, write and read        9       64.0%       one-cycle pulses
@@ -765,10 +765,10 @@ Register file ``released``                1       0.00%       opens its gate in 
 Loop path addresses                       26      0.00%       none (open item)
 ========================================  ======  ==========  ========================
 
-Yosys counts 267 free-running register bits on ``clk``; the 16 that lie
+Yosys counts 283 free-running register bits on ``clk``; the 16 that lie
 outside the groups above were not classified. The loop's two path
 addresses load once a block, at its start, and fall under no exception. They stay free-running in this release and are listed
-as an open item. The workload opens the gates for 10.69% of their cycles on
+as an open item. The workload opens the gates for 10.76% of their cycles on
 average, and the report gives each gate's share. The trellis branch metrics
 and minimum and the loop's gain shifts, free-running in release 1.1, load
 through gates.

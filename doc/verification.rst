@@ -652,6 +652,7 @@ Clock gating throughout, solver operands (33e45d8)     26 of 30         17 of 20
 Detector 1.2 (769b4f9's working tree, before the cases  23 of 30         17 of 20
 ``noise_floor`` and ``metric_range``)
 Detector 1.2 with both cases (2dac963)                  27 of 30         17 of 20
+Filter sum over two stages (83982b2)                   26 of 30         17 of 20
 =====================================================  ===============  ===============
 
 ``low_snr`` catches the mutants of the loop's error path, its remainders
@@ -704,7 +705,10 @@ start, 106). From the RTL and section 5.3 of the specification, 106 starts
 a pass early, and its reads then wait for their samples; this was not
 simulated. Coverage on the
 same commit is 99.24% of lines (1,967 of 1,982) and 97.67% of branches
-(798 of 817).
+(798 of 817). On 83982b2 (the filter's sum split over two stages) the draw
+catches 26 of 30 and 17 of 20: survivor 3, proved equivalent on 2dac963,
+stayed undecided. Coverage there is 99.25% of lines (1,997 of 2,012) and
+97.70% of branches (807 of 826).
 
 7.1 Surviving mutants
 ---------------------
@@ -882,11 +886,12 @@ clock had no edge. The target fails on any miss. ``make gate-hold-fails``
 forces the first gate's ``test_enable`` to 0, its level in functional runs,
 and passes only when that hold is reported as missed.
 
-On the 1.2 RTL (2dac963) all 148 gates are caught (report in
-``runs/gate_hold.txt``, 1,084 s with three jobs): 126 by the workload run,
+On the 1.2 RTL (83982b2) all 149 gates are caught (report in
+``runs/gate_hold.txt``, 973 s with three jobs): 127 by the workload run,
 10 by the third ``marks`` run, 7 by ``+test=port_reset``, 3 by the second
 ``marks`` run and one each by the first ``marks`` run and
-``+test=overrun``. The combiner's odd-pair stores are gone, and the
+``+test=overrun``. On 2dac963, before the filter's sum was split, 148 of
+148 were caught. The combiner's odd-pair stores are gone, and the
 trellis's branch metrics, minimum and walk registers and the loop's gain
 shifts now load through gates, each of them caught.
 

@@ -64,7 +64,7 @@ GROUPS = [
     ('combiner control', 'clk',
      ['dut.combiner.' + name for name in
       ('loaded', 'settled', 'filter_second', 'filter_valid', 'filter_path_held',
-       'operand_valid', 'multiply_valid', 'sum_valid', 'observation_valid')]),
+       'history_path', 'operand_valid', 'multiply_valid', 'sum_valid', 'observation_valid')]),
     ('trellis control', 'clk',
      ['dut.trellis.' + name for name in
       ('stage', 'branch_valid', 'settle_valid', 'normalize_valid', 'last_release',
