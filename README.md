@@ -212,7 +212,8 @@ Closed:
   throughout: 140 gates, each caught by the gate hold test except the
   combiner's eight odd-pair stores (below).
 - Self-checking testbench, mutants and coverage, all in CI (`make ci`
-  passed at a20638d from an empty build folder: 6 passed, 0 failed). Each reset is tested alone
+  passed at b502b0d, with the 1.2 RTL of 83982b2, from an empty build
+  folder: 6 passed, 0 failed). Each reset is tested alone
   in mid-traffic with an access in the first cycle after it
   (`doc/verification.rst`, section 2.3).
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
