@@ -33,7 +33,9 @@ and 0.251 ns at fast against 0.6 ns. The make was started at fed8a4d; the
 checkout moved to dfb4708 while the routed database was being made, and the
 two commits differ only in the repair script, which no stage up to routing
 reads (`runs/closure.rst`, section 13). The lock check compared the locked
-files and passed. Later commits change documents and run records only.
+files and passed. The commits after dfb4708 hold detector 1.2 (next
+section), a functional change of the model and the RTL that is not yet
+signed off.
 
 The clock check failure of the third closing run (f496c50: 2.832 ns, skew
 0.944 ns) came from one `buf_16` above the SRAM banks' leaves, whose net
