@@ -86,13 +86,15 @@ strobe, and at 2dac963 by an error of the clock trim in the clock tree
 stage, after a placement that ended at -0.336 ns of setup on the rail
 filter's single-cycle sum. 83982b2 fixes the trim and splits the filter's
 sum over two stages with the same outputs in the same cycles. Its repair
-rounds began at -0.638 ns of setup on sign-off's extraction and read
--0.288 ns before the second round, the worst path being the trellis's
-add-compare-select (`runs/closure.rst`, section 14). A second closing run
-was started at 1fdb1b7 on branch `timing-rework`, which adds to 83982b2 the
-trellis's add, compare and select over two cycles and the loop's bare
-multiplier stage, both bit-exact with the same output cycles (bench 16 of
-16 items); it is merged into main only if it becomes the release.
+rounds read -0.638, -0.288 and -0.727 ns of setup on sign-off's extraction,
+the trellis's add-compare-select (7.9 ns of logic in one stage) being the
+worst path after the first, and the run was stopped in its third round
+(`runs/closure.rst`, section 14). The closing run now in progress began at
+1fdb1b7 on branch `timing-rework`, which adds to 83982b2 the trellis's add,
+compare and select over two cycles and the loop's bare multiplier stage,
+both bit-exact with the same output cycles (bench 16 of 16 items, mutants
+27 of 30 and 17 of 20); the branch is merged into main only if it becomes
+the release.
 
 ## Releases
 
