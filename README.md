@@ -89,12 +89,16 @@ sum over two stages with the same outputs in the same cycles. Its repair
 rounds read -0.638, -0.288 and -0.727 ns of setup on sign-off's extraction,
 the trellis's add-compare-select (7.9 ns of logic in one stage) being the
 worst path after the first, and the run was stopped in its third round
-(`runs/closure.rst`, section 14). The closing run now in progress began at
-1fdb1b7 on branch `timing-rework`, which adds to 83982b2 the trellis's add,
-compare and select over two cycles and the loop's bare multiplier stage,
-both bit-exact with the same output cycles (bench 16 of 16 items, mutants
-27 of 30 and 17 of 20); the branch is merged into main only if it becomes
-the release.
+(`runs/closure.rst`, section 14). A fifth run began at 1fdb1b7 on branch
+`timing-rework`, which adds to 83982b2 the trellis's add, compare and select
+over two cycles and the loop's bare multiplier stage, both bit-exact with
+the same output cycles (bench 16 of 16 items, mutants 27 of 30 and 17 of
+20). It routed cleanly and stopped in its first repair round on an error of
+the clock leaf fix, which 5bd872a (6a9b404 on main) corrects. Its build was
+resumed from the routed database at 5bd872a as a trial, which cannot make a
+release. **Release 1.2 is not made in this session**: the next closing run
+starts from an empty build folder at the head of `timing-rework` (or main
+with it merged).
 
 ## Releases
 
