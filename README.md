@@ -72,33 +72,36 @@ section 4.11) are listed below.
 | F3 Eb/N0 at 1e-4, equal gains, 0/45/90/135 degrees | <= 10.9 dB, spread <= 0.5 dB | about 15 dB at 0 degrees, no lock at 90 | 10.69 / 10.25 / 9.92 / 10.26 dB (one antenna 10.02), spread 0.76 dB |
 | F4 drift, drift_fast, gain_change at 90 and 135 degrees, noiseless | no bit error | not met | no bit error |
 
-F1 and F4 are met. F2 and the spread of F3 are open (Status, below). On
-the 1.2 RTL the bench passes all twelve runs, the mutant draw catches 27 of
-30 and 17 of 20, coverage is 99.24% of lines and 97.67% of branches
-(2dac963), and the gate hold test catches all 148 clock gates
-(`doc/verification.rst`, sections 7 and 10). The closing run of `make
-signoff` on the 1.2 RTL started at 83982b2, from an empty build folder in
-a checkout of its own; until its results are recorded here, release 1.1 is
-the signed-off design. Three earlier starts were stopped: at ca7a1ed and
-769b4f9 during synthesis and placement, when the mutant draw fell short and
-when a strong-signal stream showed the loop stepping two samples in one
-strobe, and at 2dac963 by an error of the clock trim in the clock tree
-stage, after a placement that ended at -0.336 ns of setup on the rail
-filter's single-cycle sum. 83982b2 fixes the trim and splits the filter's
-sum over two stages with the same outputs in the same cycles. Its repair
-rounds read -0.638, -0.288 and -0.727 ns of setup on sign-off's extraction,
-the trellis's add-compare-select (7.9 ns of logic in one stage) being the
-worst path after the first, and the run was stopped in its third round
-(`runs/closure.rst`, section 14). A fifth run began at 1fdb1b7 on branch
-`timing-rework`, which adds to 83982b2 the trellis's add, compare and select
+F1 and F4 are met. F2 and the spread of F3 are open (Status, below).
+
+On the 1.2 RTL of 83982b2 the bench passes all twelve runs bit-exact
+(16 of 16 items), the mutant draw catches 26 of 30 and 17 of 20, coverage
+is 99.25% of lines and 97.70% of branches, the gate hold test catches all
+149 clock gates, the four-state check passes 4 of 4, and `make ci` passed
+at b502b0d (`doc/verification.rst`, sections 7 and 10). Gate-level
+simulation of the synthesized netlist of ca7a1ed passed all twelve runs.
+
+**Release 1.2 is not made in this session, and release 1.1 stays the
+signed-off design.** Five closing runs of `make signoff` were started, each
+from an empty build folder in a checkout of its own (`runs/closure.rst`,
+section 14):
+
+| Start | Ended | Cause |
+|---|---|---|
+| ca7a1ed | stopped in placement | mutant draw 23 of 30; two cases added |
+| 769b4f9 | stopped in synthesis | loop step of 277/256 sample in one strobe; step held to half a sample |
+| 2dac963 | error in the clock tree stage | clock trim on an empty list; placement -0.336 ns on the filter's one-stage sum |
+| 83982b2 | stopped in the third repair round | -0.638, -0.288, -0.727 ns on sign-off's extraction, trellis add-compare-select |
+| 1fdb1b7 (`timing-rework`) | error in the first repair round | clock leaf fix named a pin already moved (fixed at 5bd872a) |
+
+Branch `timing-rework` adds to main the trellis's add, compare and select
 over two cycles and the loop's bare multiplier stage, both bit-exact with
-the same output cycles (bench 16 of 16 items, mutants 27 of 30 and 17 of
-20). It routed cleanly and stopped in its first repair round on an error of
-the clock leaf fix, which 5bd872a (6a9b404 on main) corrects. Its build was
-resumed from the routed database at 5bd872a as a trial, which cannot make a
-release. **Release 1.2 is not made in this session**: the next closing run
-starts from an empty build folder at the head of `timing-rework` (or main
-with it merged).
+the same output cycles (bench 16 of 16 items, mutants 27 of 30 and 17 of 20,
+coverage 99.01% and 97.71%). The build of 1fdb1b7 was resumed at 5bd872a
+from its routed database as a trial; a trial's checkout moved and its
+folder was not empty, so it cannot make a release. The next closing run
+starts from an empty build folder at the head of `timing-rework`, or of
+main once it is merged.
 
 ## Releases
 
@@ -273,12 +276,22 @@ Open:
   The repair rounds aim 0.1 ns past their stop margin on their own
   estimates, and the extraction of the nets they change reads about
   0.1 ns worse (`runs/closure.rst`, section 13).
-- The trellis branch metrics (100 bits, loaded in 20% of cycles) and the
-  loop's gain shifts (16 bits) stay on the free clock against the gating
-  rule (specification, section 7.4).
-- The combiner's stores of odd pairs hold samples that the trellis
-  discards: registers without a function, which the gate hold test lists
-  as eight misses.
+- In release 1.1 the trellis branch metrics (100 bits, loaded in 20% of
+  cycles) and the loop's gain shifts (16 bits) stay on the free clock
+  against the gating rule, and the combiner's stores of odd pairs hold
+  samples that the trellis discards (eight misses of the gate hold test).
+  The 1.2 RTL gates the first two and drops the stores; in it the loop's
+  two path addresses (26 bits, loaded once a block) are free-running
+  against the rule (specification, section 7.4).
+- The 1.2 RTL has not met setup in a routed run: the run at 83982b2 ended
+  its third repair round at -0.727 ns, and the run with the trellis and
+  loop reworked (1fdb1b7) stopped on a script error before its first
+  repair (above).
+- The reworked trellis of `timing-rework`, like the one on main, starts a
+  block from non-zero metrics if `block_start` comes in the cycle that
+  takes the previous block's minimum; the sequencer never starts a block
+  while one is detected, so no stream reaches it, and it was seen only in
+  a unit comparison that cuts blocks at random cycles.
 - Global routing left one net of the clock tree partly on Metal2, below
   the clock layers that it is given (Metal4 and Metal5); the cause inside
   the router was not found, and the repair rounds mend such slow nets.
