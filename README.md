@@ -298,10 +298,10 @@ Open:
 - Not checked: the kit's extra DRC rules (left out, as above) and its
   density rules (no metal fill is inserted).
 
-The detector cancels the second antenna only for gain phases within about
-50 degrees of 0 or 180 degrees (specification section 4.11). This is a
-limit of the sample-domain combiner against the staggered SOQPSK rails, not
-of the implementation.
+Release 1.1's detector cancels the second antenna only for gain phases
+within about 50 degrees of 0 or 180 degrees (specification section 4.11 at
+dfb4708), a limit of its sample-domain combiner against the staggered
+SOQPSK rails. Detector 1.2 lifts it (section above).
 
 ## Tools
 
