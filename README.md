@@ -65,7 +65,7 @@ Alamouti-combined samples in the tracking loop (specification, sections
 The model's figures (`model/detection_limits.py --jobs 8`, specification
 section 4.11) are listed below.
 
-| Target | Limit | 1.1 (dfb4708) | 1.2 model (ca7a1ed) |
+| Target | Limit | 1.1 (dfb4708) | 1.2 model (2dac963 onward) |
 |---|---|---|---|
 | F1 gain phase 0 to 345 degrees, ratios 1:1, 2:1, 1:2, each antenna alone, noiseless | no bit error | 448 errors at 90 degrees | no bit error in 120 frames |
 | F2 delay difference -1 to +1 sample, every 45 degrees, noiseless | no bit error | errors beyond 50 degrees | none within 0.5 sample; 6 to 66 a frame at 0.75 and 1 sample near 90 and 270 degrees |
