@@ -446,7 +446,7 @@ gain and 0.29/256 sample of delay.
 
 The figures of this section are from the bit-exact model of the whole
 detector (pilot estimates, tracking loop, rail filters, combiner and
-trellis). ``model/detection_limits.py --jobs 8`` produced the tables of
+trellis). ``model/detection_limits.py`` produced the tables of
 4.11.1 to 4.11.4, recorded in ``runs/detection_limits.txt``, and
 ``model/loss_budget.py`` the figures of 4.11.5, recorded in
 ``runs/loss_budget.txt``. Gains are 0.35 each unless stated, the delays

@@ -62,7 +62,7 @@ Alamouti-combined samples in the tracking loop (specification, sections
 4.3 and 4.5 to 4.7). The cases were regenerated and five new ones added
 (dc22ad5); all twelve bench runs pass bit-exact at RTL.
 
-The model's figures (`model/detection_limits.py --jobs 8`, specification
+The model's figures (`model/detection_limits.py`, specification
 section 4.11) are listed below.
 
 | Target | Limit | 1.1 (dfb4708) | 1.2 model (2dac963 onward) |
