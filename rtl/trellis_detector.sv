@@ -59,9 +59,9 @@ module trellis_detector (
   //   cycles 1 and 2   o * C0, low and high halves
   //   cycles 3 and 4   X * C1, low and high halves
   //   cycles 3 and 5   product sums
-  //   cycles 4 and 6   w and k rounded to magnitude and sign
-  //   cycle 7          branch metrics
-  //   cycle 8          add, compare, select
+  //   cycles 4 and 6   w and k rounded to branch costs
+  //   cycle 7          candidate sums
+  //   cycle 8          compare, select
   //   cycle 9          minimum
   //   cycle 10         metrics reduced by the minimum
   // observation holds until the next observation_valid, and cross_term
@@ -180,16 +180,21 @@ module trellis_detector (
   // on bits 4j + 2 and 4j + 3.
   logic signed [15:0] rounded;
   logic [14:0]        magnitude;
-  logic [11:0]        bit_index;
-  logic [14:0]        w_magnitude;
-  logic               w_negative;
-  logic [14:0]        k_magnitude;
   logic               k_negative;
+  logic [11:0]        bit_index;
   logic               w_clock;
   logic               k_clock;
 
-  assign rounded   = round_product(product_sum);
-  assign magnitude = rounded[15] ? 15'(-rounded) : rounded[14:0];
+  assign rounded    = round_product(product_sum);
+  assign magnitude  = rounded[15] ? 15'(-rounded) : rounded[14:0];
+  assign k_negative = rounded[15] ^ bit_index[1];
+
+  // The branch of new bit b with predecessor bp on its chain adds
+  // w_cost[b], which is |w| when b disagrees with the sign of w, and
+  // k_cost[b ^ bp], which is |k| when x * xp * k > 0. A zero w or k costs
+  // nothing either way.
+  logic [14:0] w_cost [2];
+  logic [14:0] k_cost [2];
 
   clock_gate w_gate (
     .clk         (clk),
@@ -207,74 +212,21 @@ module trellis_detector (
 
   always_ff @(posedge w_clock or negedge rst_n) begin
     if (!rst_n) begin
-      w_magnitude <= 15'd0;
-      w_negative  <= 1'b0;
+      w_cost[0] <= 15'd0;
+      w_cost[1] <= 15'd0;
     end else begin
-      w_magnitude <= magnitude;
-      w_negative  <= rounded[15];
+      w_cost[0] <= rounded[15] ? 15'd0 : magnitude;
+      w_cost[1] <= rounded[15] ? magnitude : 15'd0;
     end
   end
 
   always_ff @(posedge k_clock or negedge rst_n) begin
     if (!rst_n) begin
-      k_magnitude <= 15'd0;
-      k_negative  <= 1'b0;
+      k_cost[0] <= 15'd0;
+      k_cost[1] <= 15'd0;
     end else begin
-      k_magnitude <= magnitude;
-      k_negative  <= rounded[15] ^ bit_index[1];
-    end
-  end
-
-  // ==========================================================================
-  // Branch metrics
-  // ==========================================================================
-
-  // branch[2*b + bp] for new bit b and predecessor bp on the bit's chain:
-  // |w| when b disagrees with the sign of w, plus |k| when x * xp * k > 0.
-  // A zero w or k adds nothing either way.
-  logic [15:0] both_terms;
-  logic [15:0] branch [4];
-  logic        branch_clock;
-  logic        branch_valid;
-
-  assign both_terms = 16'(w_magnitude) + 16'(k_magnitude);
-
-  clock_gate branch_gate (
-    .clk         (clk),
-    .enable      (stage[5]),
-    .test_enable (test_mode),
-    .gated_clk   (branch_clock)
-  );
-
-  for (genvar k = 0; k < 4; k++) begin : branch_metric
-    localparam logic BIT      = k[1];
-    localparam logic PREVIOUS = k[0];
-
-    logic w_term;
-    logic k_term;
-
-    assign w_term = (BIT == w_negative);
-    assign k_term = (BIT == PREVIOUS) ^ k_negative;
-
-    always_ff @(posedge branch_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        branch[k] <= 16'd0;
-      end else begin
-        case ({w_term, k_term})
-          2'b11:   branch[k] <= both_terms;
-          2'b10:   branch[k] <= 16'(w_magnitude);
-          2'b01:   branch[k] <= 16'(k_magnitude);
-          default: branch[k] <= 16'd0;
-        endcase
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      branch_valid <= 1'b0;
-    end else begin
-      branch_valid <= stage[5] && !block_start;
+      k_cost[0] <= k_negative ? 15'd0 : magnitude;
+      k_cost[1] <= k_negative ? magnitude : 15'd0;
     end
   end
 
@@ -292,10 +244,14 @@ module trellis_detector (
   // next cycle, and the cycle after subtracts it and reorders the metrics
   // when the next bit moves the other chain.
   logic [19:0] metric [4];
+  logic [19:0] second_sum [4];
+  logic [3:0]  first_over;
+  logic [3:0]  second_over;
   logic        swapped;
   logic [3:0]  select_second;
   logic [3:0]  decision;
   logic [19:0] survivor [4];
+  logic        branch_valid;
   logic        settle_valid;
   logic        normalize_valid;
   logic        reorder;
@@ -303,16 +259,28 @@ module trellis_detector (
   logic [19:0] minimum;
   logic [5:0]  write_pointer;
   logic        metric_clock;
+  logic        candidate_clock;
 
   assign reorder = bit_index[1] ^ swapped;
 
   clock_gate metric_gate (
     .clk         (clk),
-    .enable      (block_start || branch_valid || normalize_valid),
+    .enable      (block_start || stage[5] || branch_valid || normalize_valid),
     .test_enable (test_mode),
     .gated_clk   (metric_clock)
   );
 
+  clock_gate candidate_gate (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (test_mode),
+    .gated_clk   (candidate_clock)
+  );
+
+  // Both candidate sums of a position are registered uncapped, the one
+  // with bp = 0 in the position's metric register. The cap is applied in
+  // the compare cycle, so the sum's carry out does not fan out to the
+  // whole word in the cycle of the sum.
   for (genvar position = 0; position < 4; position++) begin : compare_select
     localparam logic MOVING = 1'(position / 2);
     localparam int   KEPT   = position % 2;
@@ -323,10 +291,23 @@ module trellis_detector (
     logic [19:0] candidate0;
     logic [19:0] candidate1;
 
-    assign sum0                    = 21'(metric[KEPT]) + 21'(branch[{MOVING, 1'b0}]);
-    assign sum1                    = 21'(metric[2 + KEPT]) + 21'(branch[{MOVING, 1'b1}]);
-    assign candidate0              = (sum0 > 21'(METRIC_MAX)) ? METRIC_MAX : sum0[19:0];
-    assign candidate1              = (sum1 > 21'(METRIC_MAX)) ? METRIC_MAX : sum1[19:0];
+    assign sum0 = 21'(metric[KEPT]) + 21'(w_cost[MOVING]) + 21'(k_cost[MOVING]);
+    assign sum1 = 21'(metric[2 + KEPT]) + 21'(w_cost[MOVING]) + 21'(k_cost[!MOVING]);
+
+    always_ff @(posedge candidate_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        first_over[position]  <= 1'b0;
+        second_sum[position]  <= 20'd0;
+        second_over[position] <= 1'b0;
+      end else begin
+        first_over[position]  <= sum0[20];
+        second_sum[position]  <= sum1[19:0];
+        second_over[position] <= sum1[20];
+      end
+    end
+
+    assign candidate0              = first_over[position] ? METRIC_MAX : metric[position];
+    assign candidate1              = second_over[position] ? METRIC_MAX : second_sum[position];
     assign select_second[position] = candidate1 < candidate0;
     assign survivor[position]      = select_second[position] ? candidate1 : candidate0;
 
@@ -335,6 +316,8 @@ module trellis_detector (
         metric[position] <= 20'd0;
       end else if (block_start) begin
         metric[position] <= 20'd0;
+      end else if (stage[5]) begin
+        metric[position] <= sum0[19:0];
       end else if (branch_valid) begin
         metric[position] <= survivor[position];
       end else if (reorder) begin
@@ -376,9 +359,11 @@ module trellis_detector (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      branch_valid    <= 1'b0;
       settle_valid    <= 1'b0;
       normalize_valid <= 1'b0;
     end else begin
+      branch_valid    <= stage[5] && !block_start;
       settle_valid    <= branch_valid;
       normalize_valid <= settle_valid;
     end
