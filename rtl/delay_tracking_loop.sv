@@ -543,33 +543,48 @@ module delay_tracking_loop
     end
   end
 
-  // Strobe and phase 1: the product with its rounding bias for rnd(p, 8),
-  // whose sign is known from the factors
-  logic               product_negative;
+  // Strobe and phase 1: the bare product. Its rounding is left to the next
+  // stage, so that the multiplier's own carry chain is the only one here.
   logic signed [25:0] error_product;
-
-  assign product_negative = (factor_slope[12] ^ factor_middle[12]) && factor_slope != '0 && factor_middle != '0;
 
   always_ff @(posedge coefficient_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_product <= '0;
     end else begin
-      error_product <= 26'(factor_slope * factor_middle) + (product_negative ? 26'sd127 : 26'sd128);
+      error_product <= factor_slope * factor_middle;
     end
   end
 
-  // eQ in phase 1 and eI in phase 2, each sat(rnd(p, 8), 16)
-  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
-    if (value[17:15] != {3{value[17]}}) begin
-      return value[17] ? 16'sh8000 : 16'sh7FFF;
+  // sat(rnd(p, 8), 16) is the high part of p, clamped, plus a rounding
+  // carry from the low byte. The carry is dropped with a clamped high part,
+  // so the two never overflow and phase 2 takes the carry into its own sum.
+  logic signed [17:0] product_high;
+  logic               product_carry;
+  logic               product_above;
+  logic               product_below;
+  logic signed [15:0] product_clamped;
+  logic               product_round;
+
+  assign product_high  = error_product[25:8];
+  assign product_carry = error_product[7] && (!error_product[25] || error_product[6:0] != '0);
+  assign product_above = !product_high[17] && (product_high[16:15] != 2'b00 || product_high[14:0] == 15'h7FFF);
+  assign product_below = product_high[17] && product_high[16:15] != 2'b11;
+
+  always_comb begin
+    if (product_above) begin
+      product_clamped = 16'sh7FFF;
+      product_round   = 1'b0;
+    end else if (product_below) begin
+      product_clamped = 16'sh8000;
+      product_round   = 1'b0;
+    end else begin
+      product_clamped = product_high[15:0];
+      product_round   = product_carry;
     end
-    return value[15:0];
-  endfunction
+  end
 
-  logic signed [15:0] error_rounded;
+  // Phase 1: eQ
   logic signed [15:0] error_q;
-
-  assign error_rounded = saturate16(18'(error_product >>> 8));
 
   always_ff @(posedge filter_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -577,7 +592,7 @@ module delay_tracking_loop
     end else if (start) begin
       error_q <= '0;
     end else begin
-      error_q <= error_rounded;
+      error_q <= product_clamped + 16'(product_round);
     end
   end
 
@@ -616,10 +631,11 @@ module delay_tracking_loop
 
   // Phase 2: ec = asr(e0 + e1, 1) + asr(eI + eQ, 1), then both shifts.
   // The first term is even once doubled, so one sum and one shift give ec.
+  // eI's rounding carry fills the free low bit of the doubled term.
   logic signed [17:0] common_sum;
   logic signed [16:0] common_error;
 
-  assign common_sum   = (18'(path_error) <<< 1) + 18'(error_rounded) + 18'(error_q);
+  assign common_sum   = 18'($signed({path_error, product_round})) + 18'(product_clamped) + 18'(error_q);
   assign common_error = 17'(common_sum >>> 1);
 
   function automatic logic signed [31:0] saturate32(input logic signed [32:0] value);
