@@ -404,6 +404,13 @@ proc extraction_fixes::clock_leaves {limit} {
         }
         set taken {}
         foreach group $groups {
+            # A buffer made for an earlier group may have taken some of this
+            # group's pins among its nearby loads.
+            set group [lmap iterm $group {
+                if {[$iterm getNet] ne $net} continue
+                set iterm
+            }]
+            if {![llength $group]} continue
             set cx [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [$iterm getAvgXY] 1}]] / [llength $group]}]
             set cy [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [$iterm getAvgXY] 2}]] / [llength $group]}]
             set loads $group
