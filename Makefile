@@ -50,7 +50,7 @@ $(BUILD_DIR)/%.sum: FORCE
 # with hold and the electrical limits met, or after ECO_ROUNDS repairs. The
 # output of the last repair is extracted and read as well, so the stage
 # never ends on a database that only the repair's own estimates have timed.
-ECO_ROUNDS               ?= 3
+ECO_ROUNDS               ?= 4
 export ECO_SETUP_MARGIN  ?= 0.02
 export ECO_REPAIR_MARGIN ?= 0.1
 ECO_DIR                  := $(abspath build/eco)
