@@ -99,9 +99,11 @@ over two cycles and the loop's bare multiplier stage, both bit-exact with
 the same output cycles (bench 16 of 16 items, mutants 27 of 30 and 17 of 20,
 coverage 99.01% and 97.71%). The build of 1fdb1b7 was resumed at 5bd872a
 from its routed database as a trial; a trial's checkout moved and its
-folder was not empty, so it cannot make a release. The next closing run
-starts from an empty build folder at the head of `timing-rework`, or of
-main once it is merged.
+folder was not empty, so it cannot make a release; the machine stopped in
+its third repair round, whose input read -0.028 ns of setup and +0.109 ns
+of hold. `timing-rework` is merged into main (ea36747), and the sixth
+closing run began at e10ab16 from an empty build folder, with four repair
+rounds.
 
 ## Releases
 
@@ -336,7 +338,8 @@ It builds the routed database (`make route`) and repairs it in rounds
 mends on those parasitics what the estimates hide (weak gates on long
 nets, capacitance misses, far clock pins, slow clock tree nets) and repairs, and the rounds stop
 once that extraction meets setup by 0.02 ns with hold, the electrical
-limits and the clock slew limits met, or after two repairs. It then streams the GDS (`make gds`), draws `runs/final.png`, runs
+limits and the clock slew limits met, or after four repairs, whose
+output is then extracted and read once more. It then streams the GDS (`make gds`), draws `runs/final.png`, runs
 `signoff run signoff/stc_detector.toml --record` into
 `build/signoff/stc_detector`, and then the project's own checks (`make
 own-checks`): the scan flush through every chain, the four-state
