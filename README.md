@@ -180,6 +180,15 @@ its cause measured on the model (specification, sections 4.5 and 4.11):
   -0.336 ns on the filter's 17-term sum, so the eight older taps are summed
   a cycle ahead and the last stage adds carry-save rows, with the same
   outputs in the same cycles.
+- b4fb92b, trellis: the run at 83982b2 ended its repair rounds at
+  -0.727 ns on the path from a path metric through the add, cap, compare
+  and select into the decision stores (45 cells, 7.9 ns of logic in one
+  cycle). The candidate sums are now registered before the cap, compare
+  and select, with the same outputs in the same cycles.
+- f40ef75, loop: after global routing at 83982b2 the worst path was the
+  Alamouti error's shared multiplier with the rounding bias added in the
+  same stage. The stage now holds the bare product, and the rounding carry
+  enters the next stage's sum, with the same results and schedule.
 
 ## Targets and results
 
