@@ -74,11 +74,15 @@ section 4.11) are listed below.
 
 F1 and F4 are met. F2 and the spread of F3 are open (Status, below).
 
-On the 1.2 RTL of 83982b2 the bench passes all twelve runs bit-exact
-(16 of 16 items), the mutant draw catches 26 of 30 and 17 of 20, coverage
-is 99.25% of lines and 97.70% of branches, the gate hold test catches all
-149 clock gates, the four-state check passes 4 of 4, and `make ci` passed
-at b502b0d (`doc/verification.rst`, sections 7 and 10). Gate-level
+On the 1.2 RTL of e10ab16 (main with the timing rework merged) the steps
+of `make ci` all passed: the bench passes all twelve runs bit-exact (16 of
+16 items), the mutant draw catches 27 of 30 and 17 of 20, coverage is
+99.01% of lines and 97.71% of branches, and the model check, the
+four-state check with its deliberate failure, the placement with the
+floorplan and outline checks and the early sign-off run passed. On the RTL
+of 83982b2 the gate hold test caught all 149 clock gates and the
+four-state check passed 4 of 4 (`doc/verification.rst`, sections 7 and
+10). Gate-level
 simulation of the synthesized netlist of ca7a1ed passed all twelve runs.
 
 **Release 1.2 is not made in this session, and release 1.1 stays the
