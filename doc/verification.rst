@@ -886,12 +886,13 @@ clock had no edge. The target fails on any miss. ``make gate-hold-fails``
 forces the first gate's ``test_enable`` to 0, its level in functional runs,
 and passes only when that hold is reported as missed.
 
-On the 1.2 RTL (83982b2) all 149 gates are caught (report in
-``runs/gate_hold.txt``, 973 s with three jobs): 127 by the workload run,
+On the 1.2 RTL of e10ab16 all 149 gates are caught (report in
+``runs/gate_hold.txt``, 1,013 s with three jobs): 127 by the workload run,
 10 by the third ``marks`` run, 7 by ``+test=port_reset``, 3 by the second
 ``marks`` run and one each by the first ``marks`` run and
-``+test=overrun``. On 2dac963, before the filter's sum was split, 148 of
-148 were caught. The combiner's odd-pair stores are gone, and the
+``+test=overrun``. The trellis's branch gate of 83982b2 became the gate of
+its candidate sums, so the count is unchanged. On 2dac963, before the
+filter's sum was split, 148 of 148 were caught. The combiner's odd-pair stores are gone, and the
 trellis's branch metrics, minimum and walk registers and the loop's gain
 shifts now load through gates, each of them caught.
 
