@@ -9,14 +9,16 @@
 # pilot estimates, tracking loop, rail filters, combiner and trellis, bit for
 # bit as in the RTL. Usage:
 #
-#   model/detection_limits.py [--jobs N] [--quick] [--taps LIST] [--output FILE] [parts]
+#   model/detection_limits.py [--jobs N] [--quick] [--taps LIST] [--difference] [--output FILE] [parts]
 #
 # parts: phase, delay, rate, tracking (all by default). --quick cuts the bit
 # counts of the error rate part for a short look; its figures are not the
 # specification's. The error rate part adds streams in batches of
 # RATE_BATCH, each with its own seed, so its figures do not depend on --jobs.
 # --taps replaces the rail filter's taps (outer to centre, comma-separated)
-# and refits TRELLIS_C1 for them, to compare other filters.
+# and refits TRELLIS_C1 for them, to compare other filters. --difference
+# turns on the model's delay difference terms in the trellis (stc_model),
+# which the RTL does not have.
 
 import argparse
 import math
@@ -67,7 +69,11 @@ def use_taps(taps):
 def model_inputs():
     if os.environ.get('DETECTION_TAPS'):
         use_taps(tuple(int(v) for v in os.environ['DETECTION_TAPS'].split(',')))
-    return generate_cases.model_inputs()
+    references, gram, shift, settings = generate_cases.model_inputs()
+    if os.environ.get('DETECTION_DIFFERENCE'):
+        chain, cross = tables.fit_difference_slopes()
+        settings = dict(settings, DIFFERENCE_CHAIN=chain, DIFFERENCE_CROSS=cross)
+    return references, gram, shift, settings
 
 
 def block_errors(result, frames, first=0):
@@ -266,12 +272,15 @@ def main():
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--quick', action='store_true')
     parser.add_argument('--taps')
+    parser.add_argument('--difference', action='store_true')
     parser.add_argument('--output')
     parser.add_argument('parts', nargs='*', default=['phase', 'delay', 'rate', 'tracking'])
     arguments = parser.parse_args()
     lines = []
     if arguments.taps:
         os.environ['DETECTION_TAPS'] = arguments.taps
+    if arguments.difference:
+        os.environ['DETECTION_DIFFERENCE'] = '1'
 
     def out(text):
         print(text, flush=True)
@@ -279,8 +288,12 @@ def main():
 
     started = time.time()
     outcome = {}
-    out('rail filter taps %s, TRELLIS_C1 0x%04X' % (model_inputs()[3]['C1'] and ','.join(str(v) for v in tables.FILTER_TAPS),
-                                                   model_inputs()[3]['C1'] & 0xFFFF))
+    settings = model_inputs()[3]
+    out('rail filter taps %s, TRELLIS_C1 0x%04X' % (settings['C1'] and ','.join(str(v) for v in tables.FILTER_TAPS),
+                                                   settings['C1'] & 0xFFFF))
+    if arguments.difference:
+        out('delay difference terms: chain slope %d / 128, cross slope %d / 128 of C1 / C0 per sample'
+            % (settings['DIFFERENCE_CHAIN'], settings['DIFFERENCE_CROSS']))
     with multiprocessing.Pool(arguments.jobs) as pool:
         for part in arguments.parts:
             if part == 'phase':
@@ -298,6 +311,7 @@ def main():
     if arguments.output:
         options = ['--jobs %d' % arguments.jobs] + (['--quick'] if arguments.quick else [])
         options += ['--taps=%s' % arguments.taps] if arguments.taps else []
+        options += ['--difference'] if arguments.difference else []
         header = '# Written by model/detection_limits.py %s %s' % (' '.join(options), ' '.join(arguments.parts))
         with open(arguments.output, 'w') as handle:
             handle.write('\n'.join([header] + lines) + '\n')

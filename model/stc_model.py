@@ -35,6 +35,7 @@ GAIN_STEP = 82
 STEP_WIDTH = 8
 METRIC_MAX = (1 << 20) - 1
 TRACEBACK_DEPTH = 40
+DIFFERENCE_WIDTH = 10
 
 
 class SampleMemory:
@@ -228,8 +229,13 @@ def detect_block(memory, base, first, following, written, settings, trace=None):
     residue_difference = 0
     z = ([], [])
     w = ([], [])
+    differences = []
     for n in range(BLOCK_SAMPLES):
         applied = tau_history[n - LOOP_LATENCY] if n >= LOOP_LATENCY else initial
+        # Clipped to two samples, since a path without signal has an
+        # arbitrary delay estimate and would otherwise distort the metric.
+        if n % 8 == 0:
+            differences.append(sat(wrap(applied[1] - applied[0], DELAY_WIDTH), DIFFERENCE_WIDTH))
         errors = [0, 0]
         for path in (0, 1):
             delay = applied[path]
@@ -278,7 +284,10 @@ def detect_block(memory, base, first, following, written, settings, trace=None):
             combined[n + 4] = second_half
 
     observations = [combined[2 * i][i % 2] for i in range(BLOCK_BITS)]
-    data = trellis(observations, cross, settings['C0'], settings['C1'])
+    compensation = None
+    if 'DIFFERENCE_CHAIN' in settings:
+        compensation = difference_terms(cross, differences, settings)
+    data = trellis(observations, cross, settings['C0'], settings['C1'], compensation)
     if trace is not None:
         trace.update({'tau': tau_history, 'z': z, 'filtered': filtered, 'combined': combined,
                       'observations': observations, 'cross': cross, 'gains': gains})
@@ -343,30 +352,65 @@ def branch_metric(bit, previous, weight, coupling):
     return metric
 
 
-def trellis(observations, cross, c0, c1):
+# ----------------------------------------------------------------------------
+# Delay difference terms (model option, not in the RTL)
+# ----------------------------------------------------------------------------
+
+# A delay difference between the paths moves the chain terms apart and adds
+# terms between bits 4m + 1 and 4m + 2 and between bits 4m and 4m + 3, all
+# in proportion to X times the difference. Bit 4m has left the state by bit
+# 4m + 3, so each state keeps its survivor's bit 4m for that term.
+
+def difference_terms(cross, differences, settings):
+    """Chain step and cross coupling of each Alamouti block, in the scale of
+    the trellis weight; differences in 1/256 sample."""
+    terms = []
+    for j, difference in enumerate(differences):
+        coupling = sat(rnd(cross[j] * settings['C1'], 15), 16)
+        scaled = sat(rnd(coupling * difference, 8), 16)
+        terms.append((sat(rnd(scaled * settings['DIFFERENCE_CHAIN'], 7), 16),
+                      sat(rnd(scaled * settings['DIFFERENCE_CROSS'], 7), 16)))
+    return terms
+
+
+def trellis(observations, cross, c0, c1, compensation=None):
     metrics = [0, 0, 0, 0]
+    partners = [0, 0, 0, 0]
     decisions = {}
     out = []
     for i, observed in enumerate(observations):
         weight = sat(rnd(observed * c0, 15), 16)
         coupling = sat(rnd(cross[i // 4] * c1, 15), 16)
+        cross_coupling = 0
+        if compensation is not None:
+            chain_step, cross_coupling = compensation[i // 4]
+            coupling = sat(coupling + chain_step if i % 4 in (0, 3) else coupling - chain_step, 16)
+            if i % 4 == 2:
+                cross_coupling = -cross_coupling
         if i % 4 >= 2:
             coupling = -coupling
         chain = chain_of(i)
         new_metrics = [0, 0, 0, 0]
         new_decisions = [0, 0, 0, 0]
+        new_partners = [0, 0, 0, 0]
         for state in range(4):
             bit = chain_bit(state, chain)
             candidates = []
             for previous in (0, 1):
                 predecessor = with_chain_bit(state, chain, previous)
                 branch = branch_metric(bit, previous, weight, coupling)
+                if i % 4 == 2:
+                    branch += branch_metric(bit, chain_bit(state, 0), 0, cross_coupling)
+                elif i % 4 == 3:
+                    branch += branch_metric(bit, partners[predecessor], 0, cross_coupling)
                 candidates.append(min(metrics[predecessor] + branch, METRIC_MAX))
             choice = 1 if candidates[1] < candidates[0] else 0
             new_metrics[state] = candidates[choice]
             new_decisions[state] = choice
+            new_partners[state] = choice if i % 4 == 1 else partners[with_chain_bit(state, chain, choice)]
         floor = min(new_metrics)
         metrics = [m - floor for m in new_metrics]
+        partners = new_partners
         decisions[i] = new_decisions
         decisions.pop(i - TRACEBACK_DEPTH, None)
 

@@ -130,6 +130,54 @@ def fit_trellis_coefficients(bit_count=20000):
     return TRELLIS_C0, sat(round_away(c1), 16)
 
 
+def difference_observations(bits, difference):
+    """Noiseless trellis observations of both antennas at gains 1 and j, the
+    paths interpolated difference / 2 samples either side of the pulses."""
+    coded = soqpsk_tg.alamouti_bits(bits)
+    times = np.arange(2 * len(bits), dtype=float)
+    paths = (soqpsk_tg.modulate(bits, times) + 1j * soqpsk_tg.modulate(coded, times - difference),
+             soqpsk_tg.modulate(bits, times + difference) + 1j * soqpsk_tg.modulate(coded, times))
+    taps = np.array(FILTER_TAPS + FILTER_TAPS[-2::-1], dtype=float) / (1 << FILTER_SHIFT)
+    filtered = [np.convolve(path, taps, mode='same') for path in paths]
+    combined = np.zeros(len(times), dtype=complex)
+    n = np.arange(0, len(times), 8)
+    for i in (0, 2):
+        combined[n + i] = filtered[0][n + i] + 1j * np.conj(filtered[1][n + 4 + i])
+        combined[n + 4 + i] = filtered[0][n + 4 + i] - 1j * np.conj(filtered[1][n + i])
+    index = np.arange(len(bits))
+    centre = combined[2 * index]
+    return np.where(index % 2 == 0, centre.real, centre.imag)
+
+
+def fit_difference_slopes(bit_count=20000, difference=0.5):
+    """DIFFERENCE_CHAIN and DIFFERENCE_CROSS (Q1.7) of the model's delay
+    difference option.
+
+    Least-squares fit of each bit's observation to the bits up to three away,
+    at +-difference. The slopes per sample of the chain terms and of the
+    terms between the chains are given relative to C1 / C0.
+    """
+    rng = np.random.default_rng(FIT_SEED)
+    bits = rng.integers(0, 2, bit_count)
+    x = 2 * bits - 1
+    offsets = (-3, -2, -1, 0, 1, 2, 3)
+    terms = []
+    for sign in (1, -1):
+        observed = difference_observations(bits, sign * difference)
+        coefficients = {}
+        for phase in range(4):
+            index = np.arange(16 + phase, bit_count - 16, 4)
+            neighbours = np.stack([x[index + k] for k in offsets], axis=1).astype(float)
+            fit = np.linalg.lstsq(neighbours, observed[index], rcond=None)[0]
+            coefficients.update({(phase, k): v for k, v in zip(offsets, fit)})
+        chain = (coefficients[(0, -3)] - coefficients[(1, -1)] + coefficients[(2, -3)] - coefficients[(3, -1)]) / 4
+        cross = (coefficients[(0, 3)] + coefficients[(3, -3)] - coefficients[(1, 1)] - coefficients[(2, -1)]) / 4
+        terms.append((chain, cross))
+    c0, c1 = fit_trellis_coefficients(bit_count)
+    scale = 128 * c0 / c1 / (2 * difference)
+    return tuple(round_away(scale * (terms[0][k] - terms[1][k])) for k in (0, 1))
+
+
 def register_defaults():
     c0, c1 = fit_trellis_coefficients()
     return {'KP': LOOP_KP, 'KI': LOOP_KI, 'C0': c0, 'C1': c1}
