@@ -492,6 +492,22 @@ within 1 sample at phases within 45 degrees of 0 or 180 degrees. Beyond
 that it keeps running without any loss of lock, and its error count rises
 with the difference as the table shows.
 
+The model has a trellis option, not in the RTL, that adds the missing
+terms in proportion to the cross term and to the delay difference of the
+two paths (``model/detection_limits.py --difference``, recorded in
+``runs/detection_limits_difference.txt``). The chain terms of bits 4\ *m*
+and 4\ *m* + 3 grow by 72/128 of the trellis coupling per sample and those
+of 4\ *m* + 1 and 4\ *m* + 2 shrink by the same, the pair 4\ *m* + 1 and
+4\ *m* + 2 is coupled by 152/128 per sample, and the pair 4\ *m* and
+4\ *m* + 3 by the same through a register that holds each survivor's bit
+4\ *m*. The difference is clipped to two samples, since a path without
+signal has an arbitrary delay. With the option the frames from -1 to +1
+sample have no bit error at any of the eight phases, F1 and F4 stay met,
+and the error rate at equal delays is within 0.06 dB of the table in
+4.11.3. Its error rate at a non-zero delay difference with noise has not
+been recorded, and it needs a multiplier and about four more adders in the
+trellis's branch cycle, so it is left for a later release.
+
 4.11.3 Error rate
 ~~~~~~~~~~~~~~~~~
 

@@ -281,7 +281,12 @@ Open:
   four-state trellis holds one of the two pairs (attempts: the chain trellis
   with a three-tap and with a nine-tap filter, 38 to 81 and 14 to 66
   errors at one sample, `runs/detection_limits_3taps_delay.txt` and
-  `runs/detection_limits.txt`; specification 4.11.2). The error rate's spread between gain
+  `runs/detection_limits.txt`; specification 4.11.2). A third attempt, a
+  model option that adds the missing trellis terms from the paths' delay
+  difference, has no bit error from -1 to +1 sample with F1 and F4 still
+  met (`runs/detection_limits_difference.txt`). It is not in the 1.2 RTL:
+  its error rate at a delay difference with noise is not yet recorded, and
+  it adds a multiplier and adders to the trellis's branch cycle. The error rate's spread between gain
   phases is 0.76 dB against 0.5 dB, from the nonlinear part of the
   SOQPSK-TG waveform that the linear combiner leaves near 0 and 180
   degrees (attempts: filters of 3, 9 and 11 taps, spreads 0.93, 0.76 and
