@@ -345,3 +345,55 @@ section 7 routed every signal pin of that abstract with no pin access
 message and no DRC violation, and failed on the blocked pin
 ``est_data[0]``, as intended. The first point of section 8 applies to the
 database of f72a1a6 only; the database of release 1.1 passed sign-off.
+
+10. Release 1.2
+---------------
+
+``make views``, ``make views-check``, ``make pin-access`` and ``make
+pin-access-fails`` ran as steps of ``make signoff`` at e10ab16 (release
+1.2) on its final database and sign-off's extraction of it. All 31
+read-back items of section 5 passed, the read-back ended with ``Read-back
+of build/flow/views passed.``, and the abstract holds the pins of section
+2 (105 on Metal2 and 110 on Metal3) with obstructions on Metal1 to
+TopMetal1. Each mode's SDC stands against the reference pins
+``loop/gains/accumulator[53]`` (``clk``) and ``port/reg_rdata[21]``
+(``reg_clk``) at the slow corner, with 422 port delays in ``func`` and 418
+in ``shift``. The worst clock-to-output of the models is listed below
+beside that of release 1.1.
+
+=================  ===================  ===================
+Corner             dfb4708 (1.1)        e10ab16 (1.2)
+=================  ===================  ===================
+slow_1p08V_125C    4.873 ns             4.470 ns
+typ_1p20V_25C      3.075 ns             2.850 ns
+fast_1p32V_m40C    2.030 ns             1.925 ns
+=================  ===================  ===================
+
+The corners are in order, so each model carries its own corner's delays.
+The pin access run of section 7 on the abstract of e10ab16 gave the
+figures below, the same as those of section 7.
+
+==============================  ===============================================
+Figure                          Value
+==============================  ===============================================
+Signal pins                     215
+Access points                   645, all planar, no pin without one
+Routed pins                     215 of 215
+Wire                            64,438 um (31,465 on Metal2, 32,973 on Metal3)
+Vias                            0
+DRC violations                  0
+==============================  ===============================================
+
+Every item of the check passed, with no pin access message from the
+router. The blocked copy failed as intended, on the pin named::
+
+   FAIL: no pin access message from the router (1 fault)
+     pin est_data[0]: [ERROR DRT-0073] No access point for detector/est_data[0] (stc_detector).
+   FAIL: detailed route (1 fault)
+     DRT-0073
+   FAIL: pin access of build/flow/pin_access/blocked.lef found 2 faults
+
+The deliberate failures of section 6 (``make views-check-fails``) are not
+a step of ``make signoff`` and were not run on this database. The first
+point of section 8 applies to the database of f72a1a6 only, since the
+database of release 1.2 passed sign-off.
