@@ -18,41 +18,41 @@ supply on TopMetal1 straps that the chip's grid joins from TopMetal2. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/specification.rst``.
 
-The block is signed off: this datasheet describes release 1.1, the
-database of ``make signoff`` at commit dfb4708 (RTL of 33e45d8, with clock
-gating throughout). Its sign-off run ended in SIGNOFF PASS with 29 checks
-passed, and ``signoff run --release`` on the same build folder ended in
-SIGNOFF PASS (``runs/release.txt``). Setup (+0.0097 ns at the slow corner),
-hold (+0.099 ns at the fast corner), the electrical limits, clock slew,
-DRC, LVS and IR drop passed. The project's own checks passed: the scan
-flush, the four-state simulation, the clock check at the slow, typical and
-fast corners, the outline, the tree check, the views' read-back, the pin
-access run and the power breakdown. Section 11 lists the rules that were
-not checked. Release 1.0 (``make signoff`` at 770def6, RTL of ff4f742) and
-the closing runs since were built on the same outline, floorplan and power
-grid scripts, and the pin and supply strap tables of sections 3 and 4 are
-the same for all of them.
+The block is signed off: this datasheet describes release 1.2, the database
+of ``make signoff`` at commit e10ab16 (RTL of 1fdb1b7, detector 1.2 with
+clock gating throughout). Its sign-off run ended in SIGNOFF PASS with 29
+checks passed, and ``signoff run --release`` on the same build folder ended
+in SIGNOFF PASS. Setup (+0.057 ns at the slow corner), hold (+0.102 ns at
+the fast corner), the electrical limits, clock slew, DRC, LVS and IR drop
+passed. The project's own checks passed: the scan flush, the four-state
+simulation, the clock check at the slow, typical and fast corners, the
+outline, the tree check, the views' read-back, the pin access run and the
+power breakdown. Section 11 lists the rules that were not checked. Release
+1.0 (``make signoff`` at 770def6, RTL of ff4f742), release 1.1 (dfb4708, RTL
+of 33e45d8) and the closing runs since were built on the same outline,
+floorplan and power grid scripts, and the pin and supply strap tables of
+sections 3 and 4 are the same for all of them.
 
 Every figure below comes from one of the runs listed here, all steps of
-``make signoff`` at commit dfb4708 in a build folder that began empty. The
-make was started at fed8a4d, and the checkout moved to dfb4708 while the
-routed database was being made; the two commits differ only in
-``flow/eco.tcl``, which no stage up to routing reads, and the repair stage
-and every later step ran on the files of dfb4708. A later run replaces the
-tables that name it.
+``make signoff`` at commit e10ab16 in a build folder that began empty and a
+checkout that stayed at e10ab16 from synthesis to the last check. A later
+run replaces the tables that name it.
 
-=========================  ===============================================  ========================
+=========================  ===============================================  ================================
 Run                        Content                                          Record
-=========================  ===============================================  ========================
-Database of dfb4708        routed database after two repair rounds, which   ``runs/closure.rst``,
-                           ``make gds`` builds                              section 13
-Sign-off run of dfb4708    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
+=========================  ===============================================  ================================
+Database of e10ab16        routed database after four repair rounds, whose  ``runs/closure.rst``, section 14
+                           fourth input met the stop (setup +0.057 ns,
+                           hold +0.108 ns on sign-off's extraction), which
+                           ``make gds`` builds
+Sign-off run of e10ab16    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
                            that database                                    ``runs/signoff.csv``
-Clock check of dfb4708     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``,
-                           fast corners on the sign-off run's parasitics    section 13
-Scan flush of dfb4708      ``make scan-flush`` on that database             ``runs/closure.rst``,
-                                                                            section 13
-=========================  ===============================================  ========================
+Clock check of e10ab16     ``make check-clock`` at the slow, typical and    ``build/checks/clock_*.log``
+                           fast corners on the sign-off run's parasitics
+Scan flush of e10ab16      ``make scan-flush`` on that database             ``build/checks/scan_flush``
+Power of e10ab16           ``make power-breakdown`` on the sign-off run's   ``runs/power.rst``, section 8,
+                           workload power                                   ``runs/power_gated.txt``
+=========================  ===============================================  ================================
 
 2 Outline and Placement
 =======================
@@ -60,7 +60,7 @@ Scan flush of dfb4708      ``make scan-flush`` on that database             ``ru
 2.1 Outline
 -----------
 
-The outline and area of the database of dfb4708 are listed below.
+The outline and area of the database of e10ab16 are listed below.
 Coordinates in this document count from the die's south-west corner.
 
 =================  ==============================================================
@@ -71,8 +71,8 @@ Core               2,582.4 x 1,606.5 um, 10 um inside the die on every side
 Rows               425 rows of ``CoreSite`` (0.48 x 3.78 um), 5,380 sites wide,
                    211 of them cut by the SRAMs
 SRAMs              seven ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the north-west
-Placed cells       93,350 (1,512,832 um\ :sup:`2`), filler and SRAMs aside
-Utilization        52.57% at the start, 61.79% as built, filler aside
+Placed cells       96,428 (1,541,897 um\ :sup:`2`), filler and SRAMs aside
+Utilization        52.57% at the start, 62.49% as built, filler aside
 Filler             ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
                    no decoupling cells
 =================  ==============================================================
@@ -104,7 +104,7 @@ The signal pins are listed below by edge. A bus is written in the order of
 its bits along the edge, so ``smp_data[0:31]`` has bit 0 at the first
 position. Positions are pin centres, northward on the west and east edges and
 eastward on the south edge. The table is generated from the database of
-dfb4708 by ``scripts/pin_table.tcl``::
+e10ab16 by ``scripts/pin_table.tcl``::
 
     PIN_DB=build/flow/final.odb PIN_TABLE=build/flow/pins.rst \
         openroad -exit -no_init scripts/pin_table.tcl
@@ -144,7 +144,7 @@ views of section 7.
 
 The supply pins are the block's TopMetal1 straps, which run upright from the
 south die edge to the north one. The same script generates their table from
-the database of dfb4708.
+the database of e10ab16.
 
 ===  =========  =========  ======  ==========  ==========  =========  ==========
 Net  Layer      Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)
@@ -191,35 +191,35 @@ block uses over the whole outline.
 6 Clocks
 ========
 
-``clk`` enters the west edge and drives 9,206 clock pins
-(9,199 registers and the seven SRAMs). ``reg_clk`` enters the south edge and
-drives 87 registers. Of these registers, 8,351 on ``clk`` are clocked
-through its 142 clock gates and 81 on ``reg_clk`` through its two. Each
+``clk`` enters the west edge and drives 9,261 clock pins
+(9,254 registers and the seven SRAMs). ``reg_clk`` enters the south edge and
+drives 87 registers. Of these registers, 8,969 on ``clk`` are clocked
+through its 155 clock gates and 81 on ``reg_clk`` through its two. Each
 tree is the block's own, and ``doc/specification.rst`` (section 10.5)
 describes it.
 
 The insertion delay and skew from the block's clock pins, taken midway between early
-and late arrival, are listed below from the clock check of dfb4708. The
+and late arrival, are listed below from the clock check of e10ab16. The
 chip balances the front end's clock against these arrivals, and the port
 budgets of section 7 count from the mean.
 
 ===========  ======  =================  =========  =========
 Clock        Corner  Insertion (ns)     Mean (ns)  Skew (ns)
 ===========  ======  =================  =========  =========
-``clk``      slow    1.889 to 2.402     2.155      0.513
-``clk``      typ     1.222 to 1.558     1.398      0.336
-``clk``      fast    0.838 to 1.089     0.963      0.251
-``reg_clk``  slow    0.929 to 1.119     0.965      0.190
-``reg_clk``  typ     0.596 to 0.723     0.626      0.127
-``reg_clk``  fast    0.398 to 0.491     0.426      0.093
+``clk``      slow    2.065 to 2.532     2.323      0.467
+``clk``      typ     1.328 to 1.650     1.510      0.322
+``clk``      fast    0.901 to 1.170     1.044      0.268
+``reg_clk``  slow    0.816 to 0.867     0.858      0.051
+``reg_clk``  typ     0.520 to 0.558     0.550      0.039
+``reg_clk``  fast    0.359 to 0.378     0.371      0.019
 ===========  ======  =================  =========  =========
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew, SRAM clock pins
 included, and both are met at every corner. At the slow corner the earliest
-pin is ``loop/error_low[29]`` and the latest ``buffer/sram_enable[4]``, and
-each SRAM is clocked 0.027 to 0.088 ns ahead of its capture registers. The
-sign-off run of dfb4708 found every register on a port path within
-0.158 ns of the mean.
+pin is ``loop/error_low[17]`` and the latest
+``buffer/path_ring_slice[0].ring_entry[3].ring_word[16]``, and each SRAM is
+clocked 0.031 to 0.083 ns ahead of its capture registers. The sign-off run
+of e10ab16 found every register on a port path within 0.252 ns of the mean.
 
 7 Port Budgets and Timing Views
 ===============================
@@ -235,7 +235,7 @@ setup budget and is taken from its hold margin, and the reverse if later.
 
 The input budgets in mode ``func`` are listed below with the times at the
 pins that follow from the mean arrivals of section 6 (clock check of
-dfb4708). Times count from the clock edge at the block's clock pin. An
+e10ab16). Times count from the clock edge at the block's clock pin. An
 input must be valid by its "valid by" time, and the next value may arrive
 from its "changes from" time.
 
@@ -243,9 +243,9 @@ from its "changes from" time.
 Clock        Inputs                              Max / min  Valid by (ns),              Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.655 / 4.898 / 4.463       2.155 / 1.398 / 0.963
+``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.823 / 5.010 / 4.544       2.323 / 1.510 / 1.044
              ``smp_sof``
-``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.965 / 9.626 / 9.426       0.965 / 0.626 / 0.426
+``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.858 / 9.550 / 9.371       0.858 / 0.550 / 0.371
              ``reg_addr``, ``reg_wdata``
 ===========  ==================================  =========  ==========================  ==========================
 
@@ -257,9 +257,9 @@ holds until its "changes from" time after the next edge.
 Clock        Outputs                             Max / min  Valid from (ns),            Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.535 / 5.778 / 5.343       2.155 / 1.398 / 0.963
+``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.703 / 5.890 / 5.424       2.323 / 1.510 / 1.044
              ``est_data``, ``est_valid``
-``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.965 / 11.626 / 11.426    0.965 / 0.626 / 0.426
+``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.858 / 11.550 / 11.371    0.858 / 0.550 / 0.371
 ===========  ==================================  =========  ==========================  ==========================
 
 In ``func`` the scan ports carry no function. ``scan_in[0:7]``, ``scan_en``
@@ -341,30 +341,30 @@ on the registers.
 Test uses full scan with muxed scan flops and nine chains, each inside one
 clock domain. ``scan_en`` selects shift, and ``test_mode`` opens every clock
 gate and bypasses the reset synchronizers. Both must be low in normal
-operation. The chains of the database of dfb4708, as traced by the scan
-flush of dfb4708, are listed below.
+operation. The chains of the database of e10ab16, as traced by the scan
+flush of e10ab16, are listed below.
 
 ======================  ===========  ==========  =============
 Chains                  Clock        Flops each  Flops in all
 ======================  ===========  ==========  =============
-0 to 6                  ``clk``      1,150       8,050
-7                       ``clk``      1,149       1,149
+0 to 6                  ``clk``      1,157       8,099
+7                       ``clk``      1,155       1,155
 8                       ``reg_clk``  87          87
-Total                                            9,286
+Total                                            9,341
 ======================  ===========  ==========  =============
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]`` with no inverter in
 it. Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode``
-high and both resets held high, so the longest chain loads in 1,150 cycles
-(46.00 us). The scan flush of dfb4708 shifted a pattern through every chain
-and passed on all nine. In the sign-off run of dfb4708 mode ``shift`` met
-setup with 5.723 ns, recovery with 5.360 ns and hold with 0.099 ns to
+high and both resets held high, so the longest chain loads in 1,157 cycles
+(46.28 us). The scan flush of e10ab16 shifted a pattern through every chain
+and passed on all nine. In the sign-off run of e10ab16 mode ``shift`` met
+setup with 6.460 ns, recovery with 5.519 ns and hold with 0.102 ns to
 spare.
 
 10 Power and IR Drop
 ====================
 
-The power below comes from the sign-off run of dfb4708, at the typical
+The power below comes from the sign-off run of e10ab16, at the typical
 corner, with the activity of the testbench's workload run (548.9 us of
 samples at the full rate). The static IR drop of the same run was computed
 with each TopMetal1 strap held at the supply.
@@ -372,32 +372,33 @@ with each TopMetal1 strap held at the supply.
 ==============================  ==============
 Figure                          Value
 ==============================  ==============
-Total power                     40.4 mW
-Clock network                   15.0 mW
-Registers                       12.9 mW
-Combinational cells             10.4 mW
+Total power                     35.6 mW
+Clock network                   12.8 mW
+Registers                       10.8 mW
+Combinational cells             10.0 mW
 SRAMs                           2.1 mW
-Leakage, included above         0.02 mW
-Mean supply current at 1.2 V    34 mA
-IR drop, VDD                    0.15% (1.74 mV)
-IR drop, VSS                    0.10% (1.14 mV)
+Leakage, included above         0.03 mW
+Mean supply current at 1.2 V    30 mA
+IR drop, VDD                    0.19% (2.23 mV)
+IR drop, VSS                    0.08% (0.99 mV)
 ==============================  ==============
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The limit of 3% of the supply per rail covers the chip's drop and
 the block's together, since they add, so the chip's grid may drop at most
-2.88% (34.6 mV at 1.2 V) down to the block's TopMetal1 straps.
+2.81% (33.7 mV at 1.2 V) down to the block's TopMetal1 straps.
 
 11 Open Items and Unchecked Rules
 =================================
 
-The sign-off run of dfb4708 and the release run on its build passed every
-check, and no item was listed in ``signoff/pending``. The project's clock
-check passed at every corner (section 6).
+The sign-off run of e10ab16 passed every check, and
+``signoff run --release`` on the same build folder ended in SIGNOFF PASS.
+No item was listed in ``signoff/pending``. The project's clock check passed
+at every corner (section 6).
 
 The following were not checked, and the chip's own checks must cover them.
 
-- The kit's extra DRC rules. The sign-off run of dfb4708 ran the main rules
+- The kit's extra DRC rules. The sign-off run of e10ab16 ran the main rules
   only. The extra rules are left out because one of their decks had not
   finished in 180 minutes on this die in an earlier run, and they were not
   run again.

@@ -993,35 +993,42 @@ are removed where the earliest pin stays first, and late registers move to
 a near leaf of the same root. Each repair round on the routed database
 gives far register pins with more than 140 ps of clock slew at the typical
 corner a copy of their leaf buffer beside them, on that buffer's own input
-net, and each input of a tree buffer with more than 0.3 ns of slew at the
-slow corner a copy of its net's driver beside that driver, on the driver's
-own input net. The tree in the routed database of dfb4708 (RTL of 33e45d8,
-clock gating throughout), release 1.1, is made up as listed below (``make
-check-tree``).
+net, or an ``sg13g2_buf_8`` below the leaf where a clock gate drives it or
+its input net already has eight loads. Each input of a tree buffer with
+more than 0.3 ns of slew at the slow corner gets a copy of its net's driver
+beside that driver, on the driver's own input net. The tree in the routed
+database of e10ab16 (RTL of 1fdb1b7, detector 1.2), release 1.2, is made up
+as listed below (``make check-tree``, with the moves and copies from the
+logs of the clock tree stage and the first repair round).
 
 =======================  ==============================================================
 Part                     As built
 =======================  ==============================================================
-Gated trees              142 ``sg13g2_slgcp_1`` gates on ``clk`` (138 of the RTL and
-                         four copies that the builder made of interpolator gates), two
-                         on ``reg_clk``
-Free registers           848 on ``clk``, in a tree of their own behind delay buffers
-Fanout                   45 copies of small nets' root buffers, so that no driver has
+Gated trees              155 ``sg13g2_slgcp_1`` gates on ``clk`` (147 of the RTL and
+                         eight copies of interpolator and loop gates, made by gate
+                         cloning before the tree stage), two on ``reg_clk``
+Free registers           285 on ``clk``, in a tree of their own behind delay buffers
+Fanout                   50 copies of small nets' root buffers, so that no driver has
                          more than eight loads
 Far registers            a register over 300 um from its leaf moves to a nearer leaf of
-                         the same root with room (16 moved), and 17 leaves were
+                         the same root with room (27 moved), and 2 leaves were
                          added for those with none
 SRAM clock pins          on the clock input net of their bank's capture gate, behind
                          six ``sg13g2_buf_8``, so that each SRAM leads its capture
                          registers
-Clock pins               9,199 registers and 7 SRAMs on ``clk`` at 8 to 14 cells below
-                         the pin, 8,351 of the registers behind a gate; 87 registers
+Clock pins               9,254 registers and 7 SRAMs on ``clk`` at 9 to 15 cells below
+                         the pin, 8,969 of the registers behind a gate; 87 registers
                          on ``reg_clk``, 81 behind a gate
-Long nets                four copies of the ``sg13g2_buf_16`` above the leaves of the
-                         SRAM banks, which the first repair round made, so that each
-                         far leaf has a wire of its own
-Cells                    2,229 ``sg13g2_buf_16`` and 125 ``sg13g2_buf_8`` on ``clk``,
-                         32 ``sg13g2_buf_16`` on ``reg_clk``; no cell that reaches no
+Long nets                three copies of ``delaybuf_59_clk`` (``sg13g2_buf_16``), whose
+                         leaf inputs read 0.361 to 0.571 ns of slew at the slow corner,
+                         made by the first repair round so that each far leaf has a
+                         wire of its own
+Far clock pins           five ``sg13g2_buf_8`` below leaves that clock gates drive
+                         directly (a copy of the loop's start gate, the trellis's byte
+                         gate and three of its decision store gates), for 4 to 8 far
+                         pins each, made by the first repair round
+Cells                    2,203 ``sg13g2_buf_16`` and 139 ``sg13g2_buf_8`` on ``clk``,
+                         29 ``sg13g2_buf_16`` on ``reg_clk``; no cell that reaches no
                          clock pin
 =======================  ==============================================================
 
@@ -1031,19 +1038,20 @@ delays below.
 ==========  =================  ==========  ==========================
 Corner      Insertion (ns)     Skew (ns)   SRAM ahead of capture (ns)
 ==========  =================  ==========  ==========================
-slow        1.889 to 2.402     0.513       0.027 to 0.088
-typical     1.222 to 1.558     0.336       0.026 to 0.060
-fast        0.838 to 1.089     0.251       0.009 to 0.028
+slow        2.065 to 2.532     0.467       0.031 to 0.083
+typical     1.328 to 1.650     0.322       0.030 to 0.057
+fast        0.901 to 1.170     0.268       0.010 to 0.025
 ==========  =================  ==========  ==========================
 
-The latest pin at the slow corner is 298 ps inside 2.7 ns, the skew is
+The latest pin at the slow corner is 168 ps inside 2.7 ns, the skew is
 within 0.6 ns at every corner, and each SRAM leads its capture registers.
-Before the copies above the bank leaves, one ``sg13g2_buf_16`` drove those
-leaves over 862 fF of routed wire, partly on Metal2 in the channel between
-the SRAM columns, and the latest pin was 2.832 ns (``runs/closure.rst``,
-sections 11 and 12). The mean arrival, to which the port budgets count, is
-2.155 ns at the slow corner. The integration notes, section 6, list
-``reg_clk`` and the other corners.
+The copies on slow tree inputs exist because, in the third closing run
+toward release 1.1, one ``sg13g2_buf_16`` drove the SRAM bank leaves over
+862 fF of routed wire, partly on Metal2 in the channel between the SRAM
+columns, and the latest pin was 2.832 ns (``runs/closure.rst``, sections 11
+and 12). The mean arrival, to which the port budgets count, is 2.323 ns at
+the slow corner. The integration notes, section 6, list ``reg_clk`` and the
+other corners.
 
 11 Budgets
 ==========
