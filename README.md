@@ -11,44 +11,34 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 ![Routed design, cells coloured by unit](runs/final.png)
 
 The picture shows the routed and repaired database of `make signoff` at
-commit dfb4708 (RTL of 33e45d8, clock gating throughout), release 1.1: the
-SRAM rows at the north-west with the 150 um column gap between them, each
-bank's capture registers in a row along its pins, the estimator (green) in
-the middle, and the buffer's channel logic (yellow) in the channels and the
-gap.
+commit e10ab16, release 1.2: the SRAM rows at the north-west with the
+150 um column gap between them, each bank's capture registers in a row
+along its pins, the estimator (green) in the middle, and the buffer's
+channel logic (yellow) in the channels and the gap.
 
-The design is **signed off** at its targets: **release 1.1 is commit
-dfb4708**. `make signoff` built it from an empty build folder and its
-sign-off run ended in **SIGNOFF PASS** with 29 checks passed
-(`runs/signoff.txt`, figures in `runs/signoff.csv`); `signoff run
+The design is **signed off** at its targets: **release 1.2 is commit
+e10ab16**. `make signoff` built it from an empty build folder, with the
+checkout at e10ab16 from the start of the make to the end of the release
+run, and its sign-off run ended in **SIGNOFF PASS** with 29 checks passed
+(`runs/signoff.txt`, figures in `runs/signoff.csv`). `signoff run
 --release` on the same build then ended in **SIGNOFF PASS** with 30
-checks passed (`runs/release.txt`). Setup at the slow corner (+0.0097 ns), hold at every
-corner (+0.099 ns at fast), every slew and capacitance limit, clock slew
-(137 ps at typical), DRC (the kit's main rules), LVS, equivalence,
-crossings, gate-level simulation, mutants, coverage, IR drop (0.15%) and
-power (40.4 mW) passed, and so did every one of the project's own checks,
-the clock check among them: the latest clock pin at the slow corner is
-2.402 ns against 2.7 ns, and the skew 0.513 ns at slow, 0.336 ns at typical
-and 0.251 ns at fast against 0.6 ns. The make was started at fed8a4d; the
-checkout moved to dfb4708 while the routed database was being made, and the
-two commits differ only in the repair script, which no stage up to routing
-reads (`runs/closure.rst`, section 13). The lock check compared the locked
-files and passed. The commits after dfb4708 hold detector 1.2 (next
-section), a functional change of the model and the RTL that is not yet
-signed off.
+checks passed (`runs/release.txt`). Setup at the slow corner
+(+0.057 ns), hold at every corner (+0.102 ns at fast), every slew and
+capacitance limit, clock slew (138 ps at typical), DRC (the kit's main
+rules), LVS, equivalence, crossings, gate-level simulation of all twelve
+runs on both netlists, mutants, coverage, IR drop (0.19%) and power
+(35.6 mW) passed, and so did every one of the project's own checks: the
+latest clock pin at the slow corner is 2.532 ns against 2.7 ns, and the
+skew 0.467 ns at slow, 0.322 ns at typical and 0.268 ns at fast against
+0.6 ns. The repair rounds met their stop on sign-off's extraction at the
+input of the fourth round (`runs/closure.rst`, section 14).
 
-The clock check failure of the third closing run (f496c50: 2.832 ns, skew
-0.944 ns) came from one `buf_16` above the SRAM banks' leaves, whose net
-global routing left partly on Metal2 in the channel between the SRAM
-columns, 862 fF against the tree builder's estimate of 416 fF; each repair
-round now gives every tree input with more than 0.3 ns of slew at slow a
-copy of its driver (`runs/closure.rst`, section 12). The setup miss of the
-run before it (-0.591 ns at ef64913) came from weak gates on long routed
-nets, which the repair rounds now mend from sign-off's extraction (section
-10). Clock gating throughout halved the workload power, from 87.8 mW in
-release 1.0 to 40.4 mW. DRC runs the kit's main rules; its extra rules are
-left out, as a release of this size leaves them out, since one of their
-decks had not finished in 180 minutes on this die.
+Release 1.2 carries detector 1.2 (next section): it detects at every gain
+phase between the two antennas, and its model needs 10.69 dB of Eb/N0 at a
+bit error rate of 1e-4 in the worst of four phases, where release 1.1
+needed about 15 dB at 0 degrees and lost the link near 90 degrees. Two of
+the detector's targets are still missed in the model (the delay difference
+F2 and the spread of F3, under Status).
 
 ## Detector 1.2
 
@@ -74,21 +64,18 @@ section 4.11) are listed below.
 
 F1 and F4 are met. F2 and the spread of F3 are open (Status, below).
 
-On the 1.2 RTL of e10ab16 (main with the timing rework merged) the steps
-of `make ci` all passed: the bench passes all twelve runs bit-exact (16 of
-16 items), the mutant draw catches 27 of 30 and 17 of 20, coverage is
-99.01% of lines and 97.71% of branches, and the model check, the
-four-state check with its deliberate failure, the placement with the
-floorplan and outline checks and the early sign-off run passed. On the RTL
-of 83982b2 the gate hold test caught all 149 clock gates and the
-four-state check passed 4 of 4 (`doc/verification.rst`, sections 7 and
-10). Gate-level
-simulation of the synthesized netlist of ca7a1ed passed all twelve runs.
+On the 1.2 RTL of e10ab16 the sign-off run passed the bench (all twelve
+runs bit-exact, 16 of 16 items), gate-level simulation of the same runs on
+both netlists (24 of 24), the mutant draw (27 of 30 and 17 of 20) and
+coverage (99.01% of lines, 97.71% of branches). The steps of `make ci`
+passed on the same RTL, run one by one at four threads, the gate hold test
+caught all 149 clock gates (`runs/gate_hold.txt`), and the four-state
+check passed 4 of 4 in the closing run's own checks
+(`doc/verification.rst`, sections 7 and 10).
 
-**Release 1.2 is not made in this session, and release 1.1 stays the
-signed-off design.** Five closing runs of `make signoff` were started, each
-from an empty build folder in a checkout of its own (`runs/closure.rst`,
-section 14):
+Six closing runs of `make signoff` were started, each from an empty build
+folder in a checkout of its own (`runs/closure.rst`, section 14). The
+sixth made release 1.2.
 
 | Start | Ended | Cause |
 |---|---|---|
@@ -96,25 +83,35 @@ section 14):
 | 769b4f9 | stopped in synthesis | loop step of 277/256 sample in one strobe; step held to half a sample |
 | 2dac963 | error in the clock tree stage | clock trim on an empty list; placement -0.336 ns on the filter's one-stage sum |
 | 83982b2 | stopped in the third repair round | -0.638, -0.288, -0.727 ns on sign-off's extraction, trellis add-compare-select |
-| 1fdb1b7 (`timing-rework`) | error in the first repair round | clock leaf fix named a pin already moved (fixed at 5bd872a) |
+| 1fdb1b7 | error in the first repair round | clock leaf fix named a pin already moved (fixed at 5bd872a) |
+| e10ab16 | SIGNOFF PASS, release SIGNOFF PASS | repair rounds met their stop at the fourth round's input (+0.057 ns setup, +0.108 ns hold) |
 
-Branch `timing-rework` adds to main the trellis's add, compare and select
-over two cycles and the loop's bare multiplier stage, both bit-exact with
-the same output cycles (bench 16 of 16 items, mutants 27 of 30 and 17 of 20,
-coverage 99.01% and 97.71%). The build of 1fdb1b7 was resumed at 5bd872a
-from its routed database as a trial; a trial's checkout moved and its
-folder was not empty, so it cannot make a release; the machine stopped in
-its third repair round, whose input read -0.028 ns of setup and +0.109 ns
-of hold. `timing-rework` is merged into main (ea36747), and the sixth
-closing run began at e10ab16 from an empty build folder, with four repair
-rounds.
+The build of 1fdb1b7 was resumed at 5bd872a from its routed database as a
+trial, which cannot make a release since its checkout moved and its folder
+was not empty. The machine stopped in its third repair round. The closing
+run at e10ab16 has the same RTL, flow scripts and constraints as that
+trial, with four repair rounds in place of three, and repeated the trial's
+figures up to the third round's input (-0.028 ns).
 
 ## Releases
 
-Release 1.1 is commit dfb4708, described above. Its hand-off views (`make
-views`) passed their read-back and the chip-level pin access run, and
-`doc/integration.rst` gives the chip team its outline, pins, budgets,
-clocks, power and unchecked rules.
+Release 1.2 is commit e10ab16, described above. Its hand-off views (`make
+views`) passed their read-back and the chip-level pin access run
+(`runs/views.rst`, section 10), and `doc/integration.rst` gives the chip
+team its outline, pins, budgets, clocks, power and unchecked rules. Its
+outline, pins, supply straps, clocks and modes are those of release 1.1.
+
+Release 1.1 is commit dfb4708. `make signoff` built it from an empty build
+folder and its sign-off run ended in SIGNOFF PASS with 29 checks passed;
+`signoff run --release` on the same build then ended in SIGNOFF PASS with
+30 checks passed (setup +0.0097 ns, 40.4 mW). The make was started at
+fed8a4d and the checkout moved to dfb4708 while the routed database was
+being made; the two commits differ only in the repair script, which no
+stage up to routing reads (`runs/closure.rst`, section 13). Its verdict
+lines are in `runs/signoff.txt` and `runs/release.txt` at dfb4708, and its
+datasheet is `doc/integration.rst` at that commit. Its detector cancels the
+second antenna only for gain phases within about 50 degrees of 0 or 180
+degrees (specification section 4.11 at dfb4708).
 
 Release 1.0 is commit 770def6, the commit that `make signoff` built from an
 empty build folder. It is **not signed off**. `signoff run --release` on
@@ -196,58 +193,65 @@ its cause measured on the model (specification, sections 4.5 and 4.11):
 
 ## Targets and results
 
-The targets of the specification are listed below with the results of two
-runs of `make signoff`: at 770def6 (release 1.0, RTL ff4f742) and at
-dfb4708 (release 1.1, RTL 33e45d8, clock gating throughout), each from its
-sign-off run and its own checks. The runs at ef64913 and f496c50, between
-them, are recorded in `runs/closure.rst`, sections 9 and 11.
+The targets of the specification are listed below with the results of
+three runs of `make signoff`, each from its sign-off run and its own
+checks: at 770def6 (release 1.0, RTL ff4f742), at dfb4708 (release 1.1,
+RTL 33e45d8, clock gating throughout) and at e10ab16 (release 1.2,
+detector 1.2). The runs between them are recorded in `runs/closure.rst`,
+sections 9, 11 and 14. Rows F1 to F3 are the detector's targets, from the
+model (`model/detection_limits.py`, specification section 4.11), which the
+RTL follows bit for bit.
 
-| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | Run |
-|---|---|---|---|---|
-| Sample rate over two frames | >= 38.4 Msample/s | 38.402 | 38.402 | `signoff` bench, `+test=workload` |
-| Dropped samples | 0 | 0 | 0 | `signoff` bench |
-| Estimate latency after the pilot | <= 1,200 cycles | 958 | 958 | `signoff` bench |
-| Bench runs, bit-exact against the model | 12 of 12 pass | 12 of 12, both netlists | 12 of 12, both netlists | `signoff` bench, gatesim |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | 26 of 30, 17 of 20 | `signoff` mutants |
-| Coverage of lines and branches | 90% | 99.25%, 97.77% | 99.27%, 97.77% | `signoff` coverage |
-| Synthesized cells (buffers aside) | <= 96,000 | 79,013 | 76,174 | `signoff` size |
-| Registers behind a clock gate | gating throughout | 3,379 of 9,179 | 8,432 of 9,286 (90.8%) | `make check-tree` |
-| Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 52.12% this netlist | `make check-outline` |
-| Global route overflow | 0 | 0 | 0 | `make grt` |
-| Routing violations, antennas | 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
-| DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | `make check-clock` |
-| Clock cells that reach no clock pin | none | 763 | 0 | `make check-tree` |
-| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | `signoff` slack |
-| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | `signoff` slack |
-| Recovery and removal slack | >= 0 ns | pass | pass | `signoff` slack |
-| Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | `signoff` electrical |
-| Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | `signoff` electrical |
-| A buffer at each switching port | every port | pass | pass | `signoff` electrical |
-| Power from the workload | none set | 87.8 mW | 40.4 mW | `signoff` power |
-| IR drop | <= 3% | 0.15% | 0.15% | `signoff` ir |
-| Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | `make scan-flush` |
-| Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | `make gate-hold` |
+| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | e10ab16 (1.2) | Run |
+|---|---|---|---|---|---|
+| F1 gain phase 0 to 345 degrees, ratios 1:1, 2:1, 1:2, one antenna alone, noiseless | no bit error | 448 errors at 90 degrees | 448 errors at 90 degrees | no bit error (120 frames) | `detection_limits.py phase` |
+| F2 delay difference -1 to +1 sample, every 45 degrees, noiseless | no bit error | errors beyond 50 degrees of phase | errors beyond 50 degrees of phase | 6 to 66 errors a frame at 0.75 and 1 sample near 90 and 270 degrees | `detection_limits.py delay` |
+| F3 Eb/N0 at 1e-4, equal gains, 0, 45, 90, 135 degrees | <= 10.9 dB, spread <= 0.5 dB | about 15 dB at 0 degrees, no lock at 90 | about 15 dB at 0 degrees, no lock at 90 | 10.69 dB worst, spread 0.76 dB | `detection_limits.py rate` |
+| Sample rate over two frames | >= 38.4 Msample/s | 38.402 | 38.402 | 38.402 | `signoff` bench, `+test=workload` |
+| Dropped samples | 0 | 0 | 0 | 0 | `signoff` bench |
+| Estimate latency after the pilot | <= 1,200 cycles | 958 | 958 | 958 | `signoff` bench |
+| Bench runs, bit-exact against the model | 12 of 12 pass | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | `signoff` bench, gatesim |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | `signoff` mutants |
+| Coverage of lines and branches | 90% | 99.25%, 97.77% | 99.27%, 97.77% | 99.01%, 97.71% | `signoff` coverage |
+| Synthesized cells (buffers aside) | <= 96,000 | 79,013 | 76,174 | 79,486 | `signoff` size |
+| Registers behind a clock gate | gating throughout | 3,379 of 9,179 | 8,432 of 9,286 (90.8%) | 9,050 of 9,341 (96.9%) | `make check-tree` |
+| Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 52.12% this netlist | 1.6:1, 52.57% (frozen RTL), 52.91% this netlist | `make check-outline` |
+| Placed utilization, SRAMs included | none set | not recorded | not recorded | 62.49% | `signoff` figures |
+| Global route overflow | 0 | 0 | 0 | 0 | `make grt` |
+| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
+| DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | pass, pass | `signoff` drc, lvs |
+| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | 2.065 to 2.532 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | 0.467 ns slow, 0.322 ns typ, 0.268 ns fast | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | 0.031 to 0.083 ns at slow, 0.010 to 0.025 ns at fast | `make check-clock` |
+| Clock cells that reach no clock pin | none | 763 | 0 | 0 | `make check-tree` |
+| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | 138 ps | `signoff` clocks |
+| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | +0.057 ns | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | +0.102 ns (fast) | `signoff` slack |
+| Recovery and removal slack | >= 0 ns | pass | pass | pass | `signoff` slack |
+| Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | pass | `signoff` electrical |
+| Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | pass | `signoff` electrical |
+| A buffer at each switching port | every port | pass | pass | pass | `signoff` electrical |
+| Power from the workload | none set | 87.8 mW | 40.4 mW | 35.6 mW | `signoff` power |
+| IR drop | <= 3% | 0.15% | 0.15% | 0.19% | `signoff` ir |
+| Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | 9 of 9 | `make scan-flush` |
+| Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | 149 of 149 (RTL) | `make gate-hold` |
 
 ## Status
 
-Figures below are from `make signoff` at dfb4708 (release 1.1) unless named
-otherwise.
+Figures below are from `make signoff` at e10ab16 (release 1.2) unless
+named otherwise.
 
 Closed:
 
 - Specification, interface, review table and bit-exact reference model.
 - Full RTL of every unit at full size, with `LANES` = 4, frozen at fead2bf
   and changed after it as listed in the RTL freeze section. Clock gating
-  throughout: 140 gates, each caught by the gate hold test except the
-  combiner's eight odd-pair stores (below).
-- Self-checking testbench, mutants and coverage, all in CI (`make ci`
-  passed at b502b0d, with the 1.2 RTL of 83982b2, from an empty build
-  folder: 6 passed, 0 failed). Each reset is tested alone
-  in mid-traffic with an access in the first cycle after it
+  throughout: 149 gates in the RTL, each caught by the gate hold test.
+- Detector 1.2 in the model and the RTL: F1 (every gain phase and ratio)
+  and F4 (tracking at 90 and 135 degrees) are met, and the RTL matches the
+  model bit for bit on the twelve bench runs at RTL and on both netlists.
+- Self-checking testbench, mutants and coverage, all in CI. Each reset is
+  tested alone in mid-traffic with an access in the first cycle after it
   (`doc/verification.rst`, section 2.3).
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
   global and detailed routing, repair rounds on sign-off's parasitics,
@@ -255,73 +259,58 @@ Closed:
 - Sign-off in both modes on the routed GDS: SIGNOFF PASS, with setup and
   hold at every corner, DRC (main rules), LVS, routing, antennas, recovery
   and removal, every slew and capacitance limit at every corner, clock
-  slew, power, IR drop, equivalence, crossings and gate-level simulation.
+  slew, power, IR drop, equivalence, crossings and gate-level simulation;
+  and the release run's SIGNOFF PASS on the same build.
 - Clock insertion, skew and SRAM clock order at the slow, typical and fast
   corners on sign-off's extraction, within the specification's limits.
 - The repair rounds mend from sign-off's extraction what the estimates
   hide: weak gates on long routed nets, capacitance misses, far clock pins
   and slow clock tree nets (`runs/closure.rst`, sections 10 and 12), and
-  stop only when that extraction meets setup, hold, the electrical limits
-  and the clock slew limits.
+  stop only when that extraction meets setup by 0.02 ns, hold, the
+  electrical limits and the clock slew limits.
 - No global-route overflow, and every port behind a buffer.
 - Scan flush, four-state, tree, outline, floorplan, pin access and clock
   gate checks, each seen to fail on a bad input.
 - Hand-off views (`make views`) with their read-back (`runs/views.rst`)
   and a chip-level run that routes every signal pin of the abstract, the
   integration datasheet (`doc/integration.rst`) and the workload power
-  breakdown (`runs/power.rst`).
+  breakdown (`runs/power.rst`, 35.6 mW against release 1.1's 40.4 mW).
 
 Open:
 
-- Detector 1.2 is not yet signed off, and the figures of this section are
-  release 1.1's. Its model misses two targets. Delay differences of 0.75
+- F2 is missed in the model of release 1.2. Delay differences of 0.75
   and 1 sample near 90 and 270 degrees give 6 to 66 bit errors in a
   noiseless frame: the remainder of the combiner then couples bits 4m and
   4m + 3 as well as 4m + 1 and 4m + 2 (0.32 of a bit's level), and a
-  four-state trellis holds one of the two pairs (attempts: the chain trellis
-  with a three-tap and with a nine-tap filter, 38 to 81 and 14 to 66
-  errors at one sample, `runs/detection_limits_3taps_delay.txt` and
-  `runs/detection_limits.txt`; specification 4.11.2). A third attempt, a
-  model option that adds the missing trellis terms from the paths' delay
-  difference, has no bit error from -1 to +1 sample with F1 and F4 still
-  met (`runs/detection_limits_difference.txt`). It is not in the 1.2 RTL:
-  its error rate at a delay difference with noise is not yet recorded, and
-  it adds a multiplier and adders to the trellis's branch cycle. The error rate's spread between gain
-  phases is 0.76 dB against 0.5 dB, from the nonlinear part of the
+  four-state trellis holds one of the two pairs (specification 4.11.2).
+  Attempts: the chain trellis with a three-tap and with a nine-tap filter,
+  38 to 81 and 14 to 66 errors at one sample
+  (`runs/detection_limits_3taps_delay.txt`, `runs/detection_limits.txt`).
+  A third attempt, a model option that adds the missing trellis terms from
+  the paths' delay difference, has no bit error from -1 to +1 sample with
+  F1 and F4 still met (`runs/detection_limits_difference.txt`). It is not
+  in the 1.2 RTL: its error rate at a delay difference with noise is not
+  yet recorded, and it adds a multiplier and adders to the trellis's
+  branch cycle.
+- F3's spread between gain phases is 0.76 dB against 0.5 dB (worst phase
+  10.69 dB, within its 10.9 dB limit), from the nonlinear part of the
   SOQPSK-TG waveform that the linear combiner leaves near 0 and 180
-  degrees (attempts: filters of 3, 9 and 11 taps, spreads 0.93, 0.76 and
+  degrees. Attempts: filters of 3, 9 and 11 taps, spreads 0.93, 0.76 and
   0.50 dB, the last by losing 0.24 dB at 90 degrees while gaining 0.03 dB
-  at 0 degrees, so the nine taps are kept; specification 4.11.5).
-- The setup margin at the slow corner is 9.7 ps on sign-off's extraction.
-  The repair rounds aim 0.1 ns past their stop margin on their own
-  estimates, and the extraction of the nets they change reads about
-  0.1 ns worse (`runs/closure.rst`, section 13).
-- In release 1.1 the trellis branch metrics (100 bits, loaded in 20% of
-  cycles) and the loop's gain shifts (16 bits) stay on the free clock
-  against the gating rule, and the combiner's stores of odd pairs hold
-  samples that the trellis discards (eight misses of the gate hold test).
-  The 1.2 RTL gates the first two and drops the stores; in it the loop's
-  two path addresses (26 bits, loaded once a block) are free-running
-  against the rule (specification, section 7.4).
-- The 1.2 RTL has not met setup in a routed run: the run at 83982b2 ended
-  its third repair round at -0.727 ns, and the run with the trellis and
-  loop reworked (1fdb1b7) stopped on a script error before its first
-  repair (above).
-- The reworked trellis of `timing-rework`, like the one on main, starts a
-  block from non-zero metrics if `block_start` comes in the cycle that
-  takes the previous block's minimum; the sequencer never starts a block
-  while one is detected, so no stream reaches it, and it was seen only in
-  a unit comparison that cuts blocks at random cycles.
-- Global routing left one net of the clock tree partly on Metal2, below
-  the clock layers that it is given (Metal4 and Metal5); the cause inside
-  the router was not found, and the repair rounds mend such slow nets.
-- Not checked: the kit's extra DRC rules (left out, as above) and its
-  density rules (no metal fill is inserted).
-
-Release 1.1's detector cancels the second antenna only for gain phases
-within about 50 degrees of 0 or 180 degrees (specification section 4.11 at
-dfb4708), a limit of its sample-domain combiner against the staggered
-SOQPSK rails. Detector 1.2 lifts it (section above).
+  at 0 degrees, so the nine taps are kept (specification 4.11.5).
+- The loop's two path addresses (26 bits, loaded once a block) are
+  free-running against the gating rule (specification, section 7.4).
+- The trellis starts a block from non-zero metrics if `block_start` comes
+  in the cycle that takes the previous block's minimum. The sequencer
+  never starts a block while one is detected, so no stream reaches it, and
+  it was seen only in a unit comparison that cuts blocks at random cycles.
+- In release 1.1's third closing run, global routing left one net of the
+  clock tree partly on Metal2, below the clock layers that it is given
+  (Metal4 and Metal5). The cause inside the router was not found, and the
+  repair rounds mend such slow nets.
+- Not checked: the kit's extra DRC rules, which the sign-off run leaves out
+  in a design of over 10,000 cells, and its density rules (no metal fill
+  is inserted).
 
 ## Tools
 
