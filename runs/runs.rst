@@ -511,6 +511,18 @@ violations.
      - 0
      - 2,563,549 (62%)
      - dfb4708
+   * - Sixth closing run (detector 1.2): ``make signoff`` from an empty
+       build folder, four repair rounds on sign-off's parasitics, the fourth
+       round's input met the stop, and sign-off (SIGNOFF PASS, release 1.2)
+     - eco
+     - 79,514
+     - +0.057 (sign-off)
+     - 0.0 (sign-off)
+     - +0.102 at fast (sign-off)
+     - 0
+     - 0
+     - 2,592,614 (62%)
+     - e10ab16
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -537,8 +549,10 @@ The runs that decided something have a record each:
   sections 6 to 9 for the closure toward 1.1 (trials 4 to 9 and the run
   at ef64913), section 10 for the extraction fixes of the repair rounds
   (trials 10 and 11), section 11 for the third closing run at f496c50 and
-  section 12 for the clock net above the bank capture gates (trial 13)
-  and section 13 for the fourth closing run at dfb4708 (release 1.1).
+  section 12 for the clock net above the bank capture gates (trial 13),
+  section 13 for the fourth closing run at dfb4708 (release 1.1) and
+  section 14 for detector 1.2, its six closing starts and the closing run
+  at e10ab16 (release 1.2).
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
   hand-off views with their read-back.
 
