@@ -22,7 +22,7 @@ The block is signed off: this datasheet describes release 1.2, the database
 of ``make signoff`` at commit e10ab16 (RTL of 1fdb1b7, detector 1.2 with
 clock gating throughout). Its sign-off run ended in SIGNOFF PASS with 29
 checks passed, and ``signoff run --release`` on the same build folder ended
-in SIGNOFF PASS. Setup (+0.057 ns at the slow corner), hold (+0.102 ns at
+in SIGNOFF PASS (``runs/release.txt``). Setup (+0.057 ns at the slow corner), hold (+0.102 ns at
 the fast corner), the electrical limits, clock slew, DRC, LVS and IR drop
 passed. The project's own checks passed: the scan flush, the four-state
 simulation, the clock check at the slow, typical and fast corners, the
@@ -47,9 +47,10 @@ Database of e10ab16        routed database after four repair rounds, whose  ``ru
                            ``make gds`` builds
 Sign-off run of e10ab16    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
                            that database                                    ``runs/signoff.csv``
-Clock check of e10ab16     ``make check-clock`` at the slow, typical and    ``build/checks/clock_*.log``
+Clock check of e10ab16     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``, section 14
                            fast corners on the sign-off run's parasitics
-Scan flush of e10ab16      ``make scan-flush`` on that database             ``build/checks/scan_flush``
+Scan flush of e10ab16      ``make scan-flush`` on that database             ``runs/closure.rst``, section 14
+Release run of e10ab16     ``signoff run --release`` on the same build      ``runs/release.txt``
 Power of e10ab16           ``make power-breakdown`` on the sign-off run's   ``runs/power.rst``, section 8,
                            workload power                                   ``runs/power_gated.txt``
 =========================  ===============================================  ================================
