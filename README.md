@@ -308,6 +308,9 @@ Open:
   clock tree partly on Metal2, below the clock layers that it is given
   (Metal4 and Metal5). The cause inside the router was not found, and the
   repair rounds mend such slow nets.
+- `make check-outline` judges the starting utilization only. Its figure
+  for the present design counts the filler cells (98.49% at e10ab16),
+  while sign-off's placed utilization without them is 62.49%.
 - Not checked: the kit's extra DRC rules, which the sign-off run leaves out
   in a design of over 10,000 cells, and its density rules (no metal fill
   is inserted).
