@@ -11,10 +11,11 @@
 #
 #   model/detection_limits.py [--jobs N] [--quick] [--taps LIST] [--difference] [--output FILE] [parts]
 #
-# parts: phase, delay, rate, tracking (all by default). --quick cuts the bit
-# counts of the error rate part for a short look; its figures are not the
-# specification's. The error rate part adds streams in batches of
-# RATE_BATCH, each with its own seed, so its figures do not depend on --jobs.
+# parts: phase, delay, rate, tracking (all by default), and rate_delay, which
+# is run only when named. --quick cuts the bit counts of the error rate parts
+# for a short look; its figures are not the specification's. The error rate
+# parts add streams in batches of RATE_BATCH, each with its own seed, so
+# their figures do not depend on --jobs.
 # --taps replaces the rail filter's taps (outer to centre, comma-separated)
 # and refits TRELLIS_C1 for them, to compare other filters. --difference
 # turns on the model's delay difference terms in the trellis (stc_model),
@@ -56,6 +57,8 @@ RATE_EBN0 = (4.0, 5.0, 6.0, 7.0, 8.0, 9.0, 9.5, 10.0, 10.5, 11.0, 11.5, 12.0)
 RATE_TARGET = 1e-4
 RATE_MIN_ERRORS = 100
 RATE_BATCH = 8
+RATE_DELAY_DIFFERENCES = (0.0, 0.5, 0.75, 1.0)
+RATE_DELAY_PHASES = (45, 90)
 TRACKING_CASES = ('drift', 'drift_fast', 'gain_change')
 TRACKING_PHASES = (90, 135)
 
@@ -199,7 +202,7 @@ def part_rate(pool, out, quick):
         out('%-8.1f' % ebn0 + ''.join(cells) + '%.2e' % theory)
     crossings = {}
     for phase in RATE_PHASES:
-        crossings[phase] = crossing(table, phase)
+        crossings[phase] = crossing([(ebn0,) + table[(phase, ebn0)] for ebn0 in RATE_EBN0])
     out('Eb/N0 at a bit error rate of 1e-4 (log-linear between the two points around it, each with at least %d errors):' % min_errors)
     met = True
     for phase in RATE_PHASES:
@@ -219,8 +222,7 @@ def part_rate(pool, out, quick):
     return met
 
 
-def crossing(table, phase):
-    points = [(ebn0,) + table[(phase, ebn0)] for ebn0 in RATE_EBN0]
+def crossing(points):
     for (e1, n1, b1), (e2, n2, b2) in zip(points, points[1:]):
         r1 = n1 / b1
         r2 = n2 / b2
@@ -234,6 +236,93 @@ def crossing(table, phase):
             t = (math.log10(r1) - math.log10(RATE_TARGET)) / (math.log10(r1) - math.log10(r2))
             return e1 + t * (e2 - e1), note
     return None, ''
+
+
+# ----------------------------------------------------------------------------
+# F2 with noise: error rate at a delay difference
+# ----------------------------------------------------------------------------
+
+def rate_seed(phase, e, batch, k):
+    return BASE_SEED + 10_000_000 * (RATE_PHASES.index(phase) + 1) + 100_000 * e + 100 * batch + k
+
+
+def part_rate_delay(pool, out, quick, difference_terms):
+    frames_per_task = 4
+    max_bits = 400000 if quick else 3_300_000
+    min_errors = 20 if quick else RATE_MIN_ERRORS
+    magnitudes = (MAGNITUDE, MAGNITUDE)
+    power = magnitudes[0] ** 2 + magnitudes[1] ** 2
+    curves = [(difference, phase) for difference in RATE_DELAY_DIFFERENCES for phase in RATE_DELAY_PHASES]
+    table = {}
+
+    # Batches of every open curve share one map to keep the pool busy
+    open_curves = list(curves)
+    for e, ebn0 in enumerate(RATE_EBN0):
+        sigma = math.sqrt(power / 10 ** (ebn0 / 10.0))
+        counts = {curve: [0, 0, 0] for curve in open_curves}
+        pending = list(open_curves)
+        while pending:
+            tasks = []
+            for difference, phase in pending:
+                delays = (DELAY - difference / 2.0, DELAY + difference / 2.0)
+                batch = counts[(difference, phase)][2]
+                tasks += [(rate_seed(phase, e, batch, k), frames_per_task, magnitudes, phase, delays, sigma)
+                          for k in range(RATE_BATCH)]
+            results = pool.map(run_stream, tasks)
+            for c, curve in enumerate(pending):
+                for err, n in results[c * RATE_BATCH:(c + 1) * RATE_BATCH]:
+                    counts[curve][0] += err
+                    counts[curve][1] += n
+                counts[curve][2] += 1
+            pending = [curve for curve in pending if counts[curve][0] < min_errors and counts[curve][1] < max_bits]
+        for curve in open_curves:
+            table[(curve, ebn0)] = tuple(counts[curve][:2])
+            print('  %.1f dB %d deg %+.2f sample: %d / %d' % ((ebn0, curve[1], curve[0]) + table[(curve, ebn0)]),
+                  file=sys.stderr, flush=True)
+
+        # A curve needs no point beyond its first one below the target
+        open_curves = [curve for curve in open_curves if counts[curve][0] / counts[curve][1] >= RATE_TARGET]
+
+    out('F2 with noise: bit error rate against the delay of antenna 1 minus antenna 0, trellis delay difference '
+        'terms %s;' % ('on' if difference_terms else 'off'))
+    out('delays %.1f sample -+ half the difference; Eb/N0, gains (%.2f each) and seeds as in F3; a curve stops at its'
+        % (DELAY, MAGNITUDE))
+    out('first point below 1e-4; errors / bits per point')
+    for phase in RATE_DELAY_PHASES:
+        out(('%-8s' % ('%d deg' % phase) + ''.join('%-22s' % ('%+.2f sample' % d) for d in RATE_DELAY_DIFFERENCES)).rstrip())
+        for ebn0 in RATE_EBN0:
+            cells = []
+            for difference in RATE_DELAY_DIFFERENCES:
+                point = table.get(((difference, phase), ebn0))
+                if point is None:
+                    cells.append('%-22s' % '-')
+                else:
+                    cells.append('%-22s' % ('%.2e (%d/%d)' % (point[0] / point[1], point[0], point[1])))
+            out('%-8.1f' % ebn0 + ''.join(cells).rstrip())
+    out('Eb/N0 at a bit error rate of 1e-4 (log-linear between the two points around it, each with at least %d errors);'
+        % min_errors)
+    out('where the rate at %.1f dB is still above 1e-4, that rate instead:' % RATE_EBN0[-1])
+    out(('%-8s' % 'phase' + ''.join('%-22s' % ('%+.2f sample' % d) for d in RATE_DELAY_DIFFERENCES)).rstrip())
+    notes = []
+    for phase in RATE_DELAY_PHASES:
+        cells = []
+        for difference in RATE_DELAY_DIFFERENCES:
+            points = [(ebn0,) + table[((difference, phase), ebn0)] for ebn0 in RATE_EBN0
+                      if ((difference, phase), ebn0) in table]
+            value, note = crossing(points)
+            if value is not None:
+                cells.append('%-22s' % ('%.2f dB' % value))
+                if note:
+                    notes.append('  %d deg %+.2f sample:%s' % (phase, difference, note))
+            elif points[0][1] / points[0][2] < RATE_TARGET:
+                cells.append('%-22s' % ('below 1e-4 at %.1f dB' % points[0][0]))
+            else:
+                last, errors, bits = points[-1]
+                cells.append('%-22s' % ('%.2e at %.1f dB' % (errors / bits, last)))
+        out('%-8s' % ('%d deg' % phase) + ''.join(cells).rstrip())
+    for note in notes:
+        out(note)
+    out('')
 
 
 # ----------------------------------------------------------------------------
@@ -302,12 +391,14 @@ def main():
                 outcome['F2'] = part_delay(pool, out)
             elif part == 'rate':
                 outcome['F3'] = part_rate(pool, out, arguments.quick)
+            elif part == 'rate_delay':
+                part_rate_delay(pool, out, arguments.quick, arguments.difference)
             elif part == 'tracking':
                 outcome['F4'] = part_tracking(pool, out)
             else:
                 raise SystemExit('unknown part %s' % part)
-    out('summary: %s (%.0f s%s)' % (', '.join('%s %s' % (k, 'met' if v else 'MISSED') for k, v in outcome.items()),
-                                     time.time() - started, ', quick' if arguments.quick else ''))
+    verdicts = ', '.join('%s %s' % (k, 'met' if v else 'MISSED') for k, v in outcome.items()) or 'no target checked'
+    out('summary: %s (%.0f s%s)' % (verdicts, time.time() - started, ', quick' if arguments.quick else ''))
     if arguments.output:
         options = ['--jobs %d' % arguments.jobs] + (['--quick'] if arguments.quick else [])
         options += ['--taps=%s' % arguments.taps] if arguments.taps else []
