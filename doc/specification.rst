@@ -486,9 +486,11 @@ antenna's signal in that path is sampled off by the difference, and the
 pairs of the combiner no longer cancel exactly. At 90 and 270 degrees the
 remainder couples bits 4\ *m* and 4\ *m* + 3, and 4\ *m* + 1 and
 4\ *m* + 2, by about 0.32 of a bit's level at one sample of difference,
-and the four-state trellis holds only one of the two pairs. The detector is
-specified for delay differences within 0.5 sample at every gain phase, and
-within 1 sample at phases within 45 degrees of 0 or 180 degrees. Beyond
+and the four-state trellis holds only one of the two pairs. Without noise
+the detector is specified for delay differences within 0.5 sample at every
+gain phase, and within 1 sample at phases within 45 degrees of 0 or 180
+degrees. With noise the remainder costs margin well inside that range
+(table below). Beyond
 that it keeps running without any loss of lock, and its error count rises
 with the difference as the table shows.
 
@@ -504,9 +506,27 @@ of 4\ *m* + 1 and 4\ *m* + 2 shrink by the same, the pair 4\ *m* + 1 and
 signal has an arbitrary delay. With the option the frames from -1 to +1
 sample have no bit error at any of the eight phases, F1 and F4 stay met,
 and the error rate at equal delays is within 0.06 dB of the table in
-4.11.3. Its error rate at a non-zero delay difference with noise has not
-been recorded, and it needs a multiplier and about four more adders in the
-trellis's branch cycle, so it is left for a later release.
+4.11.3. The table below gives the Eb/N0 at a bit error rate of 1e-4 at
+delay differences, under the conditions of 4.11.3, without and with the
+option (``model/detection_limits.py rate_delay``, recorded in
+``runs/detection_limits_rate_delay.txt`` and, with ``--difference``,
+``runs/detection_limits_rate_delay_difference.txt``). Where 12 dB does not
+reach 1e-4, the rate at 12 dB is given.
+
+==========  ==================  ==================  ==================  ==================
+Difference  45°, without        45°, with           90°, without        90°, with
+==========  ==================  ==================  ==================  ==================
+0           10.25 dB            10.27 dB            9.92 dB             9.91 dB
++0.50       11.84 dB            10.72 dB            3.4e-4 at 12 dB     10.69 dB
++0.75       5.7e-4 at 12 dB     11.29 dB            4.7e-3 at 12 dB     11.45 dB
++1.00       3.5e-3 at 12 dB     1.8e-4 at 12 dB     2.0e-2 at 12 dB     2.3e-4 at 12 dB
+==========  ==================  ==================  ==================  ==================
+
+The option takes most of the loss that the remainder causes with noise,
+even where a noiseless frame has no error, but leaves 1.0 to 1.5 dB at
+0.75 sample and misses 1e-4 at 1 sample. It needs a multiplier and about
+four more adders in the trellis's branch cycle, so it is left for a later
+release.
 
 4.11.3 Error rate
 ~~~~~~~~~~~~~~~~~

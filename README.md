@@ -288,10 +288,14 @@ Open:
   (`runs/detection_limits_3taps_delay.txt`, `runs/detection_limits.txt`).
   A third attempt, a model option that adds the missing trellis terms from
   the paths' delay difference, has no bit error from -1 to +1 sample with
-  F1 and F4 still met (`runs/detection_limits_difference.txt`). It is not
-  in the 1.2 RTL: its error rate at a delay difference with noise is not
-  yet recorded, and it adds a multiplier and adders to the trellis's
-  branch cycle.
+  F1 and F4 still met (`runs/detection_limits_difference.txt`). With
+  noise it still misses 1e-4 by 12 dB at one sample (1.8e-4 and 2.3e-4 at
+  45 and 90 degrees, against 3.5e-3 and 2.0e-2 without it;
+  `runs/detection_limits_rate_delay*.txt`, specification 4.11.2), and it
+  adds a multiplier and adders to the trellis's branch cycle, so it is not
+  in the 1.2 RTL. The 1.2 detector itself loses margin with noise at differences
+  that a noiseless frame passes: at 0.5 sample it needs 11.84 dB at 45
+  degrees and does not reach 1e-4 by 12 dB at 90 degrees (3.4e-4).
 - F3's spread between gain phases is 0.76 dB against 0.5 dB (worst phase
   10.69 dB, within its 10.9 dB limit), from the nonlinear part of the
   SOQPSK-TG waveform that the linear combiner leaves near 0 and 180
