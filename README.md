@@ -67,8 +67,8 @@ F1 and F4 are met. F2 and the spread of F3 are open (Status, below).
 On the 1.2 RTL of e10ab16 the sign-off run passed the bench (all twelve
 runs bit-exact, 16 of 16 items), gate-level simulation of the same runs on
 both netlists (24 of 24), the mutant draw (27 of 30 and 17 of 20) and
-coverage (99.01% of lines, 97.71% of branches). The steps of `make ci`
-passed on the same RTL, run one by one at four threads, the gate hold test
+coverage (99.01% of lines, 97.71% of branches). `make ci` passed at
+a77a29b from an empty CI folder (6 passed, 0 failed), the gate hold test
 caught all 149 clock gates (`runs/gate_hold.txt`), and the four-state
 check passed 4 of 4 in the closing run's own checks
 (`doc/verification.rst`, sections 7 and 10).
@@ -250,7 +250,8 @@ Closed:
 - Detector 1.2 in the model and the RTL: F1 (every gain phase and ratio)
   and F4 (tracking at 90 and 135 degrees) are met, and the RTL matches the
   model bit for bit on the twelve bench runs at RTL and on both netlists.
-- Self-checking testbench, mutants and coverage, all in CI. Each reset is
+- Self-checking testbench, mutants and coverage, all in CI (`make ci`
+  passed at a77a29b). Each reset is
   tested alone in mid-traffic with an access in the first cycle after it
   (`doc/verification.rst`, section 2.3).
 - Floorplan on the fixed outline, power grid, placement, scan, clock tree,
