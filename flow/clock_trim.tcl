@@ -460,3 +460,146 @@ proc clock_trim::size_by_load {block} {
     }
     puts "Clock buffers sized by load: $sized"
 }
+
+# Registers that stand far from the rest of their gate's registers get a
+# leaf of their own (clock_leaves::move_far_registers), one level below
+# their old leaf where its input net is full. In the closing run of 85c0106
+# two of the loop's delay registers hung 1,141 um from such a leaf, and
+# were the latest clock pins at every corner: 2.631 ns at slow on
+# sign-off's extraction against the earliest at 1.942 ns, a skew of
+# 0.689 ns against the limit of 0.6 ns. On the tree stage's estimates every
+# pin over 2.60 ns sat below such a far leaf or below a buf_2 leaf of eight
+# pins. A leaf whose latest pin comes more than skew_target after the
+# earliest pin of the tree moves its buffer's input one level up, onto the
+# input net of the buffer above it, where that net has room and is driven
+# by a buffer, or two levels where the first has none; a leaf that can't
+# move gets a stronger buffer. Each change stays only where it makes the
+# leaf earlier and no pin of it earlier than the tree's earliest. In the
+# trial on the scan database of 85c0106, eleven leaves moved up and two got
+# a stronger buffer, and the skew at slow on placement parasitics fell from
+# 0.686 to 0.522 ns (latest pin 2.758 to 2.594 ns).
+namespace eval clock_trim {
+    variable skew_target 0.50
+}
+
+proc clock_trim::latest_by_leaf {bound} {
+    set late {}
+    set earliest 1e9
+    set entries [dict get [::clock_arrivals clk] slow]
+    foreach entry $entries {
+        lassign $entry name time
+        set earliest [expr {min($earliest, $time)}]
+    }
+    foreach entry $entries {
+        lassign $entry name time
+        if {$time <= $earliest + $bound} continue
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+        set key [$net getName]
+        if {![dict exists $late $key] || [dict get $late $key] < $time} {
+            dict set late $key $time
+        }
+    }
+    return [list $earliest $late]
+}
+
+# Latest and earliest slow arrival at the clock pins of a net
+proc clock_trim::leaf_span {net} {
+    set times {}
+    foreach iterm [loads $net] {
+        set time [arrival $iterm]
+        if {$time >= 0} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return {-1 -1}
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# The input net one or two levels above a leaf buffer that has room for one
+# more load and is driven by a buffer, or ""
+proc clock_trim::upper_net {inst} {
+    set net [[$inst findITerm A] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+        set above [driver $net]
+        if {$above eq "" || ![is_buffer [$above getInst]]} {
+            return ""
+        }
+        set net [[[$above getInst] findITerm A] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return ""
+        }
+        set upper [driver $net]
+        if {$upper eq "" || ![is_buffer [$upper getInst]]} {
+            return ""
+        }
+        if {[llength [loads $net]] < 8} {
+            return $net
+        }
+    }
+    return ""
+}
+
+proc clock_trim::balance_late_leaves {block} {
+    variable skew_target
+    set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set kept_up 0
+    set kept_size 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        lassign [latest_by_leaf $skew_target] earliest late
+        puts [format "Late leaves, pass %d: %d leaves over %.3f ns at slow" $pass [dict size $late] \
+            [expr {$earliest + $skew_target}]]
+        if {![dict size $late]} break
+        set changes {}
+        dict for {name latest} $late {
+            set net [$block findNet $name]
+            set inst [[driver $net] getInst]
+            set upper [upper_net $inst]
+            set master [[$inst getMaster] getName]
+            if {$upper ne ""} {
+                set input [$inst findITerm A]
+                set old [$input getNet]
+                $input disconnect
+                $input connect $upper
+                lappend changes [list up $net $inst $old $latest]
+            } elseif {[dict exists $stronger $master]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+                lappend changes [list size $net $inst $master $latest]
+            }
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set reverted 0
+        foreach change $changes {
+            lassign $change kind net inst old latest
+            lassign [leaf_span $net] first last
+            if {$last < 0 || $last > $latest - 0.01 || $first < $earliest} {
+                if {$kind eq "up"} {
+                    set input [$inst findITerm A]
+                    $input disconnect
+                    $input connect $old
+                } else {
+                    $inst swapMaster [[ord::get_db] findMaster $old]
+                }
+                incr reverted
+                set verdict reverted
+            } else {
+                incr kept_[expr {$kind eq "up" ? "up" : "size"}]
+                set verdict kept
+            }
+            puts [format "  leaf %s (%s): %s, latest %.3f -> %.3f ns, %s" [$net getName] \
+                [$inst getName] [expr {$kind eq "up" ? "input one level up" : "stronger buffer"}] \
+                $latest $last $verdict]
+        }
+        if {$reverted == [llength $changes]} break
+    }
+    estimate_parasitics -placement
+    puts "Late leaves: $kept_up moved up a level, $kept_size given a stronger buffer"
+}

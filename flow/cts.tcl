@@ -226,6 +226,7 @@ clock_trim::lighten_gate_loads $block
 clock_trim::flatten_small_gates $block
 clock_trim::remove_delay_buffers
 clock_trim::move_to_near_leaves $block
+clock_trim::balance_late_leaves $block
 report_clock_arrivals
 
 # ============================================================================
@@ -292,7 +293,12 @@ foreach entry [dict get [clock_arrivals clk] slow] {
     }
 }
 
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+# The chain buffers see every clock edge. As buf_2 rather than buf_8 they
+# took the tree's workload power on placement parasitics from 6.718 to
+# 6.461 mW in the trial on the scan database of 85c0106
+# (scripts/tree_power.tcl with its sign-off activity); the SRAM clock pins
+# had 58 ps of slew at slow, and each bank kept its five buffers.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set sram_clock_pins {}
 set sram_buffers {}
 foreach sram [$block getInsts] {

@@ -55,6 +55,34 @@ foreach corner $::env(CORNERS) {
 set clock_leaf_limit  0.140
 set clock_trunk_limit 0.300
 
+# The specification's clock skew limit is 0.6 ns at every corner; the rounds
+# aim for 0.55 ns at the slow corner, where the skew is widest.
+set clock_skew_limit  0.55
+
+# Slow corner arrival of clk at every register and SRAM clock pin, each
+# {iterm time}
+proc clock_sink_arrivals {} {
+    sta::worst_slack_cmd max
+    set srams [get_cells -hierarchical -filter "ref_name == $::env(SRAM)"]
+    set pins [lsort -unique [concat [sta::all_registers -clock_pins] \
+        [get_pins -of_objects $srams -filter "name == A_CLK"]]]
+    set found {}
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} continue
+        set times [::clock_arrival::at_vertex $vertex $edge]
+        if {![dict exists $times clk slow]} continue
+        lappend found [list [sta::sta_to_db_pin $pin] [expr {[dict get $times clk slow] * 1e9}]]
+    }
+    return $found
+}
+
+proc clock_skew {arrivals} {
+    set times [lmap entry $arrivals {lindex $entry 1}]
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
 # Worst slew of a pin over the scenes that are named
 proc pin_slew {pin scene_names} {
     array set keys [list -scenes $scene_names]
@@ -102,9 +130,12 @@ set setup_worst [expr {[sta::worst_slack_cmd max] * 1e9}]
 with_output_to_variable limits_report { report_check_types -max_slew -max_capacitance -violators }
 set limit_misses [regexp -all {VIOLATED} $limits_report]
 set clock_misses [clock_slew_misses]
-puts [format "Round %s input: setup %.3f ns, hold %.3f ns, slew and capacitance misses %d, clock slew misses %d" \
-    $::env(ECO_ROUND) $setup_worst $hold_worst $limit_misses $clock_misses]
-if {$setup_worst >= $::env(ECO_SETUP_MARGIN) && $hold_worst >= 0 && $limit_misses == 0 && $clock_misses == 0} {
+set sink_arrivals [clock_sink_arrivals]
+set skew [clock_skew $sink_arrivals]
+puts [format "Round %s input: setup %.3f ns, hold %.3f ns, slew and capacitance misses %d, clock slew misses %d, clock skew %.3f ns" \
+    $::env(ECO_ROUND) $setup_worst $hold_worst $limit_misses $clock_misses $skew]
+if {$setup_worst >= $::env(ECO_SETUP_MARGIN) && $hold_worst >= 0 && $limit_misses == 0 && $clock_misses == 0 &&
+    $skew <= $clock_skew_limit} {
     puts "ECO converged at round $::env(ECO_ROUND)"
     exit
 }
@@ -205,6 +236,173 @@ foreach line [split $slew_report \n] {
         }
     }
 }
+
+# ============================================================================
+# Clock skew
+# ============================================================================
+
+# Clock skew over clock_skew_limit at the slow corner. In the closing run
+# of 85c0106 the skew read 0.689 ns at slow on sign-off's extraction: two
+# loop registers on a leaf one level below the rest of their gate's tree,
+# 1,141 um from its driver, came at 2.631 ns, eight SRAM write data
+# registers below a buf_2 leaf of eight pins at 2.56 ns, and the earliest
+# pins, below the estimator's solver gate, at 1.94 to 2.00 ns. A leaf whose
+# latest pin is more than the limit after the earliest pin moves its
+# buffer's input one level up, onto the input net of the buffer above, where
+# that net has room, is driven by a buffer and is no further from the leaf
+# buffer than 200 um more than its present driver; where the buffer above
+# drives only this leaf, it is removed and the leaf takes its place, if the
+# new wire is no more than 200 um longer than the two it replaces. A
+# buf_2 or buf_4 leaf
+# that can't move becomes one size stronger. A leaf whose earliest pin is
+# more than the limit before the latest pin left after those moves gets a
+# buf_2 in front of its buffer. The SRAM clock pins and the leaves of the
+# banks' capture registers, whose order the specification fixes, are left
+# alone. The next round's extraction judges the change. The changes come
+# before the parasitics are estimated: made after, they stopped repair with
+# EST-0104 in a trial on the database of 85c0106.
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_net_inputs {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc clock_skew_fix {arrivals limit} {
+    set times [lmap entry $arrivals {lindex $entry 1}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest - $earliest <= $limit} {
+        puts [format "Clock skew %.3f ns at slow: no change" [expr {$latest - $earliest}]]
+        return
+    }
+    set leaves {}
+    foreach entry $arrivals {
+        lassign $entry iterm time
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [clock_net_driver $net]
+        set name [$net getName]
+        if {![dict exists $leaves $name]} {
+            dict set leaves $name [dict create net $net driver $driver first $time last $time fixed 0]
+        }
+        if {[[[$iterm getInst] getMaster] isBlock] ||
+            [regexp {bank_slice\\?\[\d+\\?\]\.captured} [[$iterm getInst] getName]]} {
+            dict set leaves $name fixed 1
+        }
+        dict set leaves $name first [expr {min([dict get $leaves $name first], $time)}]
+        dict set leaves $name last [expr {max([dict get $leaves $name last], $time)}]
+    }
+    set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+    set moved 0
+    set sized 0
+    set delayed 0
+    set remaining $earliest
+    dict for {name leaf} $leaves {
+        if {[dict get $leaf last] <= $earliest + $limit} {
+            set remaining [expr {max($remaining, [dict get $leaf last])}]
+            continue
+        }
+        set driver [dict get $leaf driver]
+        if {[dict get $leaf fixed] || $driver eq "" ||
+            ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set remaining [expr {max($remaining, [dict get $leaf last])}]
+            puts [format "Clock leaf %s: latest pin %.3f ns at slow, left" $name [dict get $leaf last]]
+            continue
+        }
+        set input [$driver findITerm A]
+        set input_net [$input getNet]
+        set above [clock_net_driver $input_net]
+        set upper ""
+        set bypass 0
+        if {$above ne "" && [string match sg13g2_buf_* [[$above getMaster] getName]]} {
+            set candidate [[$above findITerm A] getNet]
+            set upper_driver [expr {$candidate eq "NULL" ? "" : [clock_net_driver $candidate]}]
+            set bypass [expr {[clock_net_inputs $input_net] == 1}]
+            if {$upper_driver ne "" && [regexp {^sg13g2_(buf_|slgcp)} [[$upper_driver getMaster] getName]] &&
+                ($bypass || ([string match sg13g2_buf_* [[$upper_driver getMaster] getName]] &&
+                             [clock_net_inputs $candidate] < 8))} {
+                lassign [$driver getLocation] x y
+                lassign [$above getLocation] ax ay
+                lassign [$upper_driver getLocation] ux uy
+                set reach [expr {abs($ax - $x) + abs($ay - $y) + 200000}]
+                if {$bypass} {
+                    set reach [expr {$reach + abs($ux - $ax) + abs($uy - $ay)}]
+                }
+                if {abs($ux - $x) + abs($uy - $y) <= $reach} {
+                    set upper $candidate
+                }
+            }
+        }
+        if {$upper ne ""} {
+            $input disconnect
+            foreach changed [list $input_net $upper] {
+                if {[$changed getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$changed getWire]
+                }
+            }
+            # A buffer above that drove only this leaf is taken out of the
+            # chain, so that no clock cell is left without a load.
+            if {$bypass} {
+                odb::dbInst_destroy $above
+                odb::dbNet_destroy $input_net
+            }
+            $input connect $upper
+            incr moved
+            puts [format "Clock leaf %s: latest pin %.3f ns at slow, its buffer's input moves one level up to %s%s" \
+                $name [dict get $leaf last] [$upper getName] [expr {$bypass ? ", the buffer above removed" : ""}]]
+        } elseif {[dict exists $stronger [[$driver getMaster] getName]]} {
+            set master [dict get $stronger [[$driver getMaster] getName]]
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            incr sized
+            puts [format "Clock leaf %s: latest pin %.3f ns at slow, its buffer becomes %s" \
+                $name [dict get $leaf last] $master]
+        } else {
+            set remaining [expr {max($remaining, [dict get $leaf last])}]
+            puts [format "Clock leaf %s: latest pin %.3f ns at slow, no move found" $name [dict get $leaf last]]
+        }
+    }
+    dict for {name leaf} $leaves {
+        set driver [dict get $leaf driver]
+        if {[dict get $leaf first] >= $remaining - $limit || [dict get $leaf fixed] || $driver eq "" ||
+            ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set input [$driver findITerm A]
+        set input_net [$input getNet]
+        set buffer_name eco_clock_delay_$::env(ECO_ROUND)_$delayed
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block $buffer_name]
+        $net setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm X] connect $net
+        $input connect $net
+        if {[$input_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input_net getWire]
+        }
+        incr delayed
+        puts [format "Clock leaf %s: earliest pin %.3f ns at slow, a buf_2 in front of %s" \
+            $name [dict get $leaf first] [$driver getName]]
+    }
+    puts [format "Clock skew %.3f ns at slow: %d leaves moved up, %d made stronger, %d delayed" \
+        [expr {$latest - $earliest}] $moved $sized $delayed]
+}
+
+clock_skew_fix $sink_arrivals $clock_skew_limit
 
 # Before repair, parasitics are estimated from the placement and the SPEF
 # is read again over them, so that every routed net keeps its extracted
@@ -426,7 +624,11 @@ proc extraction_fixes::clock_leaves {limit} {
             incr count
             set driver [leaf_driver $net]
             set input [expr {$driver eq "" ? "NULL" : [$driver findITerm A]}]
-            if {$input ne "NULL" && [$input getNet] ne "NULL" && [input_count [$input getNet]] < 8} {
+            # A copy that took every load left of the leaf would leave its
+            # buffer driving nothing, as clock_far_leaf_6 in the closing run
+            # of 85c0106, so such a group gets a buf_8 below the leaf.
+            if {$input ne "NULL" && [$input getNet] ne "NULL" && [input_count [$input getNet]] < 8 &&
+                [llength $loads] < [input_count $net]} {
                 set copy [odb::dbInst_create $::block [$driver getMaster] $buffer_name]
                 $copy setLocation $cx $cy
                 $copy setPlacementStatus PLACED
@@ -454,16 +656,6 @@ proc extraction_fixes::clock_leaves {limit} {
             puts "Clock leaf $name: $kind for [llength $group] far pins and [expr {[llength $loads] - [llength $group]}] other loads"
         }
 
-        # Copies can take every load of a leaf. In the closing run of
-        # 85c0106 that left clock_far_leaf_6 driving nothing.
-        if {[input_count $net] == 0} {
-            set driver [leaf_driver $net]
-            if {$driver ne ""} {
-                odb::dbInst_destroy $driver
-            }
-            odb::dbNet_destroy $net
-            puts "Clock leaf $name: left without loads, removed"
-        }
     }
     puts "Clock leaves given far buffers: [dict size $hot], buffers: $buffers"
 }
