@@ -416,3 +416,61 @@ switching (the combiner's operand, product and sum stages, the loop's
 coefficients and products and the estimator's lanes), a finer enable was
 judged from the gate share measurement not to pay (``runs/power_rtl.rst``),
 and no change was made there, so the remaining cause has had one attempt.
+
+11. What the remaining 1.8 mW is made of
+----------------------------------------
+
+The cells of 85c0106's power breakdown (``power_cells.txt`` of its own
+checks, the typical corner on the workload) were summed by master and, for
+buffers, by the name that the step which made them gives. The registers
+are 9,241 ``sg13g2_sdfrbpq_1`` and 103 ``sg13g2_sdfrbpq_2``, which draw
+8.980 and 0.260 mW. Their internal power is 8.384 mW although only 11.5%
+of the clock edges reach them, because a register's data pin and its
+master latch switch with every change of its input while its gate is shut
+(0.020 pJ a ``D`` transition in the Liberty). The buffers that repair put
+on data nets draw 3.07 mW of the logic's 9.138 mW, as listed below.
+
+============================  =====  ======  ======================================
+Buffers                       Cells  mW      Made by
+============================  =====  ======  ======================================
+``fanout*`` ``buf_1``         5,924  1.065   placement's repair, fanout limit of 8
+``fanout*`` ``buf_2/4/8/16``  2,704  0.667   placement's repair
+``wire*`` ``buf_8/16``        339    0.749   long-wire repair
+``sram_input*`` ``buf_8``     150    0.309   SRAM input slew
+``hold*`` ``dlygate4sd3_1``   1,878  0.279   hold repair, 0.1 and 0.15 ns margins
+============================  =====  ======  ======================================
+
+The fanout trees follow from the kit's fanout limit of 8, which sign-off
+holds, and the long-wire and SRAM input buffers from its slew limits, so
+none of them can be taken out without a limit being missed. The SRAM
+clock chains are the one group in the clock network that sees every
+clock edge whatever the workload does: 35 ``buf_8`` at 0.354 mW, five in
+front of each SRAM to let its clock lead the bank's capture registers.
+
+12. Third attempt: SRAM clock chains of ``buf_2``
+-------------------------------------------------
+
+The chains were built of ``buf_2`` instead (``flow/cts.tcl``, b5db0d6).
+Trial 16 ran the tree stage of b5db0d6's scripts with and without the
+change on the scan database of 85c0106, and read each tree database with
+``scripts/tree_power.tcl`` and 85c0106's sign-off activity. Figures are
+on placement parasitics.
+
+===========================  =================  =================
+Figure                       ``buf_8``          ``buf_2``
+===========================  =================  =================
+Clock network                6.718 mW           6.461 mW
+Whole block                  27.17 mW           26.92 mW
+Buffers in each chain        5                  5
+SRAM clock slew at slow      not read           52 to 59 ps
+SRAM lead over its capture   0.077 to 0.090 ns  0.074 to 0.091 ns
+===========================  =================  =================
+
+The lead is that of the slow corner on the tree stage's estimates. A
+lightly loaded ``buf_2`` is about as fast as a ``buf_8`` driving the next
+``buf_8``, so each chain kept its length.
+
+The change takes 0.26 mW, about a seventh of the miss. It is the third
+recorded attempt at the block's power after the tree's sizing (section 9)
+and the RTL's gates (``runs/power_rtl.rst``). The closing run's figure is
+given in section 13.

@@ -570,6 +570,50 @@ violations.
      - 0
      - 2,513,174 (61%)
      - 85c0106
+   * - Trial 14: late-leaf balance at the tree stage on 85c0106's scan
+       database, skew 0.522 ns at slow (0.686 before)
+     - cts
+     - 79,091 (85c0106)
+     - -0.006
+     - -0.006
+     - +0.100 at fast
+     -
+     -
+     - 2,465,154 (59%)
+     - b5db0d6
+   * - Trial 14, global route
+     - grt
+     - 79,091 (85c0106)
+     - -0.761
+     - -108.641
+     - +0.005 at fast
+     - 0
+     -
+     - 2,465,154 (59%)
+     - b5db0d6
+   * - Trial 15: one repair round of the skew repair (first form) on
+       85c0106's repaired database, skew 0.691 ns on sign-off's
+       extraction (0.689 before)
+     - eco
+     - 79,091 (85c0106)
+     - +0.063 (sign-off extraction)
+     -
+     - +0.117 at fast (sign-off extraction)
+     -
+     -
+     - 2,513,307 (61%)
+     - b5db0d6 (earlier form)
+   * - Trial 16: SRAM clock chains of ``buf_2`` at the tree stage, clock
+       network 6.461 mW against 6.718 mW on placement parasitics
+     - cts
+     - 79,091 (85c0106)
+     - -0.006
+     -
+     - +0.100 at fast
+     -
+     -
+     - 2,464,642 (59%)
+     - b5db0d6
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -599,7 +643,8 @@ The runs that decided something have a record each:
   section 12 for the clock net above the bank capture gates (trial 13),
   section 13 for the fourth closing run at dfb4708 (release 1.1) and
   section 14 for detector 1.2, its six closing starts and the closing run
-  at e10ab16 (release 1.2).
+  at e10ab16 (release 1.2), sections 15 to 17 for the closing run of
+  85c0106, and section 18 for its clock skew (trials 14 and 15).
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
   hand-off views with their read-back.
 
