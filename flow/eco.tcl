@@ -255,8 +255,11 @@ foreach line [split $slew_report \n] {
 # new wire is no more than 200 um longer than the two it replaces. A
 # buf_2 or buf_4 leaf
 # that can't move becomes one size stronger. A leaf whose earliest pin is
-# more than the limit before the latest pin left after those moves gets a
-# buf_2 in front of its buffer. The SRAM clock pins and the leaves of the
+# more than the limit before the latest pin gets a buf_2 in front of its
+# buffer. In the first closing run of b5db0d6 the stronger leaves of the
+# SRAM write data gate came later at first, as their gate's tree took the
+# extra input load, and the skew fell only from 0.612 to 0.576 ns in two
+# rounds while the early leaves waited on them. The SRAM clock pins and the leaves of the
 # banks' capture registers, whose order the specification fixes, are left
 # alone. The next round's extraction judges the change. The changes come
 # before the parasitics are estimated: made after, they stopped repair with
@@ -309,16 +312,11 @@ proc clock_skew_fix {arrivals limit} {
     set moved 0
     set sized 0
     set delayed 0
-    set remaining $earliest
     dict for {name leaf} $leaves {
-        if {[dict get $leaf last] <= $earliest + $limit} {
-            set remaining [expr {max($remaining, [dict get $leaf last])}]
-            continue
-        }
+        if {[dict get $leaf last] <= $earliest + $limit} continue
         set driver [dict get $leaf driver]
         if {[dict get $leaf fixed] || $driver eq "" ||
             ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            set remaining [expr {max($remaining, [dict get $leaf last])}]
             puts [format "Clock leaf %s: latest pin %.3f ns at slow, left" $name [dict get $leaf last]]
             continue
         }
@@ -370,13 +368,12 @@ proc clock_skew_fix {arrivals limit} {
             puts [format "Clock leaf %s: latest pin %.3f ns at slow, its buffer becomes %s" \
                 $name [dict get $leaf last] $master]
         } else {
-            set remaining [expr {max($remaining, [dict get $leaf last])}]
             puts [format "Clock leaf %s: latest pin %.3f ns at slow, no move found" $name [dict get $leaf last]]
         }
     }
     dict for {name leaf} $leaves {
         set driver [dict get $leaf driver]
-        if {[dict get $leaf first] >= $remaining - $limit || [dict get $leaf fixed] || $driver eq "" ||
+        if {[dict get $leaf first] >= $latest - $limit || [dict get $leaf fixed] || $driver eq "" ||
             ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
         set input [$driver findITerm A]
         set input_net [$input getNet]
@@ -736,6 +733,14 @@ extraction_fixes::capacitance
 extraction_fixes::weak_drivers 0.75 0.4 0.5
 extraction_fixes::clock_trunks $clock_trunk_limit
 extraction_fixes::clock_leaves $clock_leaf_limit
+
+# A cell swapped or a net changed after the estimate stops repair with
+# EST-0104 unless a buffer insertion follows it. In the third round of the
+# first closing run of b5db0d6 one weak buffer made buf_8 was the only
+# change, and repair stopped. The parasitics are estimated and the SPEF is
+# read again over them once the fixes are made.
+estimate_parasitics -placement
+read_signoff_spef
 
 # Routes around the SRAM channels left weak cells on long wires (an
 # a221oi_1 at 0.28 pF and a slew of 5.4 ns on global routes), which
