@@ -37,8 +37,10 @@ input of the fourth round (`runs/closure.rst`, section 14).
 The power work toward release 1.3 is not released yet. Its closing run
 at 85c0106 passed sign-off and the release run at 26.8 mW, with 6.4 mW in
 the clock network, and failed two own checks: the clock skew at the slow
-corner (0.689 ns against 0.6 ns) and one clock cell without a load
-(section Power work toward release 1.3).
+corner (0.689 ns against 0.6 ns) and one clock cell without a load. The
+first closing run of the skew fixes, at b5db0d6, stopped in its third
+repair round on a tool error, and a second one at 383d144 had not ended
+when this commit was made (section Power work toward release 1.3).
 
 Release 1.2 carries detector 1.2 (next section): it detects at every gain
 phase between the two antennas, and its model needs 10.69 dB of Eb/N0 at a
@@ -146,6 +148,27 @@ with 30 checks passed (`runs/release_85c0106.txt`). It does not judge the
 project's own checks, so the skew miss and the dead clock cell stand.
 The clock network meets P2, and the block misses P1 by 1.8 mW
 (`runs/power.rst`, section 10).
+
+The skew's cause was a leaf that the tree stage hangs one level below
+another for registers far from the rest of their gate's, here 1.1 mm
+from its driver (`runs/closure.rst`, section 18). Since b5db0d6 the tree
+stage moves each leaf that comes more than 0.5 ns after the tree's
+earliest pin one level up, or gives it a stronger buffer (skew 0.686 to
+0.522 ns at slow on the tree's estimates, trial 14), and the repair
+rounds go on until the skew at slow on sign-off's extraction is within
+0.55 ns, moving late leaves up, sizing them up and putting a `buf_2` in
+front of early ones. A far-pin group that would empty a leaf now gets a
+`buf_8` below it, so no leaf is left without a load. The SRAM clock
+chains are `buf_2` (0.26 mW less at the tree stage, trial 16), the third
+recorded attempt at P1 (`runs/power.rst`, sections 11 and 12).
+
+The first closing run at b5db0d6 read a skew of 0.612, 0.606 and
+0.576 ns at the inputs of its first three repair rounds, and the third
+round stopped with EST-0104, because one buffer swap after the
+parasitics estimate was its only fix (`runs/closure.rst`, section 19).
+383d144 estimates the parasitics again after the fixes and delays the
+early leaves from the latest pin. The repeated third round went through
+its repair on the same input.
 
 ## Releases
 
@@ -399,20 +422,20 @@ Open:
   it was seen only in a unit comparison that cuts blocks at random cycles.
 - Release 1.3 is not made. The closing run at 85c0106 passed sign-off and
   the release run, and missed the clock skew limit at the slow corner
-  (0.689 ns against 0.6 ns). Its latest pins hang on a far leaf of the
-  loop's step gate, whose 181 registers span the die, and sizing the tree
-  again after the clock trim moved the latest pin by 4 ps only
-  (`runs/power.rst`, section 9). Holding each gate's registers together
-  in placement, which the tree's cost also asks for, has not been tried.
-- The same run's tree check found one clock cell that drives nothing, a
-  far leaf emptied by the first repair round. The repair now removes such
-  a leaf (after 85c0106); no flow run has exercised that change.
-- P1 is missed: 26.833 mW against 25 mW at 85c0106. Attempts: the tree
-  sized by load (clock network 12.755 to 6.356 mW) and six RTL gating
-  changes. The rest lies in the registers (9.240 mW) and the logic
-  (9.138 mW), where a finer enable for the multipliers' and adders'
-  operand stages was judged from the gate share figures not to pay and
-  was not made (`runs/power.rst`, section 10). P2 is met (6.356 mW).
+  (0.689 ns against 0.6 ns), with one clock cell left without a load. The
+  fixes of b5db0d6 and 383d144 (above) have not yet been through a
+  finished `make signoff`. Holding each gate's registers together in
+  placement, which the tree's cost also asks for, has not been tried.
+- P1 is missed: 26.833 mW against 25 mW at 85c0106. Three attempts are
+  recorded: the tree sized by load (clock network 12.755 to 6.356 mW),
+  six RTL gating changes, and SRAM clock chains of `buf_2` (0.26 mW at
+  the tree stage, not yet in a finished run). The rest lies in the
+  registers (9.240 mW), whose data pins switch while their gates are
+  shut, and the logic (9.138 mW), of which 3.07 mW are repair buffers
+  that the kit's fanout and slew limits call for (`runs/power.rst`,
+  section 11). A finer enable for the multipliers' and adders' operand
+  stages was judged from the gate share figures not to pay and was not
+  made. P2 is met (6.356 mW).
 - Global routing's estimate read -0.761 ns at 85c0106 and sign-off's
   extraction of the routed database -0.262 ns, so detailed routing started
   outside 0.2 ns of met and the estimate was 0.50 ns off. Corrected layer
