@@ -614,6 +614,29 @@ violations.
      -
      - 2,464,642 (59%)
      - b5db0d6
+   * - First closing run of b5db0d6: ``make signoff`` from an empty build
+       folder, global route
+     - grt
+     - 79,091 (85c0106)
+     - -0.761
+     - -108.641
+     - +0.006 at fast
+     - 0
+     -
+     - 2,464,642 (59%)
+     - b5db0d6
+   * - First closing run of b5db0d6, third repair round's input (skew
+       0.576 ns at slow); the round stopped with EST-0104 and the make
+       with status 2
+     - eco
+     - 79,091 (85c0106)
+     - +0.032 (sign-off extraction)
+     -
+     - +0.087 (sign-off extraction)
+     - 0
+     -
+     -
+     - b5db0d6
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -644,7 +667,8 @@ The runs that decided something have a record each:
   section 13 for the fourth closing run at dfb4708 (release 1.1) and
   section 14 for detector 1.2, its six closing starts and the closing run
   at e10ab16 (release 1.2), sections 15 to 17 for the closing run of
-  85c0106, and section 18 for its clock skew (trials 14 and 15).
+  85c0106, section 18 for its clock skew (trials 14 and 15) and section 19
+  for the first closing run of b5db0d6.
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
   hand-off views with their read-back.
 
