@@ -619,7 +619,7 @@ violations.
      - grt
      - 79,091 (85c0106)
      - -0.761
-     - -108.641
+     - -107.883
      - +0.006 at fast
      - 0
      -
