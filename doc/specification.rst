@@ -1015,13 +1015,20 @@ against the free registers' tree with delay buffers. After the builder,
 gates that drive several root buffers get ``sg13g2_buf_8`` roots, gates of
 eight registers or fewer drive them directly, delay buffers above late pins
 are removed where the earliest pin stays first, and late registers move to
-a near leaf of the same root. Each repair round on the routed database
+a near leaf of the same root. Since b5db0d6, a leaf whose latest pin comes
+more than 0.5 ns after the earliest pin of the tree on placement
+parasitics then moves its buffer's input one level up, or gets a stronger
+buffer. Each repair round on the routed database
 gives far register pins with more than 140 ps of clock slew at the typical
 corner a copy of their leaf buffer beside them, on that buffer's own input
 net, or an ``sg13g2_buf_8`` below the leaf where a clock gate drives it or
 its input net already has eight loads. Each input of a tree buffer with
 more than 0.3 ns of slew at the slow corner gets a copy of its net's driver
-beside that driver, on the driver's own input net. The tree in the routed
+beside that driver, on the driver's own input net. Since b5db0d6 the
+rounds also hold the skew at the slow corner on sign-off's extraction
+within 0.55 ns, with the same moves for late leaves and a ``sg13g2_buf_2``
+in front of each leaf more than 0.55 ns before the latest pin, and the
+SRAM clock chains are ``sg13g2_buf_2``. The tree in the routed
 database of e10ab16 (RTL of 1fdb1b7, detector 1.2), release 1.2, is made up
 as listed below (``make check-tree``, with the moves and copies from the
 logs of the clock tree stage and the first repair round).
