@@ -18,41 +18,41 @@ supply on TopMetal1 straps that the chip's grid joins from TopMetal2. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/specification.rst``.
 
-The block is signed off: this datasheet describes release 1.2, the database
-of ``make signoff`` at commit e10ab16 (RTL of 1fdb1b7, detector 1.2 with
-clock gating throughout). Its sign-off run ended in SIGNOFF PASS with 29
-checks passed, and ``signoff run --release`` on the same build folder ended
-in SIGNOFF PASS (``runs/release.txt``). Setup (+0.057 ns at the slow corner), hold (+0.102 ns at
-the fast corner), the electrical limits, clock slew, DRC, LVS and IR drop
-passed. The project's own checks passed: the scan flush, the four-state
+The block is signed off: this datasheet describes release 1.3, the database
+of ``make signoff`` at commit 383d144 (detector 1.2 with the power RTL, the
+clock tree sized by load and the skew fixes). Its sign-off run ended in
+SIGNOFF PASS with 29 checks passed, and ``signoff run --release`` on the
+same build folder ended in SIGNOFF PASS (``runs/release.txt``). Setup
+(+0.027 ns at the slow corner), hold (+0.079 ns), the electrical limits,
+clock slew, DRC, LVS and IR drop passed. The project's own checks passed: the scan flush, the four-state
 simulation, the clock check at the slow, typical and fast corners, the
 outline, the tree check, the views' read-back, the pin access run and the
 power breakdown. Section 11 lists the rules that were not checked. Release
 1.0 (``make signoff`` at 770def6, RTL of ff4f742), release 1.1 (dfb4708, RTL
-of 33e45d8) and the closing runs since were built on the same outline,
+of 33e45d8), release 1.2 (e10ab16) and the closing runs since were built on the same outline,
 floorplan and power grid scripts, and the pin and supply strap tables of
 sections 3 and 4 are the same for all of them.
 
 Every figure below comes from one of the runs listed here, all steps of
-``make signoff`` at commit e10ab16 in a build folder that began empty and a
-checkout that stayed at e10ab16 from synthesis to the last check. A later
+``make signoff`` at commit 383d144 in a build folder that began empty and a
+checkout that stayed at 383d144 from synthesis to the release run. A later
 run replaces the tables that name it.
 
 =========================  ===============================================  ================================
 Run                        Content                                          Record
 =========================  ===============================================  ================================
-Database of e10ab16        routed database after four repair rounds, whose  ``runs/closure.rst``, section 14
-                           fourth input met the stop (setup +0.057 ns,
-                           hold +0.108 ns on sign-off's extraction), which
-                           ``make gds`` builds
-Sign-off run of e10ab16    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
+Database of 383d144        routed database after two repair rounds, whose   ``runs/closure.rst``, section 20
+                           third input met the stop (setup +0.027 ns,
+                           hold +0.079 ns, skew 0.550 ns on sign-off's
+                           extraction), which ``make gds`` builds
+Sign-off run of 383d144    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
                            that database                                    ``runs/signoff.csv``
-Clock check of e10ab16     ``make check-clock`` at the slow, typical and    ``runs/closure.rst``, section 14
+Clock check of 383d144     ``make check-clock`` at the slow, typical and    ``runs/clock_383d144.txt``
                            fast corners on the sign-off run's parasitics
-Scan flush of e10ab16      ``make scan-flush`` on that database             ``runs/closure.rst``, section 14
-Release run of e10ab16     ``signoff run --release`` on the same build      ``runs/release.txt``
-Power of e10ab16           ``make power-breakdown`` on the sign-off run's   ``runs/power.rst``, section 8,
-                           workload power                                   ``runs/power_gated.txt``
+Scan flush of 383d144      ``make scan-flush`` on that database             ``runs/closure.rst``, section 20
+Release run of 383d144     ``signoff run --release`` on the same build      ``runs/release.txt``
+Power of 383d144           ``make power-breakdown`` on the sign-off run's   ``runs/power.rst``, section 13,
+                           workload power                                   ``runs/power_383d144.txt``
 =========================  ===============================================  ================================
 
 2 Outline and Placement
@@ -61,7 +61,7 @@ Power of e10ab16           ``make power-breakdown`` on the sign-off run's   ``ru
 2.1 Outline
 -----------
 
-The outline and area of the database of e10ab16 are listed below.
+The outline and area of the database of 383d144 are listed below.
 Coordinates in this document count from the die's south-west corner.
 
 =================  ==============================================================
@@ -72,8 +72,8 @@ Core               2,582.4 x 1,606.5 um, 10 um inside the die on every side
 Rows               425 rows of ``CoreSite`` (0.48 x 3.78 um), 5,380 sites wide,
                    211 of them cut by the SRAMs
 SRAMs              seven ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the north-west
-Placed cells       96,428 (1,541,897 um\ :sup:`2`), filler and SRAMs aside
-Utilization        52.57% at the start, 62.49% as built, filler aside
+Placed cells       95,741 (1,462,855 um\ :sup:`2`), filler and SRAMs aside
+Utilization        52.57% at the start, 60.59% as built, filler aside
 Filler             ``sg13g2_fill_1`` and ``sg13g2_fill_2``,
                    no decoupling cells
 =================  ==============================================================
@@ -105,7 +105,7 @@ The signal pins are listed below by edge. A bus is written in the order of
 its bits along the edge, so ``smp_data[0:31]`` has bit 0 at the first
 position. Positions are pin centres, northward on the west and east edges and
 eastward on the south edge. The table is generated from the database of
-e10ab16 by ``scripts/pin_table.tcl``::
+383d144 by ``scripts/pin_table.tcl``, and is that of release 1.2::
 
     PIN_DB=build/flow/final.odb PIN_TABLE=build/flow/pins.rst \
         openroad -exit -no_init scripts/pin_table.tcl
@@ -145,7 +145,7 @@ views of section 7.
 
 The supply pins are the block's TopMetal1 straps, which run upright from the
 south die edge to the north one. The same script generates their table from
-the database of e10ab16.
+the database of 383d144.
 
 ===  =========  =========  ======  ==========  ==========  =========  ==========
 Net  Layer      Direction  Straps  Width (um)  First (um)  Last (um)  Pitch (um)
@@ -192,35 +192,35 @@ block uses over the whole outline.
 6 Clocks
 ========
 
-``clk`` enters the west edge and drives 9,261 clock pins
-(9,254 registers and the seven SRAMs). ``reg_clk`` enters the south edge and
-drives 87 registers. Of these registers, 8,969 on ``clk`` are clocked
-through its 155 clock gates and 81 on ``reg_clk`` through its two. Each
+``clk`` enters the west edge and drives 9,264 clock pins
+(9,257 registers and the seven SRAMs). ``reg_clk`` enters the south edge and
+drives 87 registers. Of these registers, 9,097 on ``clk`` are clocked
+through its 156 clock gates and 81 on ``reg_clk`` through its two. Each
 tree is the block's own, and ``doc/specification.rst`` (section 10.5)
 describes it.
 
 The insertion delay and skew from the block's clock pins, taken midway between early
-and late arrival, are listed below from the clock check of e10ab16. The
+and late arrival, are listed below from the clock check of 383d144. The
 chip balances the front end's clock against these arrivals, and the port
 budgets of section 7 count from the mean.
 
 ===========  ======  =================  =========  =========
 Clock        Corner  Insertion (ns)     Mean (ns)  Skew (ns)
 ===========  ======  =================  =========  =========
-``clk``      slow    2.065 to 2.532     2.323      0.467
-``clk``      typ     1.328 to 1.650     1.510      0.322
-``clk``      fast    0.901 to 1.170     1.044      0.268
-``reg_clk``  slow    0.816 to 0.867     0.858      0.051
-``reg_clk``  typ     0.520 to 0.558     0.550      0.039
-``reg_clk``  fast    0.359 to 0.378     0.371      0.019
+``clk``      slow    2.003 to 2.553     2.220      0.550
+``clk``      typ     1.291 to 1.610     1.431      0.319
+``clk``      fast    0.872 to 1.082     0.976      0.210
+``reg_clk``  slow    0.800 to 0.888     0.851      0.088
+``reg_clk``  typ     0.502 to 0.564     0.537      0.062
+``reg_clk``  fast    0.333 to 0.376     0.358      0.042
 ===========  ======  =================  =========  =========
 
 The limits are 2.7 ns of insertion and 0.6 ns of skew, SRAM clock pins
 included, and both are met at every corner. At the slow corner the earliest
-pin is ``loop/error_low[17]`` and the latest
-``buffer/path_ring_slice[0].ring_entry[3].ring_word[16]``, and each SRAM is
-clocked 0.031 to 0.083 ns ahead of its capture registers. The sign-off run
-of e10ab16 found every register on a port path within 0.252 ns of the mean.
+pin is ``loop/delay1[4]`` and the latest ``buffer/sram_write_data[32]``,
+and each SRAM is clocked 0.043 to 0.100 ns ahead of its capture registers.
+The sign-off run of 383d144 found every register on a port path within
+0.154 ns of the mean.
 
 7 Port Budgets and Timing Views
 ===============================
@@ -236,7 +236,7 @@ setup budget and is taken from its hold margin, and the reverse if later.
 
 The input budgets in mode ``func`` are listed below with the times at the
 pins that follow from the mean arrivals of section 6 (clock check of
-e10ab16). Times count from the clock edge at the block's clock pin. An
+383d144). Times count from the clock edge at the block's clock pin. An
 input must be valid by its "valid by" time, and the next value may arrive
 from its "changes from" time.
 
@@ -244,9 +244,9 @@ from its "changes from" time.
 Clock        Inputs                              Max / min  Valid by (ns),              Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.823 / 5.010 / 4.544       2.323 / 1.510 / 1.044
+``clk``      ``smp_data``, ``smp_valid``,        3.5 / 0.0  5.720 / 4.931 / 4.476       2.220 / 1.431 / 0.976
              ``smp_sof``
-``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.858 / 9.550 / 9.371       0.858 / 0.550 / 0.371
+``reg_clk``  ``reg_req``, ``reg_we``,            9.0 / 0.0  9.851 / 9.537 / 9.358       0.851 / 0.537 / 0.358
              ``reg_addr``, ``reg_wdata``
 ===========  ==================================  =========  ==========================  ==========================
 
@@ -258,9 +258,9 @@ holds until its "changes from" time after the next edge.
 Clock        Outputs                             Max / min  Valid from (ns),            Changes from (ns),
                                                  (ns)       slow / typ / fast           slow / typ / fast
 ===========  ==================================  =========  ==========================  ==========================
-``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.703 / 5.890 / 5.424       2.323 / 1.510 / 1.044
+``clk``      ``out_byte``, ``out_valid``,        4.3 / 0.0  6.600 / 5.811 / 5.356       2.220 / 1.431 / 0.976
              ``est_data``, ``est_valid``
-``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.858 / 11.550 / 11.371    0.858 / 0.550 / 0.371
+``reg_clk``  ``reg_rdata``, ``reg_ack``          9.0 / 0.0  11.851 / 11.537 / 11.358    0.851 / 0.537 / 0.358
 ===========  ==================================  =========  ==========================  ==========================
 
 In ``func`` the scan ports carry no function. ``scan_in[0:7]``, ``scan_en``
@@ -342,30 +342,30 @@ on the registers.
 Test uses full scan with muxed scan flops and nine chains, each inside one
 clock domain. ``scan_en`` selects shift, and ``test_mode`` opens every clock
 gate and bypasses the reset synchronizers. Both must be low in normal
-operation. The chains of the database of e10ab16, as traced by the scan
-flush of e10ab16, are listed below.
+operation. The chains of the database of 383d144, as traced by the scan
+flush of 383d144, are listed below.
 
 ======================  ===========  ==========  =============
 Chains                  Clock        Flops each  Flops in all
 ======================  ===========  ==========  =============
-0 to 6                  ``clk``      1,157       8,099
-7                       ``clk``      1,155       1,155
+0 to 6                  ``clk``      1,158       8,106
+7                       ``clk``      1,151       1,151
 8                       ``reg_clk``  87          87
-Total                                            9,341
+Total                                            9,344
 ======================  ===========  ==========  =============
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]`` with no inverter in
 it. Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode``
-high and both resets held high, so the longest chain loads in 1,157 cycles
-(46.28 us). The scan flush of e10ab16 shifted a pattern through every chain
-and passed on all nine. In the sign-off run of e10ab16 mode ``shift`` met
-setup with 6.460 ns, recovery with 5.519 ns and hold with 0.102 ns to
+high and both resets held high, so the longest chain loads in 1,158 cycles
+(46.32 us). The scan flush of 383d144 shifted a pattern through every chain
+and passed on all nine. In the sign-off run of 383d144 mode ``shift`` met
+setup with 5.883 ns, recovery with 5.281 ns and hold with 0.108 ns to
 spare.
 
 10 Power and IR Drop
 ====================
 
-The power below comes from the sign-off run of e10ab16, at the typical
+The power below comes from the sign-off run of 383d144, at the typical
 corner, with the activity of the testbench's workload run (548.9 us of
 samples at the full rate). The static IR drop of the same run was computed
 with each TopMetal1 strap held at the supply.
@@ -373,15 +373,15 @@ with each TopMetal1 strap held at the supply.
 ==============================  ==============
 Figure                          Value
 ==============================  ==============
-Total power                     35.6 mW
-Clock network                   12.8 mW
-Registers                       10.8 mW
-Combinational cells             10.0 mW
+Total power                     26.6 mW
+Clock network                   6.1 mW
+Registers                       9.2 mW
+Combinational cells             9.1 mW
 SRAMs                           2.1 mW
-Leakage, included above         0.03 mW
-Mean supply current at 1.2 V    30 mA
-IR drop, VDD                    0.19% (2.23 mV)
-IR drop, VSS                    0.08% (0.99 mV)
+Leakage, included above         0.02 mW
+Mean supply current at 1.2 V    22 mA
+IR drop, VDD                    0.16% (1.91 mV)
+IR drop, VSS                    0.10% (1.24 mV)
 ==============================  ==============
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -392,17 +392,18 @@ the block's together, since they add, so the chip's grid may drop at most
 11 Open Items and Unchecked Rules
 =================================
 
-The sign-off run of e10ab16 passed every check, and
+The sign-off run of 383d144 passed every check, and
 ``signoff run --release`` on the same build folder ended in SIGNOFF PASS.
 No item was listed in ``signoff/pending``. The project's clock check passed
 at every corner (section 6).
 
 The following were not checked, and the chip's own checks must cover them.
 
-- The kit's extra DRC rules. The sign-off run of e10ab16 ran the main rules
-  only. The extra rules are left out because one of their decks had not
-  finished in 180 minutes on this die in an earlier run, and they were not
-  run again.
+- The kit's extra DRC rules. The sign-off run of 383d144 ran the main rules
+  only. On the GDS of 85c0106, which has the same floorplan, seven of the
+  nine extra decks found nothing, and decks extra0 and extra4 had not
+  finished after 71 minutes (``runs/closure.rst``, section 17). They were
+  not run on the GDS of 383d144.
 - Density. No metal fill is inserted on any layer, and the TopMetal1 straps
   cover 5.7% of the area against the kit's minimum of 25%. The chip's fill
   must cover the block's area on every layer, on the merged layout.

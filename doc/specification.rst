@@ -1090,11 +1090,12 @@ leaf buffer becomes ``sg13g2_buf_2`` on a net of up to 100 um,
 ``sg13g2_buf_4`` up to 200 um and ``sg13g2_buf_8`` beyond, and a buffer
 above the leaves becomes ``sg13g2_buf_8`` on a net of up to 300 um, so
 that ``sg13g2_buf_16`` is left only on the long trunk nets. The tree on
-``clk`` in the routed database of the closing run at 85c0106 is listed
-below by level below the clock port (``make check-tree``). Clock pins are
-those of the registers and SRAMs. The tree on ``reg_clk`` holds three
-``sg13g2_buf_16``, eight ``sg13g2_buf_8``, four ``sg13g2_buf_4`` and 14
-``sg13g2_buf_2`` for 87 registers at levels 5 to 7.
+``clk`` in the routed database of the closing run at 383d144, release
+1.3, is listed below by level below the clock port (``make check-tree``).
+Clock pins are those of the registers and SRAMs. The tree on ``reg_clk``
+holds three ``sg13g2_buf_16``, eight ``sg13g2_buf_8``, four
+``sg13g2_buf_4`` and 14 ``sg13g2_buf_2`` for 87 registers at levels 5 to
+7.
 
 =====  ========  =======  =======  =======  =======  ===========
 Level    buf_16    buf_8    buf_4    buf_2    Gates  Clock pins
@@ -1107,31 +1108,31 @@ Level    buf_16    buf_8    buf_4    buf_2    Gates  Clock pins
 6             3       11        -        -        6            -
 7            10       12        -        -       23            -
 8            20       95        -        -       16            -
-9            47      140       96      284       20        1,900
-10           20       70       78      704       34        3,930
-11            7       94       66      183       41        1,524
-12            1       32       61      230       16        1,499
-13            4       15       12       20        -          183
-14            9        3        -       15        -           76
-15            -       16       11        9        -          152
+9            43      129       97      303       20        1,888
+10           24       69       78      669       34        3,744
+11            6       88       64      227       41        1,678
+12            1       28       75      228       15        1,547
+13            4        6       12       27        1          179
+14            9        1        4       12        -           63
+15            -       16       11       11        -          165
 =====  ========  =======  =======  =======  =======  ===========
 
 Of the 9,257 registers on ``clk``, 9,097 are behind one of 156 clock
-gates. The clock check on that run's sign-off SPEF gives the insertion
-delays below.
+gates, and no clock cell drives nothing. The clock check on that run's
+sign-off SPEF gives the insertion delays below.
 
 ==========  =================  ==========  ==========================
 Corner      Insertion (ns)     Skew (ns)   SRAM ahead of capture (ns)
 ==========  =================  ==========  ==========================
-slow        1.942 to 2.631     0.689       0.071 to 0.157
-typical     1.230 to 1.710     0.480       0.049 to 0.096
-fast        0.829 to 1.174     0.345       0.021 to 0.047
+slow        2.003 to 2.553     0.550       0.043 to 0.100
+typical     1.291 to 1.610     0.319       0.036 to 0.066
+fast        0.872 to 1.082     0.210       0.018 to 0.032
 ==========  =================  ==========  ==========================
 
-The skew at the slow corner exceeds the limit of 0.6 ns. The latest pins
-are registers of the loop's step gate, whose far leaf lies 1,225 um from
-the buffer that drives it, and one far leaf was left without a load by
-the first repair round.
+The latest pin at the slow corner is 147 ps inside 2.7 ns, the skew is
+within 0.6 ns at every corner, and each SRAM leads its capture
+registers. The mean arrival, to which the port budgets count, is
+2.220 ns at the slow corner.
 
 11 Budgets
 ==========

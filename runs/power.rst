@@ -474,3 +474,47 @@ The change takes 0.26 mW, about a seventh of the miss. It is the third
 recorded attempt at the block's power after the tree's sizing (section 9)
 and the RTL's gates (``runs/power_rtl.rst``). The closing run's figure is
 given in section 13.
+
+13. Closing run of 383d144, release 1.3
+---------------------------------------
+
+``make signoff`` at 383d144 built the SRAM clock chains of ``buf_2`` and
+the skew fixes of ``runs/closure.rst``, sections 18 and 19, from an empty
+build folder. Its sign-off run gave 26.587 mW for the workload at the
+typical corner, and ``make power-breakdown`` matches it
+(``power_383d144.txt``). The table compares it with release 1.2 and with
+85c0106 by group.
+
+=============  ==============  ==============  ==============  ==========
+Group          e10ab16 (mW)    85c0106 (mW)    383d144 (mW)    From 1.2
+=============  ==============  ==============  ==============  ==========
+Clock network  12.755          6.356           6.113           -6.642
+Registers      10.797          9.240           9.232           -1.565
+Combinational  9.985           9.138           9.143           -0.842
+SRAM macros    2.099           2.099           2.099           0.000
+Total          35.637          26.833          26.587          -9.050
+=============  ==============  ==============  ==============  ==========
+
+The clock network fell by 0.243 mW from 85c0106, about what the tree
+stage read for the chains (0.26 mW, section 12). Its ``buf_8`` cells fell
+from 504 to 471 (2.512 to 2.154 mW), while the skew repair's stronger
+leaves and ``buf_2`` delays added 17 ``buf_4`` and 32 ``buf_2``. By unit
+the figures are as follows.
+
+========================  ============  ============  ============
+Unit                      e10ab16 (mW)  85c0106 (mW)  383d144 (mW)
+========================  ============  ============  ============
+Pilot estimator           5.035         3.125         3.127
+Sample buffer with SRAMs  7.866         6.932         6.688
+Delay interpolators (2)   6.240         4.657         4.668
+Delay tracking loop       6.326         4.318         4.302
+Alamouti combiner         5.548         4.230         4.236
+Trellis detector          3.061         2.350         2.348
+The rest                  1.561         1.222         1.218
+========================  ============  ============  ============
+
+The clock network meets P2 with 6.113 mW. The block misses P1 by
+1.587 mW after three recorded attempts: the tree's sizing (12.755 to
+6.356 mW of clock network), the RTL's gates, and the SRAM clock chains
+(0.246 mW). What remains is the registers' data-pin and latch power and
+the repair buffers of section 11, which the kit's limits hold in place.

@@ -637,6 +637,18 @@ violations.
      -
      -
      - b5db0d6
+   * - Closing run of release 1.3: ``make signoff`` from an empty build
+       folder, two repair rounds, sign-off (SIGNOFF PASS, 26.587 mW),
+       skew 0.550 ns at slow, every own check passed
+     - eco
+     - 79,091 (sign-off size check)
+     - +0.027 (sign-off)
+     - 0.0 (sign-off)
+     - +0.079 (sign-off)
+     - 0
+     - 0
+     - 2,513,571 (61%)
+     - 383d144
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -667,8 +679,9 @@ The runs that decided something have a record each:
   section 13 for the fourth closing run at dfb4708 (release 1.1) and
   section 14 for detector 1.2, its six closing starts and the closing run
   at e10ab16 (release 1.2), sections 15 to 17 for the closing run of
-  85c0106, section 18 for its clock skew (trials 14 and 15) and section 19
-  for the first closing run of b5db0d6.
+  85c0106, section 18 for its clock skew (trials 14 and 15), section 19
+  for the first closing run of b5db0d6 and section 20 for the closing run
+  at 383d144 (release 1.3).
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
   hand-off views with their read-back.
 

@@ -397,3 +397,28 @@ The deliberate failures of section 6 (``make views-check-fails``) are not
 a step of ``make signoff`` and were not run on this database. The first
 point of section 8 applies to the database of f72a1a6 only, since the
 database of release 1.2 passed sign-off.
+
+11. Release 1.3
+---------------
+
+``make views``, ``make views-check``, ``make pin-access`` and ``make
+pin-access-fails`` ran as steps of ``make signoff`` at 383d144 (release
+1.3) on its final database and sign-off's extraction of it. The read-back
+ended with ``Read-back of build/flow/views passed.``. Each mode's SDC
+stands against the reference pins ``estimator/lanes[2].lane/k3[19]``
+(``clk``) and ``port/acknowledge_sync/data_out`` (``reg_clk``) at the slow
+corner, with 422 port delays in ``func`` and 418 in ``shift``. The worst
+clock-to-output of the models is listed below beside that of release 1.2.
+
+=================  ===================  ===================
+Corner             e10ab16 (1.2)        383d144 (1.3)
+=================  ===================  ===================
+slow_1p08V_125C    4.470 ns             4.328 ns
+typ_1p20V_25C      2.850 ns             2.786 ns
+fast_1p32V_m40C    1.925 ns             1.875 ns
+=================  ===================  ===================
+
+The pin access run routed the abstract's 215 signal pins with 64,438 um
+of wire (31,465 um on Metal2 and 32,973 um on Metal3) and no violation,
+with no pin access message from the router, and the blocked copy failed
+as intended, on ``est_data[0]``.

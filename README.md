@@ -11,38 +11,35 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 ![Routed design, cells coloured by unit](runs/final.png)
 
 The picture shows the routed and repaired database of `make signoff` at
-commit e10ab16, release 1.2: the SRAM rows at the north-west with the
+commit 383d144, release 1.3: the SRAM rows at the north-west with the
 150 um column gap between them, each bank's capture registers in a row
 along its pins, the estimator (green) in the middle, and the buffer's
 channel logic (yellow) in the channels and the gap.
 
-The design is **signed off** at the targets it had before the power
-budgets of specification section 11.4 were set: **release 1.2 is commit
-e10ab16**, and it misses the new budget of 25 mW with 35.6 mW. `make signoff` built it from an empty build folder, with the
-checkout at e10ab16 from the start of the make to the end of the release
-run, and its sign-off run ended in **SIGNOFF PASS** with 29 checks passed
+The design is **signed off**: **release 1.3 is commit 383d144**. `make
+signoff` built it from an empty build folder, with the checkout at
+383d144 from the start of the make to the end of the release run, and its
+sign-off run ended in **SIGNOFF PASS** with 29 checks passed
 (`runs/signoff.txt`, figures in `runs/signoff.csv`). `signoff run
---release` on the same build then ended in **SIGNOFF PASS** with 30
-checks passed (`runs/release.txt`). Setup at the slow corner
-(+0.057 ns), hold at every corner (+0.102 ns at fast), every slew and
-capacitance limit, clock slew (138 ps at typical), DRC (the kit's main
-rules), LVS, equivalence, crossings, gate-level simulation of all twelve
-runs on both netlists, mutants, coverage, IR drop (0.19%) and power
-(35.6 mW) passed, and so did every one of the project's own checks: the
-latest clock pin at the slow corner is 2.532 ns against 2.7 ns, and the
-skew 0.467 ns at slow, 0.322 ns at typical and 0.268 ns at fast against
-0.6 ns. The repair rounds met their stop on sign-off's extraction at the
-input of the fourth round (`runs/closure.rst`, section 14).
+--release` on the same build then ended in **SIGNOFF PASS**
+(`runs/release.txt`). Setup at the slow corner (+0.027 ns), hold at every
+corner (+0.079 ns at fast), every slew and capacitance limit, clock slew
+(134 ps at typical), DRC (the kit's main rules), LVS, equivalence,
+crossings, gate-level simulation of all twelve runs on both netlists,
+mutants, coverage, IR drop (0.16%) and power passed, and so did every one
+of the project's own checks: the latest clock pin at the slow corner is
+2.553 ns against 2.7 ns, the skew 0.550 ns at slow, 0.319 ns at typical
+and 0.210 ns at fast against 0.6 ns, and no clock cell is left without a
+load. The repair rounds met their stop on sign-off's extraction at the
+input of the third round (`runs/closure.rst`, section 20).
 
-The power work toward release 1.3 is not released yet. Its closing run
-at 85c0106 passed sign-off and the release run at 26.8 mW, with 6.4 mW in
-the clock network, and failed two own checks: the clock skew at the slow
-corner (0.689 ns against 0.6 ns) and one clock cell without a load. The
-first closing run of the skew fixes, at b5db0d6, stopped in its third
-repair round on a tool error, and a second one at 383d144 had not ended
-when this commit was made (section Power work toward release 1.3).
+Release 1.3 draws 26.6 mW on the workload, of which 6.1 mW is the clock
+network, against 35.6 mW in release 1.2. It meets the clock network's
+budget of 7.5 mW (P2) and misses the block's budget of 25 mW (P1) by
+1.6 mW after three recorded attempts (section Power work toward release
+1.3).
 
-Release 1.2 carries detector 1.2 (next section): it detects at every gain
+Releases 1.2 and 1.3 carry detector 1.2 (next section): it detects at every gain
 phase between the two antennas, and its model needs 10.69 dB of Eb/N0 at a
 bit error rate of 1e-4 in the worst of four phases, where release 1.1
 needed about 15 dB at 0 degrees and lost the link near 90 degrees. Two of
@@ -167,16 +164,32 @@ The first closing run at b5db0d6 read a skew of 0.612, 0.606 and
 round stopped with EST-0104, because one buffer swap after the
 parasitics estimate was its only fix (`runs/closure.rst`, section 19).
 383d144 estimates the parasitics again after the fixes and delays the
-early leaves from the latest pin. The repeated third round went through
-its repair on the same input.
+early leaves from the latest pin.
+
+The closing run at 383d144 is release 1.3 (top of this file). Its rounds
+read a skew of 0.612, 0.552 and 0.550 ns and met their stop at the third
+round's input, and its clock check gives 2.003 to 2.553 ns at slow
+(`runs/closure.rst`, section 20, `runs/clock_383d144.txt`). Its workload
+power is 26.587 mW, with 6.113 mW in the clock network
+(`runs/power_383d144.txt`, `runs/power.rst`, section 13).
 
 ## Releases
 
-Release 1.2 is commit e10ab16, described above. Its hand-off views (`make
-views`) passed their read-back and the chip-level pin access run
-(`runs/views.rst`, section 10), and `doc/integration.rst` gives the chip
-team its outline, pins, budgets, clocks, power and unchecked rules. Its
-outline, pins, supply straps, clocks and modes are those of release 1.1.
+Release 1.3 is commit 383d144, described above. It has the function,
+pins, outline, supply straps, clocks and modes of release 1.2, with the
+clock tree and gating of the power work. Its hand-off views (`make
+views`) passed their read-back and the chip-level pin access run in its
+own checks, and `doc/integration.rst` gives the chip team its outline,
+pins, budgets, clocks, power and unchecked rules.
+
+Release 1.2 is commit e10ab16. Its sign-off run ended in SIGNOFF PASS
+with 29 checks passed and its release run in SIGNOFF PASS with 30
+(setup +0.057 ns, 35.6 mW); the verdict lines are in `runs/signoff.txt`
+and `runs/release.txt` at e10ab16, and its datasheet is
+`doc/integration.rst` at that commit. Its hand-off views passed their
+read-back and the chip-level pin access run (`runs/views.rst`, section
+10). Its outline, pins, supply straps, clocks and modes are those of
+release 1.1.
 
 Release 1.1 is commit dfb4708. `make signoff` built it from an empty build
 folder and its sign-off run ended in SIGNOFF PASS with 29 checks passed;
@@ -301,55 +314,56 @@ RTL-level estimates from toggle counts of the workload run
 ## Targets and results
 
 The targets of the specification are listed below with the results of
-four runs of `make signoff`, each from its sign-off run and its own
+five runs of `make signoff`, each from its sign-off run and its own
 checks: at 770def6 (release 1.0, RTL ff4f742), at dfb4708 (release 1.1,
 RTL 33e45d8, clock gating throughout), at e10ab16 (release 1.2,
-detector 1.2) and at 85c0106 (the closing run toward release 1.3, clock
-tree sized by load and the power RTL, not a release). The runs between
-them are recorded in `runs/closure.rst`, sections 9, 11, 14 and 16. P1
+detector 1.2), at 85c0106 (clock tree sized by load and the power RTL,
+not a release) and at 383d144 (release 1.3, with the skew fixes). The
+runs between them are recorded in `runs/closure.rst`, sections 9, 11,
+14, 16, 19 and 20. P1
 and P2 are the power budgets of specification section 11.4, set for
 release 1.3. Rows F1 to F3 are the detector's targets, from the
 model (`model/detection_limits.py`, specification section 4.11), which the
 RTL follows bit for bit.
 
-| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | e10ab16 (1.2) | 85c0106 (1.3 closing run) | Run |
-|---|---|---|---|---|---|---|
-| F1 gain phase 0 to 345 degrees, ratios 1:1, 2:1, 1:2, one antenna alone, noiseless | no bit error | 448 errors at 90 degrees | 448 errors at 90 degrees | no bit error (120 frames) | as 1.2 (same function) | `detection_limits.py phase` |
-| F2 delay difference -1 to +1 sample, every 45 degrees, noiseless | no bit error | errors beyond 50 degrees of phase | errors beyond 50 degrees of phase | 6 to 66 errors a frame at 0.75 and 1 sample near 90 and 270 degrees | as 1.2 | `detection_limits.py delay` |
-| F3 Eb/N0 at 1e-4, equal gains, 0, 45, 90, 135 degrees | <= 10.9 dB, spread <= 0.5 dB | about 15 dB at 0 degrees, no lock at 90 | about 15 dB at 0 degrees, no lock at 90 | 10.69 dB worst, spread 0.76 dB | as 1.2 | `detection_limits.py rate` |
-| Sample rate over two frames | >= 38.4 Msample/s | 38.402 | 38.402 | 38.402 | 38.402 | `signoff` bench, `+test=workload` |
-| Dropped samples | 0 | 0 | 0 | 0 | 0 | `signoff` bench |
-| Estimate latency after the pilot | <= 1,200 cycles | 958 | 958 | 958 | 958 | `signoff` bench |
-| Bench runs, bit-exact against the model | 12 of 12 pass | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | `signoff` bench, gatesim |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 (16 of 20 by the own bench) | `signoff` mutants |
-| Coverage of lines and branches | 90% | 99.25%, 97.77% | 99.27%, 97.77% | 99.01%, 97.71% | 98.92%, 97.60% | `signoff` coverage |
-| Synthesized cells (buffers aside) | <= 96,000 | 79,013 | 76,174 | 79,486 | 79,091 | `signoff` size |
-| Registers behind a clock gate | gating throughout | 3,379 of 9,179 | 8,432 of 9,286 (90.8%) | 9,050 of 9,341 (96.9%) | 9,178 of 9,344 (98.2%) | `make check-tree` |
-| Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 52.12% this netlist | 1.6:1, 52.57% (frozen RTL), 52.91% this netlist | 1.6:1, 52.57% (frozen RTL) | `make check-outline` |
-| Placed utilization, SRAMs included | none set | not recorded | not recorded | 62.49% | 60.58% | `signoff` figures |
-| Global route overflow | 0 | 0 | 0 | 0 | 0 | `make grt` |
-| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
-| DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | pass, pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | 2.065 to 2.532 ns | 1.942 to 2.631 ns | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | 0.467 ns slow, 0.322 ns typ, 0.268 ns fast | **0.689 ns slow (over)**, 0.480 ns typ, 0.345 ns fast | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | 0.031 to 0.083 ns at slow, 0.010 to 0.025 ns at fast | 0.071 to 0.157 ns at slow, 0.021 to 0.047 ns at fast | `make check-clock` |
-| Clock cells that reach no clock pin | none | 763 | 0 | 0 | **1** (a leaf emptied by the first repair round) | `make check-tree` |
-| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | 138 ps | 137 ps | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | +0.057 ns | +0.064 ns | `signoff` slack |
-| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | +0.102 ns (fast) | +0.102 ns (fast) | `signoff` slack |
-| Recovery and removal slack | >= 0 ns | pass | pass | pass | pass | `signoff` slack |
-| Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | pass | pass | `signoff` electrical |
-| Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | pass | pass | `signoff` electrical |
-| A buffer at each switching port | every port | pass | pass | pass | pass | `signoff` electrical |
-| P1 power from the workload, typical corner | <= 25 mW | 87.8 mW | 40.4 mW | 35.6 mW | **26.8 mW (over)** | `signoff` power |
-| P2 clock network power (breakdown group) | <= 7.5 mW | 41.568 mW | 15.019 mW | 12.755 mW | 6.356 mW | `make power-breakdown` |
-| IR drop | <= 3% | 0.15% | 0.15% | 0.19% | 0.15% | `signoff` ir |
-| Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | `make scan-flush` |
-| Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | 149 of 149 (RTL) | 152 of 152 (RTL) | `make gate-hold` |
+| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | e10ab16 (1.2) | 85c0106 (closing run) | 383d144 (1.3) | Run |
+|---|---|---|---|---|---|---|---|
+| F1 gain phase 0 to 345 degrees, ratios 1:1, 2:1, 1:2, one antenna alone, noiseless | no bit error | 448 errors at 90 degrees | 448 errors at 90 degrees | no bit error (120 frames) | as 1.2 (same function) | as 1.2 | `detection_limits.py phase` |
+| F2 delay difference -1 to +1 sample, every 45 degrees, noiseless | no bit error | errors beyond 50 degrees of phase | errors beyond 50 degrees of phase | 6 to 66 errors a frame at 0.75 and 1 sample near 90 and 270 degrees | as 1.2 | as 1.2 | `detection_limits.py delay` |
+| F3 Eb/N0 at 1e-4, equal gains, 0, 45, 90, 135 degrees | <= 10.9 dB, spread <= 0.5 dB | about 15 dB at 0 degrees, no lock at 90 | about 15 dB at 0 degrees, no lock at 90 | 10.69 dB worst, spread 0.76 dB | as 1.2 | as 1.2 | `detection_limits.py rate` |
+| Sample rate over two frames | >= 38.4 Msample/s | 38.402 | 38.402 | 38.402 | 38.402 | 38.402 | `signoff` bench, `+test=workload` |
+| Dropped samples | 0 | 0 | 0 | 0 | 0 | 0 | `signoff` bench |
+| Estimate latency after the pilot | <= 1,200 cycles | 958 | 958 | 958 | 958 | 958 | `signoff` bench |
+| Bench runs, bit-exact against the model | 12 of 12 pass | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | `signoff` bench, gatesim |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 (16 of 20 by the own bench) | 26 of 30, 17 of 20 (16 of 20 by the own bench) | `signoff` mutants |
+| Coverage of lines and branches | 90% | 99.25%, 97.77% | 99.27%, 97.77% | 99.01%, 97.71% | 98.92%, 97.60% | 98.92%, 97.60% | `signoff` coverage |
+| Synthesized cells (buffers aside) | <= 96,000 | 79,013 | 76,174 | 79,486 | 79,091 | 79,091 | `signoff` size |
+| Registers behind a clock gate | gating throughout | 3,379 of 9,179 | 8,432 of 9,286 (90.8%) | 9,050 of 9,341 (96.9%) | 9,178 of 9,344 (98.2%) | 9,178 of 9,344 (98.2%) | `make check-tree` |
+| Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 52.12% this netlist | 1.6:1, 52.57% (frozen RTL), 52.91% this netlist | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL) | `make check-outline` |
+| Placed utilization, SRAMs included | none set | not recorded | not recorded | 62.49% | 60.58% | 60.59% | `signoff` figures |
+| Global route overflow | 0 | 0 | 0 | 0 | 0 | 0 | `make grt` |
+| Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
+| DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | `signoff` drc, lvs |
+| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | 2.065 to 2.532 ns | 1.942 to 2.631 ns | 2.003 to 2.553 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | 0.467 ns slow, 0.322 ns typ, 0.268 ns fast | **0.689 ns slow (over)**, 0.480 ns typ, 0.345 ns fast | 0.550 ns slow, 0.319 ns typ, 0.210 ns fast | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | 0.031 to 0.083 ns at slow, 0.010 to 0.025 ns at fast | 0.071 to 0.157 ns at slow, 0.021 to 0.047 ns at fast | 0.043 to 0.100 ns at slow, 0.018 to 0.032 ns at fast | `make check-clock` |
+| Clock cells that reach no clock pin | none | 763 | 0 | 0 | **1** (a leaf emptied by the first repair round) | 0 | `make check-tree` |
+| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | 138 ps | 137 ps | 134 ps | `signoff` clocks |
+| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | +0.057 ns | +0.064 ns | +0.027 ns | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | +0.102 ns (fast) | +0.102 ns (fast) | +0.079 ns | `signoff` slack |
+| Recovery and removal slack | >= 0 ns | pass | pass | pass | pass | pass | `signoff` slack |
+| Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | pass | pass | pass | `signoff` electrical |
+| Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | pass | pass | pass | `signoff` electrical |
+| A buffer at each switching port | every port | pass | pass | pass | pass | pass | `signoff` electrical |
+| P1 power from the workload, typical corner | <= 25 mW | 87.8 mW | 40.4 mW | 35.6 mW | **26.8 mW (over)** | **26.6 mW (over)** | `signoff` power |
+| P2 clock network power (breakdown group) | <= 7.5 mW | 41.568 mW | 15.019 mW | 12.755 mW | 6.356 mW | 6.113 mW | `make power-breakdown` |
+| IR drop | <= 3% | 0.15% | 0.15% | 0.19% | 0.15% | 0.16% | `signoff` ir |
+| Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | `make scan-flush` |
+| Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | 149 of 149 (RTL) | 152 of 152 (RTL) | 152 of 152 (RTL, as 85c0106) | `make gate-hold` |
 
 ## Status
 
-Figures below are from `make signoff` at e10ab16 (release 1.2) unless
+Figures below are from `make signoff` at 383d144 (release 1.3) unless
 named otherwise.
 
 Closed:
@@ -388,7 +402,10 @@ Closed:
 - Hand-off views (`make views`) with their read-back (`runs/views.rst`)
   and a chip-level run that routes every signal pin of the abstract, the
   integration datasheet (`doc/integration.rst`) and the workload power
-  breakdown (`runs/power.rst`, 35.6 mW against release 1.1's 40.4 mW).
+  breakdown (`runs/power.rst`, 26.6 mW against release 1.2's 35.6 mW).
+- P2, the clock network's power budget: 6.113 mW against 7.5 mW.
+- Clock skew within 0.6 ns at every corner after the skew fixes (0.550 ns
+  at slow), with every clock cell driving a clock pin.
 
 Open:
 
@@ -420,25 +437,25 @@ Open:
   in the cycle that takes the previous block's minimum. The sequencer
   never starts a block while one is detected, so no stream reaches it, and
   it was seen only in a unit comparison that cuts blocks at random cycles.
-- Release 1.3 is not made. The closing run at 85c0106 passed sign-off and
-  the release run, and missed the clock skew limit at the slow corner
-  (0.689 ns against 0.6 ns), with one clock cell left without a load. The
-  fixes of b5db0d6 and 383d144 (above) have not yet been through a
-  finished `make signoff`. Holding each gate's registers together in
-  placement, which the tree's cost also asks for, has not been tried.
-- P1 is missed: 26.833 mW against 25 mW at 85c0106. Three attempts are
-  recorded: the tree sized by load (clock network 12.755 to 6.356 mW),
-  six RTL gating changes, and SRAM clock chains of `buf_2` (0.26 mW at
-  the tree stage, not yet in a finished run). The rest lies in the
+- The skew at slow (0.550 ns) is held within its limit by the repair
+  rounds, which delay early leaves and size up late ones on sign-off's
+  extraction; the tree stage alone left 0.612 ns on that extraction.
+  Holding each gate's registers together in placement, which the tree's
+  cost also asks for, has not been tried.
+- P1 is missed: 26.587 mW against 25 mW. Three attempts are recorded:
+  the tree sized by load (clock network 12.755 to 6.356 mW), six RTL
+  gating changes, and SRAM clock chains of `buf_2` (0.246 mW,
+  `runs/power.rst`, section 13). The rest lies in the
   registers (9.240 mW), whose data pins switch while their gates are
   shut, and the logic (9.138 mW), of which 3.07 mW are repair buffers
   that the kit's fanout and slew limits call for (`runs/power.rst`,
   section 11). A finer enable for the multipliers' and adders' operand
   stages was judged from the gate share figures not to pay and was not
-  made. P2 is met (6.356 mW).
-- Global routing's estimate read -0.761 ns at 85c0106 and sign-off's
-  extraction of the routed database -0.262 ns, so detailed routing started
-  outside 0.2 ns of met and the estimate was 0.50 ns off. Corrected layer
+  made.
+- Global routing's estimate read -0.761 ns at 383d144 (as at 85c0106)
+  and sign-off's extraction of the routed database -0.229 ns, so detailed
+  routing started outside 0.2 ns of met and the estimate was 0.53 ns
+  off. Corrected layer
   capacitance, measured on release 1.2, still left its worst paths up to
   0.78 ns apart, and the stage does not read it (`runs/route.rst`,
   section 8, `make check-estimate`, which fails).
@@ -447,8 +464,9 @@ Open:
   85c0106; 1.2 had one run of 357.6 um), and it has no setting that holds
   a net to its layers. Global routing's trunk hold made one net again at
   85c0106 and its guides stayed 295.2 um below Metal4
-  (`runs/closure.rst`, sections 15 and 16).
-- Mutants 3, 11 and 109 of the draw at 85c0106, and 10, 19, 31, 92 and
+  (`runs/closure.rst`, sections 15 and 16). It was not run on the
+  database of 383d144.
+- Mutants 3, 11 and 109 of the draw at 85c0106 and 383d144 (the same RTL), and 10, 19, 31, 92 and
   100 of release 1.2, survive with reasons from reading the RTL and no
   formal proof (`runs/mutants.rst`). Mutant 106 is caught by the schedule
   bench, which a release run does not count.
