@@ -464,8 +464,9 @@ Open:
   85c0106; 1.2 had one run of 357.6 um), and it has no setting that holds
   a net to its layers. Global routing's trunk hold made one net again at
   85c0106 and its guides stayed 295.2 um below Metal4
-  (`runs/closure.rst`, sections 15 and 16). It was not run on the
-  database of 383d144.
+  (`runs/closure.rst`, sections 15 and 16). On the database of 383d144
+  it finds 62 trunk pieces below Metal4 (1,208.6 um, the longest 42.9 um,
+  `runs/clock_layers.txt`).
 - Mutants 3, 11 and 109 of the draw at 85c0106 and 383d144 (the same RTL), and 10, 19, 31, 92 and
   100 of release 1.2, survive with reasons from reading the RTL and no
   formal proof (`runs/mutants.rst`). Mutant 106 is caught by the schedule
