@@ -102,8 +102,10 @@ figures up to the third round's input (-0.028 ns).
 ## Power work toward release 1.3
 
 Release 1.2 draws 35.6 mW on the workload, against the block's budget of
-25 mW and the clock network's 7.5 mW (specification section 11.4). Two
-changes were made for power, with the same function and schedule.
+25 mW and the clock network's 7.5 mW (specification section 11.4). Three
+changes were made for power, with the same function and schedule. The
+first two are described here, the third (SRAM clock chains of `buf_2`)
+below with the skew fixes.
 
 - The clock tree is sized by load after the tree builder
   (`clock_trim::size_by_load`): leaf buffers become `buf_2`, `buf_4` or
