@@ -21,8 +21,8 @@ signoff` built it from an empty build folder, with the checkout at
 383d144 from the start of the make to the end of the release run, and its
 sign-off run ended in **SIGNOFF PASS** with 29 checks passed
 (`runs/signoff.txt`, figures in `runs/signoff.csv`). `signoff run
---release` on the same build then ended in **SIGNOFF PASS**
-(`runs/release.txt`). Setup at the slow corner (+0.027 ns), hold at every
+--release` on the same build then ended in **SIGNOFF PASS** with 30
+checks passed (`runs/release.txt`). Setup at the slow corner (+0.027 ns), hold at every
 corner (+0.079 ns at fast), every slew and capacitance limit, clock slew
 (134 ps at typical), DRC (the kit's main rules), LVS, equivalence,
 crossings, gate-level simulation of all twelve runs on both netlists,
