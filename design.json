@@ -68,7 +68,7 @@
       "+test=main_reset",
       "+test=port_reset +case=loop_settings",
       "+test=marks +case=mark_late,mark_early,mark_extra,mark_abort,phase_90,phase_135",
-      "+test=marks +case=mark_missing,frame_6655_6657,bounds_normal,bounds_short,bounds_expiry,ratio_2_1,antenna_alone",
+      "+test=marks +case=mark_missing,frame_6655_6657,bounds_normal,bounds_short,bounds_expiry,ratio_2_1,antenna_alone,stream_end_0,stream_end_15",
       "+test=marks +case=drift,mark_after_reset,wrap_high,low_snr,drift_fast,strong_signal,skew_90,noise_floor",
       "+test=settings +case=loop_settings,metric_range",
       "+test=block_write +case=gain_change"

@@ -187,6 +187,16 @@ CASES = {
         'phase': 90.0,
         'offset': 1.0,
     },
+    'stream_end_0': {
+        'seed': 125, 'first': 40, 'total': 13768,
+        'marks': [40, 6696],
+        'delay': [(0, 0.0)],
+    },
+    'stream_end_15': {
+        'seed': 126, 'first': 97, 'total': 13840,
+        'marks': [97, 6753],
+        'delay': [(0, 0.0)],
+    },
 }
 
 NOISE_SIGMA = 0.05

@@ -23,7 +23,8 @@ module alamouti_combiner
   input  logic        path_valid,
   output logic [15:0] observation,
   output logic        observation_valid,
-  output logic [15:0] cross_term
+  output logic [15:0] cross_term,
+  output logic        block_end
 );
 
   // y[n] is formed when z[n+4] arrives, and u[n] leaves ten samples after
@@ -79,6 +80,15 @@ module alamouti_combiner
       sample_index <= 13'd0;
     end else begin
       sample_index <= sample_index + 13'd1;
+    end
+  end
+
+  // Last strobe of the block, a cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_end <= 1'b0;
+    end else begin
+      block_end <= strobe && sample_index == LAST_INDEX;
     end
   end
 

@@ -9,6 +9,7 @@ module sample_buffer (
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic        strobe,
+  input  logic        path_strobe,
   input  logic [31:0] sample,
   // Marks are taken from write_address by the sequencer
   /* verilator lint_off UNUSEDSIGNAL */
@@ -264,7 +265,7 @@ module sample_buffer (
     assign path_urgent[p] = path_space[p] && (path_reserved[p] < urgent_level);
 
     // Samples consumed, pushed and requested this cycle
-    assign taken      = strobe ? path_take[p] : 2'd0;
+    assign taken      = path_strobe ? path_take[p] : 2'd0;
     assign pushed     = path_push[p] ? 4'd2 - 4'(path_fill_single[p]) : 4'd0;
     assign granted    = grant_path[p] ? 4'd2 - 4'(path_single[p]) : 4'd0;
     assign word_freed = (2'(path_head[p][0]) + taken) >= 2'd2;

@@ -59,7 +59,10 @@ module stc_detector (
   // Sample input and buffer
   // ==========================================================================
 
-  logic [7:0]  strobe;
+  logic [1:0]  strobe;
+  logic [4:0]  chain_strobe;
+  logic        block_start;
+  logic        block_end;
   logic [31:0] sample;
   logic        sample_mark;
   logic        overrun_event;
@@ -71,7 +74,10 @@ module stc_detector (
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .smp_sof       (smp_sof),
+    .block_start   (block_start),
+    .block_end     (block_end),
     .strobe        (strobe),
+    .chain_strobe  (chain_strobe),
     .sample        (sample),
     .sample_mark   (sample_mark),
     .overrun_event (overrun_event)
@@ -103,6 +109,7 @@ module stc_detector (
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .strobe           (strobe[0]),
+    .path_strobe      (chain_strobe[4]),
     .sample           (sample),
     .sample_mark      (sample_mark),
     .write_address    (write_address),
@@ -142,7 +149,6 @@ module stc_detector (
   logic [63:0] estimate_word0;
   logic [63:0] estimate_word1;
 
-  logic        block_start;
   logic [12:0] block_base;
   logic [31:0] block_gain_first0;
   logic [31:0] block_gain_first1;
@@ -244,7 +250,7 @@ module stc_detector (
     .clk                (clk),
     .rst_n              (main_rst_n),
     .test_mode          (test_mode),
-    .strobe             (strobe[4]),
+    .strobe             (chain_strobe[2]),
     .block_start        (block_start),
     .block_base         (block_base),
     .block_delay0       (block_delay0),
@@ -279,7 +285,7 @@ module stc_detector (
     .clk            (clk),
     .rst_n          (main_rst_n),
     .test_mode      (test_mode),
-    .strobe         (strobe[2]),
+    .strobe         (chain_strobe[0]),
     .sample_first   (path_sample0_0),
     .sample_next    (path_sample0_1),
     .sample_take    (path_take0),
@@ -293,7 +299,7 @@ module stc_detector (
     .clk            (clk),
     .rst_n          (main_rst_n),
     .test_mode      (test_mode),
-    .strobe         (strobe[3]),
+    .strobe         (chain_strobe[1]),
     .sample_first   (path_sample1_0),
     .sample_next    (path_sample1_1),
     .sample_take    (path_take1),
@@ -315,7 +321,7 @@ module stc_detector (
     .clk               (clk),
     .rst_n             (main_rst_n),
     .test_mode         (test_mode),
-    .strobe            (strobe[5]),
+    .strobe            (chain_strobe[3]),
     .block_start       (block_start),
     .gain0             (block_gain0),
     .gain1             (block_gain1),
@@ -324,7 +330,8 @@ module stc_detector (
     .path_valid        (path_valid),
     .observation       (observation),
     .observation_valid (observation_valid),
-    .cross_term        (cross_term)
+    .cross_term        (cross_term),
+    .block_end         (block_end)
   );
 
   logic [7:0] byte_data;

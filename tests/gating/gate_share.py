@@ -49,13 +49,14 @@ GROUPS = [
     ('port reg_clk side', 'reg_clk',
      ['dut.port.request', 'dut.port.reg_ack']),
     ('input stage', 'clk',
-     ['dut.input_stage.holdoff', 'dut.input_stage.overrun_event']
-     + ['dut.input_stage.strobe_copy[%d].strobe_register' % copy for copy in range(8)]),
+     ['dut.input_stage.holdoff', 'dut.input_stage.overrun_event', 'dut.input_stage.chain_holdoff']
+     + ['dut.input_stage.strobe_copy[%d].strobe_register' % copy for copy in range(2)]
+     + ['dut.input_stage.chain_strobe_copy[%d].strobe_register' % copy for copy in range(5)]),
     ('output valids', 'clk',
      ['dut.outputs.out_valid', 'dut.outputs.second_word', 'dut.outputs.est_valid']),
     ('combiner control', 'clk',
      ['dut.combiner.' + name for name in
-      ('loaded', 'settled', 'filter_second', 'filter_valid', 'filter_path_held',
+      ('loaded', 'settled', 'block_end', 'filter_second', 'filter_valid', 'filter_path_held',
        'history_path', 'operand_valid', 'multiply_valid', 'sum_valid', 'observation_valid')]),
     ('trellis control', 'clk',
      ['dut.trellis.' + name for name in

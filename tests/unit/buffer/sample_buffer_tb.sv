@@ -15,7 +15,8 @@ module sample_buffer_tb;
   logic [31:0] smp_data = '0;
   logic        smp_valid = 1'b0;
   logic        smp_sof = 1'b0;
-  logic [7:0]  strobe;
+  logic [1:0]  strobe;
+  logic [4:0]  chain_strobe;
   logic [31:0] sample;
   logic        sample_mark;
   logic        overrun_event;
@@ -68,7 +69,10 @@ module sample_buffer_tb;
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .smp_sof       (smp_sof),
+    .block_start   (1'b0),
+    .block_end     (1'b0),
     .strobe        (strobe),
+    .chain_strobe  (chain_strobe),
     .sample        (sample),
     .sample_mark   (sample_mark),
     .overrun_event (overrun_event)
@@ -80,6 +84,7 @@ module sample_buffer_tb;
     .scan_en          (1'b0),
     .test_mode        (1'b0),
     .strobe           (strobe[0]),
+    .path_strobe      (chain_strobe[4]),
     .sample           (sample),
     .sample_mark      (sample_mark),
     .write_address    (write_address),
@@ -150,10 +155,8 @@ module sample_buffer_tb;
     if (strobe[0] !== (strobe_expect == 1)) begin
       fail("strobe does not follow the accept rule");
     end
-    for (int copy = 1; copy < 8; copy++) begin
-      if (strobe[copy] !== strobe[0]) begin
-        fail("strobe copies differ");
-      end
+    if (strobe[1] !== strobe[0] || chain_strobe !== {5{strobe[0]}}) begin
+      fail("strobe copies differ");
     end
     if (strobe[0]) begin
       if (sample !== value_of(accepted)) begin
