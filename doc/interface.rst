@@ -68,6 +68,12 @@ oldest bit in bit 7. A byte is presented on ``out_byte`` with ``out_valid``
 high for one cycle. Bytes of one block are at least 48 cycles apart at the
 full sample rate. Bytes of different blocks never interleave.
 
+A block's strobes are those of its 6,400 samples, from the sample 672 after
+the mark that closes it (``doc/specification.rst`` section 3.2). Byte *m*
+of a block (*m* from 0) is sent at most 320 cycles after the block's strobe
+min(16 *m* + 100, 6,400) has been accepted, at any input rate. A block's
+last byte is sent only after its 6,400th strobe, and needs no later sample.
+
 ``out_byte`` holds the last byte between valids and is zero after
 ``rst_n``.
 
@@ -91,9 +97,12 @@ Word     Bits      Content
 =======  ========  =================================================
 
 The delays count from the pilot's mark. ``est_data`` holds word 1 of the
-last estimate between valids and is zero after ``rst_n``. ``est_valid`` comes at most 1,200
-cycles after the pilot's last sample (frame position 255) has been accepted,
-when samples arrive at the full rate.
+last estimate between valids and is zero after ``rst_n``.
+
+When samples arrive at the full rate, ``est_valid`` comes at most 1,200
+cycles after the pilot's last sample (frame position 255) has been
+accepted. The bench measures 958 cycles. At any input rate, ``est_valid``
+comes at most 1,200 cycles after position 262 has been accepted.
 
 5 Register Port
 ===============
@@ -108,8 +117,13 @@ The port uses a four-phase handshake on ``reg_clk``.
 2. The block performs the access in the ``clk`` domain and raises
    ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The requester lowers ``reg_req``.
-4. The block lowers ``reg_ack``. A new request may start in the next
-   ``reg_clk`` cycle.
+4. The block lowers ``reg_ack``. ``reg_req`` may rise again right after the
+   first ``reg_clk`` edge at which ``reg_ack`` is low.
+
+Each access is performed in one ``clk`` cycle between the ``reg_clk`` edge
+that samples ``reg_req`` high and the edge after which ``reg_ack`` rises. A
+read returns the values of that cycle. ``reg_clk`` may stop between
+accesses, while ``reg_req`` and ``reg_ack`` are low.
 
 Counted from the rising edge of ``reg_clk`` after which ``reg_req`` rises to
 the edge after which ``reg_ack`` is high, an access takes 6 to 8 cycles.
@@ -146,12 +160,33 @@ Address  Name                      Access  Reset         Content
 
 The reset values of ``LOOP_GAIN``, ``TRELLIS_C0`` and ``TRELLIS_C1`` are
 those of the reference model, written into ``rtl/detector_tables_pkg.sv``
-(0x10A, 0x4000 and 0x2496). Writes to them take effect at the start of the
-next block. Only the ratio ``C1 / C0`` changes the decisions while ``C0`` is
-positive. It is the other rail's filtered pulse one bit from its centre,
+(0x10A, 0x4000 and 0x2496). Writes take effect from the next block whose
+first detection strobe (672 samples after its closing mark) follows the
+write. A write within a cycle of that strobe may apply to either block. A
+read returns the value last written, also before it takes effect. While
+``C0`` is positive the decisions depend on the ratio ``C1 / C0``, apart
+from the rounding of ``doc/specification.rst`` section 4.7. The ratio is the other rail's filtered pulse one bit from its centre,
 relative to the pulse's centre (0.572), and the default keeps it. A smaller
 ``C1`` weakens the correction of the cross term at gain phases away from 0
 and 180 degrees, and ``C1`` = 0 leaves it out.
+
+``STATUS`` bit 0 is set from a sequence's first mark until the sequence
+stops. Bit 1 is set from a mark until its estimate is sent or abandoned.
+Bit 2 is set from a block's first strobe until its last byte has been
+sent. The edges are given below in rising edges of ``clk`` after the edge
+that accepts the sample named. ``rst_n`` clears all three bits.
+
+===  ==============================================  ==============================================
+Bit  Set                                             Cleared
+===  ==============================================  ==============================================
+0    1 edge after a sequence's first mark            1 edge after the sample that stops the
+                                                     sequence
+1    3 edges after a mark, or after the sample at    at the edge before ``est_valid`` rises with
+     which a missing mark is placed                  the estimate, or 2 edges after the sample
+                                                     that abandons it
+2    1 edge after the block's first strobe           at the edge at which ``out_valid`` falls
+                                                     after the block's last byte
+===  ==============================================  ==============================================
 
 A counter (RC) counts events and stops at 0xFFFF. A write of any value
 clears it. When an event comes in the cycle in which a write clears the
@@ -192,7 +227,8 @@ While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is taken. The
 main domain keeps running and its registers keep their values. An access in
 progress when ``reg_rst_n`` falls either takes effect completely or not at
 all. It is never acknowledged. After ``reg_rst_n`` rises, a request may be
-made in the first ``reg_clk`` cycle, and it is performed.
+made in the first ``reg_clk`` cycle, and it is performed. A request that is
+high when ``reg_rst_n`` rises is taken as a new request.
 
 6.3 Reset pulse width
 ---------------------
@@ -214,7 +250,8 @@ Case                                       Outcome
 Counter event and clearing write in one    cleared, then the event counted: reads 1
 cycle
 Write to ``LOOP_GAIN``, ``TRELLIS_C0`` or  the block in progress keeps the old value, the
-``TRELLIS_C1`` during a block              next block uses the new one
+``TRELLIS_C1`` during a block              next block whose first detection strobe follows
+                                           the write uses the new one
 Read of a counter in the cycle of an       returns the value before the event
 event
 Sample and a register access in one        independent, both take effect

@@ -136,6 +136,8 @@ The remaining rules are these.
 
 Two blocks are never detected at once. A block is detected from 672 samples
 after the mark that closes it, one sample per strobe, for 6,400 strobes.
+Once its 6,400th strobe has been accepted, the block is finished and sent
+without further input (section 5.1).
 
 3.3 Detector lag
 ----------------
@@ -148,6 +150,9 @@ longest normal interval (*d* = 6,664) and the earliest delay (-8 samples)
 that is 7,089 samples, which leaves 79 of the 7,168 samples spare. Block *k*
 ends 7,072 samples after mark *k* + 1, at least 248 samples before block
 *k* + 1 can start.
+
+If the loop moves a delay beyond the samples that the buffer holds for the
+block, the block's bits are not specified, but all 400 bytes are sent.
 
 4 Numeric Definitions
 =====================
@@ -458,8 +463,9 @@ trellis). ``model/detection_limits.py`` produced the tables of
 One noiseless frame (3,200 bits) was detected for every phase of antenna 1
 against antenna 0 from 0 to 345 degrees in steps of 15, at the gain ratios
 1:1, 2:1 (0.44 and 0.22) and 1:2, and with each antenna alone at 0.45 and
-the other gain zero. None of the 120 frames has a bit error. The detector
-is specified for every gain phase and for either antenna alone.
+the other gain zero. None of the 120 frames has a bit error. The same holds
+at every common delay from -7 to +6 samples. The detector is specified for
+every gain phase and for either antenna alone.
 
 4.11.2 Delay difference
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -633,8 +639,20 @@ better at every phase but 0 degrees.
 
 ``sample_input`` registers ``smp_valid`` once into the strobe, which enables
 every sample-rate register in the same cycle. Copies of the strobe register
-split its fanout. Each copy is registered from ``smp_valid`` and kept from
-merging. Every path between sample-rate registers is a single-cycle path.
+split its fanout. Two input copies serve the buffer's writes and the
+sequencer, and five chain copies serve the interpolators, the loop, the
+combiner and the buffer's path reads. Each copy is registered once and kept
+from merging. Every path between sample-rate registers is a single-cycle
+path.
+
+At a block's 6,400th strobe the chain still holds the block's last samples.
+The loop takes its last samples 5 strobes later, and the combiner ends its
+count 17 strobes later, one strobe after its last observation. From the 6,400th strobe until that
+last one, the chain copies are registered from a tick every three cycles
+instead of ``smp_valid``, so the block ends without further input. Samples
+accepted in that time are written to the buffer as usual. At the full rate
+the ticks fall in the cycles of the input strobes. The next block starts at
+least 248 samples later (3.3), so its strobes never meet the ticks.
 
 5.2 Tracking loop latency
 -------------------------
@@ -669,7 +687,8 @@ A read waits until its sample has been written, so a pause in the input
 stalls the pass with its reference delay line and accumulators. Pass 1
 starts when position 165 of the frame has been written, the earliest at
 which no pass waits at the full sample rate. The worst-case latency from the
-pilot's last sample (position 255) to ``est_valid`` is given in section 12.
+pilot's last sample (position 255) to ``est_valid`` is given in
+``doc/interface.rst`` section 4.
 
 6 Memory
 ========
@@ -764,7 +783,7 @@ the chains.
 
 Every register group that loads on an enable takes its clock through a
 ``clock_gate`` instance (an ``sg13g2_slgcp_1`` with ``test_mode`` on its test
-input) whose enable is that load condition. The RTL has 152 gates after
+input) whose enable is that load condition. The RTL has 153 gates after
 elaboration. A group stays on the free-running clock only in these cases:
 
 - it loads in more than half of the workload's cycles;
@@ -785,8 +804,8 @@ side).
 Group                                     Bits    Load share  Reason
 ========================================  ======  ==========  ========================
 Buffer index and word count               6       97.3%       most cycles
-Sample input (holdoff, strobe copies)     11      97.3%       most cycles
-Combiner control flags, path selects      25      97.3%       one-cycle flags
+Sample input (holdoff, tick, copies)      12      97.3%       most cycles
+Combiner control flags, path selects      26      97.3%       one-cycle flags
 Loop control (state, phases, start)       7       97.3%       most cycles
 Buffer tag pipeline                       50      65.2%       most cycles
 Buffer SRAM enable, write and read        9       64.0%       one-cycle pulses
@@ -822,7 +841,8 @@ The signals between units are listed below. All are in the ``clk`` domain.
 =========================  ==========  =====================================================
 Signal                     From        Meaning
 =========================  ==========  =====================================================
-``strobe``                 input       sample strobe
+``strobe``                 input       sample strobe, input copies
+``chain_strobe``           input       sample strobe of the chain (5.1)
 ``sample[31:0]``           input       accepted sample, I in 31:16
 ``sample_mark``            input       the accepted sample is a mark
 ``write_address[12:0]``    buffer      sample address of the sample under the strobe
@@ -834,6 +854,7 @@ Signal                     From        Meaning
 ``estimate_gain0/1``       estimator   Q1.15 gains, I in 31:16
 ``estimate_delay0/1``      estimator   24-bit delays in 1/256 sample
 ``block_start``            sequencer   first strobe of a block, with its base address
+``block_end``              combiner    last chain strobe of a block, one cycle late
 ``block_base[12:0]``       sequencer   sample address of position 256 of the block's frame
 ``block_active``           sequencer   a block is being detected
 ``block_gain*, _delay*``   sequencer   estimates of both pilots, held for the block
