@@ -306,6 +306,7 @@ def write_case(folder, samples, marks, result, settings=None, change=None):
     write_lines(os.path.join(folder, 'length.hex'),
                 ['%08X' % len(samples), '%08X' % len(words), '%08X' % len(result['bytes'])])
     write_lines(os.path.join(folder, 'counters.hex'), ['%08X' % result['counters'][c] for c in COUNTER_ORDER])
+    write_lines(os.path.join(folder, 'blocks.hex'), ['%08X' % block['start'] for block in result['blocks']])
 
 
 def main():
