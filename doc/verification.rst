@@ -25,8 +25,14 @@ at the first and second rising edges after ``rst_n`` rises, which must be
 ignored and not counted, and the first sample of the case at the third. The
 samples follow at one every three cycles unless the run adds pauses or
 overrun. Every byte and every estimate word is compared with the model's in
-order, bit for bit, as it leaves the block. After the last sample the bench
-waits until every expected output has come and 1,500 cycles have passed, and
+order, bit for bit, as it leaves the block. Each byte is also timed against
+the block's strobes of ``doc/interface.rst`` section 3: the bench keeps the
+edge that accepts each sample, reports a byte that is not sent within 320
+cycles of the acceptance of its strobe sample, and a block's last byte that
+comes before its 6,400th sample has been accepted. The first strobe sample
+of each block comes from the model, in the case's ``blocks.hex``. A line
+per case gives the bytes timed and the largest delay. After the last
+sample the bench waits until every expected output has come and 1,500 cycles have passed, and
 then reads the six counters through the register port and compares them
 with ``counters.hex``. A line then gives the number of bytes and estimate
 words that matched.
@@ -116,11 +122,13 @@ findings (``doc/design_review.rst``) that they cover are listed below.
        mark, in the first pass, and antenna 1 at 90 and 135 degrees from
        antenna 0
      - R3, S4
-   * - ``+test=marks +case=mark_missing,frame_6655_6657,bounds_normal,bounds_short,bounds_expiry,ratio_2_1,antenna_alone``
+   * - ``+test=marks +case=mark_missing,frame_6655_6657,bounds_normal,bounds_short,bounds_expiry,ratio_2_1,antenna_alone,stream_end_0,stream_end_15``
      - a missing mark, then a second one, frames of 6,655 and 6,657
        samples, intervals of 6,648 and 6,664 samples (normal), 6,647 and
-       6,665 samples (abnormal), gain magnitudes in a ratio of 2:1, and
-       antenna 1 alone
+       6,665 samples (abnormal), gain magnitudes in a ratio of 2:1,
+       antenna 1 alone, and streams that end at a block's 6,400th strobe
+       and 15 samples after it, whose block must still give all 400 bytes
+       and ``BLOCK_COUNT`` = 1
      - R2, R3
    * - ``+test=marks +case=drift,mark_after_reset,wrap_high,low_snr,drift_fast,strong_signal,skew_90,noise_floor``
      - delays drifting 3 samples per frame, a first mark 5 samples after a
@@ -887,8 +895,17 @@ clock had no edge. The target fails on any miss. ``make gate-hold-fails``
 forces the first gate's ``test_enable`` to 0, its level in functional runs,
 and passes only when that hold is reported as missed.
 
-On the 1.3 RTL (power changes after e10ab16) all 152 gates are caught
-(report in ``runs/gate_hold.txt``, 1,518 s with two jobs): 130 by the
+On the RTL of 04651ba all 153 gates are caught (report in
+``runs/gate_hold.txt``, 830 s with four jobs, bench of 04651ba): 130 by
+the workload run, 10 by the third ``marks`` run, 7 by
+``+test=port_reset``, 4 by the second ``marks`` run and one each by the
+first ``marks`` run and ``+test=overrun``. The block counter's gate in
+``sample_input`` is caught only by the second ``marks`` run, whose
+``stream_end`` cases end at a block's 6,400th strobe and 15 samples after
+it.
+
+On the 1.3 RTL (power changes after e10ab16) all 152 gates were caught
+(1,518 s with two jobs): 130 by the
 workload run, 10 by the third ``marks`` run, 7 by ``+test=port_reset``, 3
 by the second ``marks`` run and one each by the first ``marks`` run and
 ``+test=overrun``. The new estimator control gate and the trellis's head
