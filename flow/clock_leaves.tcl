@@ -7,10 +7,13 @@
 # registers hundreds of microns away: in the first routed run, one such leaf
 # net gave 267 ps of clock slew at the typical corner, against 150 ps. A
 # register further than far_um from its leaf buffer moves to the nearest
-# leaf net of the same clock root that drives fewer than eight loads, if that
-# leaf buffer is less than half as far. Leaves of one root are balanced by
-# the builder, so no level is added and the register's arrival changes
-# little. SRAM clock pins and clock gates stay where they are.
+# leaf net of the same clock root that drives fewer than eight loads, all of
+# them registers, if that leaf buffer is less than half as far. Leaves of one
+# root are balanced by the builder, so no level is added and the register's
+# arrival changes little. A leaf that also drives a clock gate or an SRAM
+# clock pin is balanced to that pin, whose own tree follows, so a register
+# moved there arrived up to 0.8 ns early. SRAM clock pins and clock gates
+# stay where they are.
 
 namespace eval clock_leaves {
     variable far_um 300
@@ -63,18 +66,22 @@ proc clock_leaves::move_far_registers {block} {
         if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
         set leaf 1
         set loads 0
+        set registers_only 1
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 incr loads
                 if {[is_clock_buffer [$iterm getInst]]} {
                     set leaf 0
                 }
+                if {![is_register $iterm]} {
+                    set registers_only 0
+                }
             }
         }
         if {!$leaf} continue
         lassign [$driver getAvgXY] found x y
         dict set leaves [$net getName] [dict create net $net root [root $net] \
-            xy [list $x $y] loads $loads]
+            xy [list $x $y] loads $loads registers_only $registers_only]
     }
 
     set moved 0
@@ -94,7 +101,8 @@ proc clock_leaves::move_far_registers {block} {
                 if {$other eq $name} continue
                 set candidate [dict get $leaves $other]
                 if {[dict get $candidate root] ne [dict get $leaf root] ||
-                    [dict get $candidate loads] >= 8} continue
+                    [dict get $candidate loads] >= 8 ||
+                    ![dict get $candidate registers_only]} continue
                 set d [distance [list $x $y] [dict get $candidate xy]]
                 if {$d < $best_distance} {
                     set best $other
