@@ -25,14 +25,8 @@ at the first and second rising edges after ``rst_n`` rises, which must be
 ignored and not counted, and the first sample of the case at the third. The
 samples follow at one every three cycles unless the run adds pauses or
 overrun. Every byte and every estimate word is compared with the model's in
-order, bit for bit, as it leaves the block. Each byte is also timed against
-the block's strobes of ``doc/interface.rst`` section 3: the bench keeps the
-edge that accepts each sample, reports a byte that is not sent within 320
-cycles of the acceptance of its strobe sample, and a block's last byte that
-comes before its 6,400th sample has been accepted. The first strobe sample
-of each block comes from the model, in the case's ``blocks.hex``. A line
-per case gives the bytes timed and the largest delay. After the last
-sample the bench waits until every expected output has come and 1,500 cycles have passed, and
+order, bit for bit, as it leaves the block. After the last sample the bench
+waits until every expected output has come and 1,500 cycles have passed, and
 then reads the six counters through the register port and compares them
 with ``counters.hex``. A line then gives the number of bytes and estimate
 words that matched.
@@ -657,9 +651,8 @@ Operand registers and lane copies (fead2bf)            28 of 30         15 of 20
 ``block_write`` added, same RTL                        28 of 30         16 of 20
 Reset runs added, ``marks`` runs merged, same RTL      28 of 30         16 of 20
 Clock gating throughout, solver operands (33e45d8)     26 of 30         17 of 20
-Detector 1.2 (769b4f9's working tree, before the cases  23 of 30         17 of 20
-``noise_floor`` and ``metric_range``)
-Detector 1.2 with both cases (2dac963)                  27 of 30         17 of 20
+Detector 1.2 (769b4f9), two cases not yet added        23 of 30         17 of 20
+Detector 1.2 with both cases (2dac963)                 27 of 30         17 of 20
 Filter sum over two stages (83982b2)                   26 of 30         17 of 20
 =====================================================  ===============  ===============
 

@@ -4,17 +4,19 @@
 # ----------------------------------------------------------------------------
 
 # Detailed routing starts only with setup at the slow corner, OCV and
-# uncertainty in, within 0.2 ns of met on global routing's fitted estimate
+# uncertainty in, within 1.0 ns of met on global routing's fitted estimate
 # (flow/estimate_rc.tcl), which the global-route stage writes to
-# grt_setup.txt after its database. A run that misses it is mended before
-# routing, not by the repair rounds on the routed database.
+# grt_setup.txt after its database. The repair rounds on the routed
+# database closed a first-round input of -1.018 ns in four rounds (release
+# 1.2), so a start within this costs less than another tree and global
+# route. A run that misses it is mended before routing.
 #
 # route.tcl sources this file. It also runs alone under tclsh:
 #   tclsh flow/route_start.tcl FILE
 # which prints the verdict and exits with 1 unless routing may start.
 
 namespace eval route_start {
-    variable limit_ns -0.2
+    variable limit_ns -1.0
 }
 
 # An empty string if routing may start, else the reason it may not.

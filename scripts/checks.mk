@@ -140,12 +140,12 @@ fit-estimate:
 	python3 scripts/fit_estimate.py $(ESTIMATE_DIR)/nets_extraction.tsv $(ESTIMATE_DIR)/nets_steiner.tsv \
 	    $(ESTIMATE_DIR)/nets_global.tsv $(ESTIMATE_DIR)/extraction.tsv | tee $(ESTIMATE_DIR)/fit.txt
 
-# The route start must refuse a global-route setup 0.35 ns short of met.
+# The route start must refuse a global-route setup 1.25 ns short of met.
 route-start-fails:
 	mkdir -p $(ESTIMATE_DIR)
 	if tclsh flow/route_start.tcl tests/cases/grt_setup_missed.txt > $(ESTIMATE_DIR)/route_start_case.txt; then \
-	    echo "FAIL: detailed routing would start 0.35 ns short of met"; exit 1; fi
-	grep "^FAIL: setup at global routing reads -0.350 ns" $(ESTIMATE_DIR)/route_start_case.txt
+	    echo "FAIL: detailed routing would start 1.25 ns short of met"; exit 1; fi
+	grep "^FAIL: setup at global routing reads -1.250 ns" $(ESTIMATE_DIR)/route_start_case.txt
 	@echo "The route start refused the missed setup, as intended."
 
 # The comparison must pass the extraction read as its own corrected estimate,

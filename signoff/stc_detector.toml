@@ -62,6 +62,15 @@ files     = ["tests/schedule/estimate_schedule_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+case=workload,mark_odd,mark_after_reset,drift_fast"]
 
+# Plays cases below the full input rate and times each byte against the
+# block's strobes (interface section 3). The main bench compares values
+# only, and a block that ran ahead of its input would pass it.
+[[extra_bench]]
+top       = "stc_detector_timing_tb"
+files     = ["tests/timing/stc_detector_timing_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=stream_end_15 +gap=4", "+case=workload +gap=5"]
+
 # ============================================================================
 # Crossings
 # ============================================================================
