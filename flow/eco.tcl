@@ -752,12 +752,12 @@ set_case_analysis 0 [get_ports test_mode]
 # Repair aims past the stop margin, since sign-off's extraction of the
 # repaired nets read 0.1 ns worse than their estimates in the closing run of
 # release 1.0.
-# On a database that an earlier round repaired, removing the rebuffer
-# chains stopped the incremental global route with GRT-0703 (no segment at a
-# pin) in the first closing run toward 1.1, so the chains are only counted
-# there.
+# Removing the rebuffer chains stopped the incremental global route with
+# GRT-0703 (no segment at a pin) in the first closing run toward 1.1, on a
+# database that an earlier round had repaired, and in the first round of
+# 04651ba's layout, so the rounds only count them.
 source [file join [file dirname [info script]] repair.tcl]
-repair_setup $::env(ECO_REPAIR_MARGIN) 1 [expr {$::env(ECO_ROUND) == 1}]
+repair_setup $::env(ECO_REPAIR_MARGIN) 1 0
 # Hold is repaired to 0.15 ns on the estimates: at 0.05 ns the second round
 # of the third closing run left the SRAM address of the late banks 0.066 ns
 # short on the extraction, and trial 12 met hold at every corner with 0.15.
