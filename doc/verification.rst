@@ -42,6 +42,18 @@ Every failure prints a line starting with ``ERROR``. The run ends with
 ``BENCH FAIL`` after 20 failures or when the watchdog expires. Each run arms
 the watchdog from the length of its cases.
 
+Two smaller benches of the same top run beside it as extra benches of the
+sign-off configuration. ``tests/schedule/estimate_schedule_tb.sv`` times
+each first pilot's ``est_valid`` at the full rate and with a pause in the
+first pass. ``tests/timing/stc_detector_timing_tb.sv`` plays cases at one
+sample every ``+gap`` cycles (4 and 5 in its runs), compares every byte,
+reports a byte that is not sent within 320 cycles of the acceptance of its
+block's strobe sample min(16 *m* + 100, 6,400), and a block's last byte
+that comes before its 6,400th sample (``doc/interface.rst`` section 3).
+It reads the first strobe sample of each block from the case's
+``blocks.hex``. Sign-off counts both for coverage and mutants, but a
+release counts the main bench alone.
+
 The bench is built with Verilator as below, from the project root.
 
 .. code-block:: sh
@@ -654,6 +666,8 @@ Clock gating throughout, solver operands (33e45d8)     26 of 30         17 of 20
 Detector 1.2 (769b4f9), two cases not yet added        23 of 30         17 of 20
 Detector 1.2 with both cases (2dac963)                 27 of 30         17 of 20
 Filter sum over two stages (83982b2)                   26 of 30         17 of 20
+Chain drain (04651ba), main bench alone                25 of 30         17 of 20
+Same RTL with the timing bench (d28bfdb)               26 of 30         17 of 20
 =====================================================  ===============  ===============
 
 ``low_snr`` catches the mutants of the loop's error path, its remainders
@@ -782,6 +796,20 @@ their reasons below come from reading the RTL.
        ``pilot_estimator`` passes ``done`` on only in that state. The solve
        state is reached only after a start, whose clear lowers ``solving``,
        ``done`` and both finished flags before a new solve can end.
+   * - ``sample_input``, ``accept && block_count != 0`` inverted in the
+       enable of ``count_gate`` (10, RTL 04651ba)
+     - ``stc_detector_timing_tb``, an extra bench of the sign-off
+       configuration. The block counter then runs in every cycle without an
+       accept, so a block's drain starts about 6,400 cycles after its first
+       strobe and the chain runs on its own ticks from there. The bytes
+       keep their values, since the block's samples are all in the buffer
+       at its start, and at one sample every three cycles the ticks fall
+       on the input strobes, so the main bench passes. Below the full rate
+       the block's last byte comes before its 6,400th sample: at one sample
+       every 4 cycles the timing bench reports ``stream_end_15``'s last
+       byte with 12,831 of its 13,840 samples presented. The main bench is
+       locked, so the release, which counts it alone, still sees this
+       survivor.
    * - ``pilot_estimator``, the test ``written_position >= START_POSITION``
        inverted in ``position_reached`` (106 of release 1.2, 109 and the
        start test of earlier draws)

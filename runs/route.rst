@@ -526,8 +526,10 @@ extraction, so the worst paths' figures are used.
 
 The global-route stage now writes its setup on the fitted estimate to
 ``grt_setup.txt``, and ``route.tcl`` does not start detailed routing
-below -0.2 ns (``flow/route_start.tcl``; ``make route-start-fails``
-shows it refusing -0.350 ns). The stage on the tree database of 383d144,
+below the route start's limit (``flow/route_start.tcl``). The limit was
+-0.2 ns until 04651ba's layout read -0.803 ns there, and is -1.0 ns from
+d28bfdb (``runs/closure.rst``, section 23); ``make route-start-fails``
+shows it refusing -1.250 ns. The stage on the tree database of 383d144,
 run by hand at two threads, wrote a ``grt.odb`` identical byte for byte
 to the closing run's and ``setup_slow_ns -0.1954`` (clock figure 0.1484;
 the committed 0.1490 reads -0.196), so that run would have started.

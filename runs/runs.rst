@@ -674,6 +674,60 @@ violations.
      - 0
      - 2,513,571 (61%)
      - 195d50d
+   * - Closing run of the chain drain, tree stage: far registers moved
+       onto leaves of clock gates, skew 1.138 ns at slow
+     - cts
+     -
+     - -0.442
+     - -1.786
+     - +0.075 at fast
+     -
+     -
+     -
+     - 04651ba
+   * - Same, global route (fitted estimate -0.939 ns), route start refused
+     - grt
+     -
+     - -0.789
+     -
+     - -0.214 at fast
+     - 0
+     -
+     -
+     - 04651ba
+   * - Far registers onto register-only leaves, tree stage, skew 0.558 ns
+     - cts
+     -
+     - -0.253
+     -
+     - +0.100 at fast
+     -
+     -
+     - 2,473,764 (60%)
+     - 92eb123
+   * - Same, global route (fitted estimate -0.803 ns), route start refused
+       at -0.2 ns
+     - grt
+     -
+     - -0.779
+     - -10.563 (fitted)
+     - -0.048 at fast (fitted)
+     - 0
+     -
+     - 2,473,764 (60%)
+     - 92eb123
+   * - Route start at -1.0 ns, detailed routing, first repair round's
+       input on sign-off's extraction (insertion 2.85 ns at bank 3's
+       capture leaves); the round stopped with GRT-0703
+     - eco
+     -
+     - -1.469 (sign-off extraction)
+     -
+     - -0.218 (sign-off extraction)
+     - 0
+     - 0
+     - 2,476,066 (60%)
+     - d28bfdb
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -707,7 +761,8 @@ The runs that decided something have a record each:
   85c0106, section 18 for its clock skew (trials 14 and 15), section 19
   for the first closing run of b5db0d6, section 20 for the closing run
   at 383d144 (release 1.3), section 21 for the extra DRC rules on its GDS
-  and section 22 for the closing run at 195d50d, with the route start.
+  section 22 for the closing run at 195d50d, with the route start, and
+  section 23 for the closing run of the chain drain (04651ba onward).
 - ``route.rst``, section 9: the fitted global-route estimate and the route
   start.
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the

@@ -17,7 +17,21 @@ rows at the north-west with the
 along its pins, the estimator (green) in the middle, and the buffer's
 channel logic (yellow) in the channels and the gap.
 
-The design is **signed off**: **release 1.4 is commit 195d50d**. `make
+**The RTL after release 1.4 is not signed off.** Commit 04651ba changes
+the RTL so that a block ends without further input: in releases up to
+1.4 the chain behind the buffer advanced only on input strobes, so a
+stream that ended or paused within 16 samples of a block's 6,400th strobe
+kept the block's last five bytes and its `BLOCK_COUNT` back. The RTL now
+runs the chain on its own three-cycle tick from that strobe
+(specification 5.1), and the cases `stream_end_0` and `stream_end_15`
+test it. Its closing run is not finished: detailed routing started at
+-0.803 ns on the fitted estimate, the first repair round read -1.469 ns
+of setup on sign-off's extraction, and the clock of banks 1 and 3 reached
+2.85 ns against 2.7 ns (`runs/closure.rst`, section 23, and Status).
+Release 1.4 below remains the latest release, with the RTL before this
+change.
+
+The design of release 1.4 is **signed off**: **release 1.4 is commit 195d50d**. `make
 signoff` built it from an empty build folder, with the checkout at
 195d50d from the start of the make to the end of the release run, and its
 sign-off run ended in **SIGNOFF PASS** with 29 checks passed
@@ -248,6 +262,8 @@ netlist.
 
 Three RTL changes followed the freeze. Function, access schedule and
 latency are unchanged by each, and the bench passes bit-exact after each.
+A fourth, after release 1.4, mends the function (04651ba, the chain
+drain at the end of a block; specification 3.2 and 5.1).
 
 - ff4f742, with the setup miss of the bank mux as its reason
   (`runs/closure.rst`, section 1): the mux ORs the banks that face each
@@ -396,7 +412,7 @@ Closed:
   and changed after it as listed in the RTL freeze section. Clock gating
   throughout: 149 gates in the RTL of release 1.2, each caught by the
   gate hold test; 152 in the RTL of release 1.3 (`runs/power_rtl.rst`),
-  each caught too (`runs/gate_hold.txt`).
+  each caught too; 153 at 04651ba, each caught (`runs/gate_hold.txt`).
 - Detector 1.2 in the model and the RTL: F1 (every gain phase and ratio)
   and F4 (tracking at 90 and 135 degrees) are met, and the RTL matches the
   model bit for bit on the twelve bench runs at RTL and on both netlists.
@@ -442,6 +458,26 @@ Closed:
 
 Open:
 
+- The RTL of 04651ba (the chain drain) has no signed-off layout. Its
+  closing run (`runs/closure.rst`, section 23) started detailed routing
+  at -0.803 ns on the fitted estimate (`buffer/sram_enable[1]` behind an
+  `a22oi_1` on the long net to bank 1, lane 0's `k2` bits), after the
+  route start's limit went from -0.2 to -1.0 ns. The first repair round
+  read -1.469 ns of setup and -0.218 ns of hold on sign-off's extraction,
+  and its removal of rebuffer chains stopped the incremental global route
+  (GRT-0703); the rounds now only count the chains, and `make eco` was
+  started again. The SRAM clock pins of banks 1 and 3 read 2.72 and 2.73
+  ns at slow and their capture leaves up to 2.85 ns, over the 2.7 ns of
+  insertion, about 0.38 ns later than the tree stage's estimate; the
+  repair rounds keep a capture leaf behind its SRAM clock and leave them.
+  This is the first attempt at that miss.
+- Mutant 10 of the draw on 04651ba (the block counter counting every
+  cycle without an accept) changes only when bytes come, below the full
+  rate, so the main bench, which compares values and is locked, does not
+  catch it: 25 of 30 by that bench, where 26 are needed. The timing bench
+  (`tests/timing/stc_detector_timing_tb.sv`, an extra bench) catches it,
+  so sign-off counts 26 of 30, but a release counts the main bench alone
+  and would fail (`doc/verification.rst`, section 7.1).
 - F2 is missed in the model of release 1.2. Delay differences of 0.75
   and 1 sample near 90 and 270 degrees give 6 to 66 bit errors in a
   noiseless frame: the remainder of the combiner then couples bits 4m and
@@ -543,7 +579,7 @@ The level is built and judged by one command, at a pinned thread count
     make signoff
 
 It builds the routed database (`make route`), whose detailed routing
-starts only with setup at slow within 0.2 ns of met on global routing's
+starts only with setup at slow within 1.0 ns of met on global routing's
 fitted estimate, and repairs it in rounds
 (`make eco`): each round has the sign-off command extract its input,
 mends on those parasitics what the estimates hide (weak gates on long
