@@ -18,6 +18,12 @@ supply on TopMetal1 straps that the chip's grid joins from TopMetal2. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/specification.rst``.
 
+Release 1.4 has the RTL before 04651ba. In it, a stream that ends or
+pauses within 16 samples after a block's 6,400th strobe holds back that
+block's last five bytes and its ``BLOCK_COUNT`` until further samples
+come, and a main reset in that pause loses them. The interface document
+describes the RTL from 04651ba on, which has no signed-off layout yet.
+
 The block is signed off: this datasheet describes release 1.4, the database
 of ``make signoff`` at commit 195d50d. Its sign-off run ended in SIGNOFF
 PASS with 29 checks passed, and ``signoff run --release`` on the same

@@ -728,6 +728,18 @@ violations.
      - 0
      - 2,476,066 (60%)
      - d28bfdb
+   * - Rounds counting the rebuffer chains only: second round's input on
+       sign-off's extraction, worse than the first's; run stopped as not
+       converging (SPEF read-back warnings on lane 0)
+     - eco
+     -
+     - -2.233 (sign-off extraction)
+     - -13.226
+     - -0.135 at fast (sign-off extraction)
+     - 0
+     -
+     -
+     - 8492854
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of

@@ -24,9 +24,10 @@ stream that ended or paused within 16 samples of a block's 6,400th strobe
 kept the block's last five bytes and its `BLOCK_COUNT` back. The RTL now
 runs the chain on its own three-cycle tick from that strobe
 (specification 5.1), and the cases `stream_end_0` and `stream_end_15`
-test it. Its closing run is not finished: detailed routing started at
--0.803 ns on the fitted estimate, the first repair round read -1.469 ns
-of setup on sign-off's extraction, and the clock of banks 1 and 3 reached
+test it. Its closing run did not close and was stopped in the second
+repair round: detailed routing started at -0.803 ns on the fitted
+estimate, the repair rounds' inputs read -1.469 and then -2.233 ns of
+setup on sign-off's extraction, and the clock of banks 1 and 3 reached
 2.85 ns against 2.7 ns (`runs/closure.rst`, section 23, and Status).
 Release 1.4 below remains the latest release, with the RTL before this
 change.
@@ -465,8 +466,11 @@ Open:
   route start's limit went from -0.2 to -1.0 ns. The first repair round
   read -1.469 ns of setup and -0.218 ns of hold on sign-off's extraction,
   and its removal of rebuffer chains stopped the incremental global route
-  (GRT-0703); the rounds now only count the chains, and `make eco` was
-  started again. The SRAM clock pins of banks 1 and 3 read 2.72 and 2.73
+  (GRT-0703). With the rounds only counting the chains, the second round's
+  input read -2.233 ns, worse than the first's, and the run was stopped.
+  Both rounds' reads of the sign-off SPEF warned that over 1,000 pins, most
+  in lane 0's `k2` registers and the lanes' clock leaves, are not
+  connected to the nets the SPEF names, which was not examined. The SRAM clock pins of banks 1 and 3 read 2.72 and 2.73
   ns at slow and their capture leaves up to 2.85 ns, over the 2.7 ns of
   insertion, about 0.38 ns later than the tree stage's estimate; the
   repair rounds keep a capture leaf behind its SRAM clock and leave them.
