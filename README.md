@@ -32,16 +32,16 @@ setup on sign-off's extraction, and the clock of banks 1 and 3 reached
 Release 1.4 below remains the latest release, with the RTL before this
 change.
 
-The design of release 1.4 is **signed off**: **release 1.4 is commit 195d50d**. `make
-signoff` built it from an empty build folder, with the checkout at
-195d50d from the start of the make to the end of the release run, and its
-sign-off run ended in **SIGNOFF PASS** with 29 checks passed
+The design of release 1.4 is **signed off**: **release 1.4 is commit
+195d50d**. `make signoff` built it from an empty build folder, with the
+checkout at 195d50d from the start of the make to the end of the release
+run, and its sign-off run ended in **SIGNOFF PASS** with 29 checks passed
 (`runs/signoff.txt`, figures in `runs/signoff.csv`). `signoff run
 --release` on the same build then ended in **SIGNOFF PASS** with 30
 checks passed (`runs/release.txt`). Release 1.4 is release 1.3 (383d144)
 built with global routing's fitted estimate and the route start:
 detailed routing started at -0.196 ns of setup on that estimate, within
-0.2 ns of met, and the first repair round's input read -0.229 ns on
+the route start's limit of 0.2 ns at the time, and the first repair round's input read -0.229 ns on
 sign-off's extraction. Every database up to detailed routing is identical
 byte for byte to 383d144's, the GDS holds the same layout (only its
 dates differ), and all 93 figures of the sign-off report are 383d144's
