@@ -56,8 +56,10 @@ set clock_leaf_limit  0.140
 set clock_trunk_limit 0.300
 
 # The specification's clock skew limit is 0.6 ns at every corner; the rounds
-# aim for 0.55 ns at the slow corner, where the skew is widest.
+# aim for 0.55 ns at the slow corner, where the skew is widest. Its limit of
+# insertion is 2.7 ns; the rounds aim for 2.65 ns at the slow corner.
 set clock_skew_limit  0.55
+set insertion_limit   2.65
 
 # Slow corner arrival of clk at every register and SRAM clock pin, each
 # {iterm time}
@@ -132,10 +134,11 @@ set limit_misses [regexp -all {VIOLATED} $limits_report]
 set clock_misses [clock_slew_misses]
 set sink_arrivals [clock_sink_arrivals]
 set skew [clock_skew $sink_arrivals]
-puts [format "Round %s input: setup %.3f ns, hold %.3f ns, slew and capacitance misses %d, clock slew misses %d, clock skew %.3f ns" \
-    $::env(ECO_ROUND) $setup_worst $hold_worst $limit_misses $clock_misses $skew]
+set insertion [tcl::mathfunc::max {*}[lmap entry $sink_arrivals {lindex $entry 1}]]
+puts [format "Round %s input: setup %.3f ns, hold %.3f ns, slew and capacitance misses %d, clock slew misses %d, clock skew %.3f ns, insertion %.3f ns" \
+    $::env(ECO_ROUND) $setup_worst $hold_worst $limit_misses $clock_misses $skew $insertion]
 if {$setup_worst >= $::env(ECO_SETUP_MARGIN) && $hold_worst >= 0 && $limit_misses == 0 && $clock_misses == 0 &&
-    $skew <= $clock_skew_limit} {
+    $skew <= $clock_skew_limit && $insertion <= $insertion_limit} {
     puts "ECO converged at round $::env(ECO_ROUND)"
     exit
 }
@@ -399,6 +402,107 @@ proc clock_skew_fix {arrivals limit} {
         [expr {$latest - $earliest}] $moved $sized $delayed]
 }
 
+# SRAM banks over the insertion limit
+# In the first round of 04651ba's layout one leaf buffer clocked the SRAM
+# chains and the capture gates of banks 1 and 3. Its input net, from the
+# delay buffer above it, ran 1.8 mm on Metal4 and Metal5 around the SRAMs of
+# banks 5 and 3 (0.40 pF, where the tree stage estimated 0.12 pF), and the
+# SRAM clock pins read 2.72 ns and their capture registers 2.85 ns at slow,
+# over the 2.7 ns limit of insertion. The leaf moves below skip capture
+# leaves, which must stay behind their SRAM. Here the leaf buffer that
+# drives a late bank's SRAM chain, and so its capture gate too, takes its
+# input from the net above its driver, which moves the SRAM and its capture
+# registers together. Their pins then leave the skew fix's arrivals, since
+# their new times are known only from the next round's extraction.
+proc sram_branch_fix {arrivals limit} {
+    set latest {}
+    foreach entry $arrivals {
+        lassign $entry iterm time
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [regexp {bank_slice\\?\[(\d+)\\?\]\.captured} [$inst getName]]} {
+            regexp {bank_slice\\?\[(\d+)\\?\]} [$inst getName] -> bank
+            if {![dict exists $latest $bank] || $time > [dict get $latest $bank]} {
+                dict set latest $bank $time
+            }
+        }
+    }
+    set leaves {}
+    foreach sram [$::block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        regexp {bank_slice\\?\[(\d+)\\?\]} [$sram getName] -> bank
+        if {![dict exists $latest $bank] || [dict get $latest $bank] <= $limit} continue
+        # Up the SRAM's chain to the buffer whose net has other loads
+        set net [[$sram findITerm A_CLK] getNet]
+        set leaf [clock_net_driver $net]
+        while {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]] &&
+               [clock_net_inputs [[$leaf findITerm X] getNet]] == 1} {
+            set above [clock_net_driver [[$leaf findITerm A] getNet]]
+            if {$above eq "" || ![string match sg13g2_buf_* [[$above getMaster] getName]]} break
+            set leaf $above
+        }
+        if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+            puts [format "Bank %s: latest pin %.3f ns at slow, no leaf buffer found" $bank [dict get $latest $bank]]
+            continue
+        }
+        dict lappend leaves [$leaf getName] $bank
+    }
+    set moved {}
+    dict for {name banks} $leaves {
+        set leaf [$::block findInst $name]
+        set input [$leaf findITerm A]
+        set input_net [$input getNet]
+        set above [clock_net_driver $input_net]
+        set upper "NULL"
+        if {$above ne "" && [string match sg13g2_buf_* [[$above getMaster] getName]]} {
+            set upper [[$above findITerm A] getNet]
+        }
+        if {$upper eq "NULL" || [clock_net_driver $upper] eq ""} {
+            puts "Banks $banks: leaf buffer $name left, no buffer above it"
+            continue
+        }
+        set bypass [expr {[clock_net_inputs $input_net] == 1}]
+        $input disconnect
+        foreach changed [list $input_net $upper] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        if {$bypass} {
+            odb::dbInst_destroy $above
+            odb::dbNet_destroy $input_net
+        }
+        $input connect $upper
+        lappend moved $leaf
+        puts [format "Banks %s: leaf buffer %s moves its input one level up to %s%s" \
+            [join $banks ", "] $name [$upper getName] [expr {$bypass ? ", the buffer above removed" : ""}]]
+    }
+    # Clock pins below the moved leaves
+    set below {}
+    set nets [lmap leaf $moved {[$leaf findITerm X] getNet}]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match *gcp* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } else {
+                dict set below $iterm 1
+            }
+        }
+    }
+    puts "SRAM leaf buffers moved up: [llength $moved], clock pins below them: [dict size $below]"
+    return [lmap entry $arrivals {
+        if {[dict exists $below [lindex $entry 0]]} continue
+        set entry
+    }]
+}
+
+set sink_arrivals [sram_branch_fix $sink_arrivals $insertion_limit]
 clock_skew_fix $sink_arrivals $clock_skew_limit
 
 # Before repair, parasitics are estimated from the placement and the SPEF
@@ -752,12 +856,25 @@ set_case_analysis 0 [get_ports test_mode]
 # Repair aims past the stop margin, since sign-off's extraction of the
 # repaired nets read 0.1 ns worse than their estimates in the closing run of
 # release 1.0.
-# Removing the rebuffer chains stopped the incremental global route with
-# GRT-0703 (no segment at a pin) in the first closing run toward 1.1, on a
-# database that an earlier round had repaired, and in the first round of
-# 04651ba's layout, so the rounds only count them.
-source [file join [file dirname [info script]] repair.tcl]
-repair_setup $::env(ECO_REPAIR_MARGIN) 1 0
+# Setup repair sizes gates and swaps pins first, then clones gates; it
+# inserts no buffer here. Its buffering pass strung rebuffer chains on some
+# paths: in the first round of 04651ba's layout one chain of 52 buf_1 cells
+# stood within 60 um on the bank request path, and the second round's input
+# read -2.233 ns at sign-off through it, where the repair's own estimate had
+# reached -0.700 ns. Removing such chains on the routed database stops the
+# incremental global route with GRT-0703 (no segment at a pin), in the first
+# closing run toward 1.1 and again in a trial on that round. Long wires get
+# their buffers from the extraction fixes above and from repair_design.
+repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -repair_tns $::env(PLACE_TNS_END_PERCENT) \
+    -skip_buffering -skip_gate_cloning -max_utilization $::env(PLACE_MAX_UTILIZATION)
+puts "After sizing"
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -repair_tns $::env(PLACE_TNS_END_PERCENT) \
+    -skip_buffering -max_utilization $::env(PLACE_MAX_UTILIZATION)
+puts "After setup repair"
+report_worst_slack -max -digits 3
+global_connect
+
 # Hold is repaired to 0.15 ns on the estimates: at 0.05 ns the second round
 # of the third closing run left the SRAM address of the late banks 0.066 ns
 # short on the extraction, and trial 12 met hold at every corner with 0.15.
