@@ -376,9 +376,19 @@ proc clock_skew_fix {arrivals limit} {
     }
     dict for {name leaf} $leaves {
         set driver [dict get $leaf driver]
-        if {[dict get $leaf first] >= $latest - $limit || [dict get $leaf fixed] || $driver eq "" ||
-            ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-        set input [$driver findITerm A]
+        # A clock gate that drives its few registers itself gets the buffer
+        # in front of its clock input. In the second round of a45fcbc's
+        # layout the earliest pins (1.972 ns at slow, skew 0.719 ns) were a
+        # trellis decision store's, behind its own gate, which no leaf
+        # buffer delays.
+        if {[dict get $leaf first] >= $latest - $limit || [dict get $leaf fixed] || $driver eq ""} continue
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set input [$driver findITerm A]
+        } elseif {[string match *slgcp* [[$driver getMaster] getName]]} {
+            set input [$driver findITerm CLK]
+        } else {
+            continue
+        }
         set input_net [$input getNet]
         set buffer_name eco_clock_delay_$::env(ECO_ROUND)_$delayed
         set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
