@@ -92,13 +92,32 @@ proc pin_slew {pin scene_names} {
     set worst 0.0
     foreach vertex [$pin vertices] {
         foreach edge {rise fall} {
-            set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+            set slew [timing_query {$vertex slew_scenes_string $edge $scenes max 0 4}]
             if {[string is double -strict $slew] && $slew > $worst} {
                 set worst $slew
             }
         }
     }
     return $worst
+}
+
+# A timing query after a cell swap with no buffer insertion since the last
+# estimate stops with EST-0104 (inconsistent parasitics state): in the third
+# round of a45fcbc's run the weak-driver fix made a buf_1 a buf_8 as the
+# round's first change and its next query stopped the stage. The parasitics
+# are then estimated and sign-off's SPEF read again, as after the fixes
+# below, and the query repeated. A query that does not stop is unchanged.
+proc timing_query {script} {
+    if {[catch {uplevel 1 $script} value options]} {
+        if {![string match *EST-0104* $value]} {
+            return -options $options $value
+        }
+        puts "EST-0104 on a timing query: parasitics estimated and the SPEF read again"
+        estimate_parasitics -placement
+        read_signoff_spef
+        set value [uplevel 1 $script]
+    }
+    return $value
 }
 
 # Clock pins over those limits: register clock pins at typical, and the
@@ -618,10 +637,10 @@ proc extraction_fixes::weak_drivers {slew_limit buffer_limit slack_limit} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
             set pin [sta_pin $iterm]
-            set slew [get_property $pin slew_max]
+            set slew [timing_query {get_property $pin slew_max}]
             set buffer [regexp {^sg13g2_buf_[124]$} [$master getName]]
             if {$slew eq "" || $slew <= ($buffer ? $buffer_limit : $slew_limit)} continue
-            set slack [get_property $pin slack_max]
+            set slack [timing_query {get_property $pin slack_max}]
             if {$slack eq "" || $slack >= $slack_limit} continue
             if {$buffer} {
                 $inst swapMaster $strong
