@@ -740,6 +740,29 @@ violations.
      -
      -
      - 8492854
+   * - Rounds without the buffering pass, banks 1 and 3's SRAM leaf moved
+       up: second round's input on sign-off's extraction (skew 0.719 ns,
+       insertion 2.691 ns)
+     - eco
+     -
+     - -0.146 (sign-off extraction)
+     -
+     - +0.026 (sign-off extraction)
+     - 0
+     -
+     -
+     - a45fcbc
+   * - Same, third round's input (skew 0.723 ns, insertion 2.695 ns); the
+       round stopped with EST-0104 in its weak-driver fix
+     - eco
+     -
+     - -0.026 (sign-off extraction)
+     -
+     - +0.014 (sign-off extraction)
+     - 0
+     -
+     -
+     - a45fcbc
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
