@@ -19,7 +19,7 @@ CELL_TABLE   ?= runs/cell_count.txt
 # system's default.
 unexport TMPDIR
 
-.PHONY: synth floorplan pdn place scan cts grt route eco final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco clock-clean final gds ci-flow check-floorplan check-floorplan-fails report-paths signoff-early FORCE
 
 synth:     $(BUILD_DIR)/synth.odb $(CELL_TABLE)
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -30,6 +30,7 @@ cts:       $(BUILD_DIR)/cts.odb
 grt:       $(BUILD_DIR)/grt.odb
 route:     $(BUILD_DIR)/route.odb
 eco:       $(BUILD_DIR)/eco.odb
+clock-clean: $(BUILD_DIR)/clean.odb
 final:     $(BUILD_DIR)/final.odb
 gds:       $(BUILD_DIR)/final.gds
 
@@ -67,7 +68,8 @@ $(BUILD_DIR)/cts.sum:       $(BUILD_DIR)/scan.odb flow/cts.tcl flow/clock_leaves
 $(BUILD_DIR)/grt.sum:       $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/route_capacity.tcl flow/clock_routes.tcl flow/flow_paths.tcl flow/repair.tcl flow/names.tcl flow/estimate_rc.tcl flow/estimate_spef.py $(FLOW_SCRIPTS)
 $(BUILD_DIR)/route.sum:     $(BUILD_DIR)/grt.odb $(BUILD_DIR)/grt_setup.txt flow/route.tcl flow/route_start.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/eco.sum:       $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock_routes.tcl flow/finish.tcl flow/names.tcl flow/repair.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
-$(BUILD_DIR)/final.sum:     $(BUILD_DIR)/eco.odb flow/finish.tcl flow/names.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/clean.sum:     $(BUILD_DIR)/eco.odb flow/clock_clean.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/final.sum:     $(BUILD_DIR)/clean.odb flow/finish.tcl flow/names.tcl flow/flow_paths.tcl $(FLOW_SCRIPTS)
 $(BUILD_DIR)/gds.sum:       $(BUILD_DIR)/final.odb
 
 # ============================================================================
@@ -151,8 +153,13 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	grep -h "^Round .* input:\|^ECO converged\|^ECO not converged" $(BUILD_DIR)/eco_*.log; \
 	cp $(BUILD_DIR)/$$input.odb $@
 
+# Clock buffers that the rounds left driving no clock pin are removed, and
+# their input nets routed again (flow/clock_clean.tcl).
+$(BUILD_DIR)/clean.odb: $(BUILD_DIR)/clean.sum
+	$(OPENROAD) -log $(BUILD_DIR)/clean.log flow/clock_clean.tcl
+
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.sum
-	$(OPENROAD) -log $(BUILD_DIR)/final.log flow/finish.tcl
+	FINAL_INPUT=clean $(OPENROAD) -log $(BUILD_DIR)/final.log flow/finish.tcl
 
 PYTHON_EXE      ?= python3
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

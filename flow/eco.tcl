@@ -923,59 +923,6 @@ repair_timing -hold -hold_margin 0.15 -max_utilization $::env(PLACE_MAX_UTILIZAT
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-# Clock cells without a clock pin below them
-# A leaf moved up by the skew fix can leave the buffer that drove it with
-# no load but antenna diodes: in 363f4ca's run the trunk copy eco_trunk_12
-# of the first round lost its leaf in the second round and kept only
-# ANTENNA_449, and the project's tree check failed on the final database.
-# Such buffers and their diodes are removed, from the leaves upward, and
-# the input nets lose their wires so that they are routed again.
-set dead_cells 0
-for {set pass 0} {$pass < 16} {incr pass} {
-    set dead {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-        set input_net [[$inst findITerm A] getNet]
-        if {$input_net eq "NULL" || [$input_net getSigType] ne "CLOCK"} continue
-        set net [[$inst findITerm X] getNet]
-        set loads 0
-        set diodes {}
-        if {$net ne "NULL"} {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend diodes [$iterm getInst]
-                } else {
-                    incr loads
-                }
-            }
-            incr loads [llength [$net getBTerms]]
-        }
-        if {$loads == 0} {
-            lappend dead [list $inst $diodes]
-        }
-    }
-    if {![llength $dead]} break
-    foreach entry $dead {
-        lassign $entry inst diodes
-        set input_net [[$inst findITerm A] getNet]
-        set net [[$inst findITerm X] getNet]
-        puts "Clock cell [$inst getName] drives no clock pin: removed with [llength $diodes] antenna diodes"
-        foreach diode $diodes {
-            odb::dbInst_destroy $diode
-        }
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        if {[$input_net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$input_net getWire]
-        }
-        incr dead_cells
-    }
-}
-puts "Clock cells without a clock pin removed: $dead_cells"
-
 puts "After repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
