@@ -763,6 +763,63 @@ violations.
      -
      -
      - a45fcbc
+   * - Rounds with gate-driven leaves delayed: second round's input
+       (skew 0.682 ns, insertion 2.732 ns)
+     - eco
+     -
+     - -0.024 (sign-off extraction)
+     -
+     - +0.002 (sign-off extraction)
+     - 0
+     -
+     -
+     - 363f4ca
+   * - Same, third round's input: skew 0.519 ns, insertion 2.674 ns, six
+       lane 3 clock tree inputs over 0.3 ns at slow; the round stopped
+       with EST-0104 in an ``insert_buffer``
+     - eco
+     -
+     - +0.054 (sign-off extraction)
+     -
+     - +0.029 (sign-off extraction)
+     - 0
+     -
+     -
+     - 363f4ca
+   * - Re-run of the repair stage at cd01777 from the same routed
+       database: second round's input (skew 0.670 ns, insertion 2.719 ns),
+       not the same as 363f4ca's; stopped at the landing
+     - eco
+     -
+     - -0.007 (sign-off extraction)
+     -
+     - +0.002 (sign-off extraction)
+     - 0
+     -
+     -
+     - cd01777
+   * - Second round's output as the repaired database, sign-off: SIGNOFF
+       PASS, 29 checks (own checks failed on one dead clock cell)
+     - signoff
+     -
+     - +0.054 (sign-off)
+     -
+     - +0.017 (sign-off)
+     - 0
+     - 0
+     - 2,536,253 (61%)
+     - cd01777
+   * - Clock clean stage (one buffer and its diode removed, 0 routing
+       violations), sign-off: SIGNOFF PASS, 29 checks
+     - signoff
+     -
+     - +0.054 (sign-off)
+     -
+     - +0.017 (sign-off)
+     - 0
+     - 0
+     - 2,536,224 (61%)
+     - 131d347
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -796,8 +853,10 @@ The runs that decided something have a record each:
   85c0106, section 18 for its clock skew (trials 14 and 15), section 19
   for the first closing run of b5db0d6, section 20 for the closing run
   at 383d144 (release 1.3), section 21 for the extra DRC rules on its GDS
-  section 22 for the closing run at 195d50d, with the route start, and
-  section 23 for the closing run of the chain drain (04651ba onward).
+  section 22 for the closing run at 195d50d, with the route start,
+  section 23 for the closing run of the chain drain (04651ba onward),
+  section 24 for the causes of its misses and section 25 for its
+  closing run at 363f4ca to 131d347.
 - ``route.rst``, section 9: the fitted global-route estimate and the route
   start.
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the
