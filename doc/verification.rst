@@ -809,7 +809,8 @@ their reasons below come from reading the RTL.
        every 4 cycles the timing bench reports ``stream_end_15``'s last
        byte with 12,831 of its 13,840 samples presented. The main bench is
        locked, so the release, which counts it alone, still sees this
-       survivor.
+       survivor: ``signoff run --release`` on the build of cd01777 failed
+       on mutants alone, 25 of 30 (``runs/release_cd01777.txt``).
    * - ``pilot_estimator``, the test ``written_position >= START_POSITION``
        inverted in ``position_reached`` (106 of release 1.2, 109 and the
        start test of earlier draws)
