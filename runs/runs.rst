@@ -788,7 +788,9 @@ violations.
      - 363f4ca
    * - Re-run of the repair stage at cd01777 from the same routed
        database: second round's input (skew 0.670 ns, insertion 2.719 ns),
-       not the same as 363f4ca's; stopped at the landing
+       not the same as 363f4ca's; third round's input +0.054 ns (skew
+       0.609 ns, insertion 2.741 ns), fourth -0.079 ns (skew 0.471 ns,
+       insertion 2.651 ns); stopped at the landing
      - eco
      -
      - -0.007 (sign-off extraction)

@@ -496,8 +496,9 @@ Open:
   2.719 ns at its second round's input, against -0.024 ns, 0.682 ns and
   2.732 ns, so it does not give the same database; the cause was not
   found. Its third round's input read +0.054 ns, skew 0.609 ns and
-  insertion 2.741 ns, so that rebuild repairs a third time, and was not
-  followed to its end (`runs/closure.rst`, section 25).
+  insertion 2.741 ns, and its fourth -0.079 ns, skew 0.471 ns and
+  insertion 2.651 ns; it was stopped in its fourth repair at the landing
+  (`runs/closure.rst`, section 25).
 - The rounds' reads of sign-off's SPEF after their own clock and
   extraction fixes warn that over 1,000 pins are not on the nets the SPEF
   names: they are the nets those fixes changed, whose extraction predates
