@@ -21,6 +21,11 @@ module stc_detector_tb;
   localparam int MARK_CAPACITY     = 1024;
   localparam int COUNTERS          = 6;
   localparam int BLOCK_BYTES       = 400;
+  localparam int BLOCK_CAPACITY    = BYTE_CAPACITY / BLOCK_BYTES;
+  localparam int BLOCK_SAMPLES     = 6400;
+  localparam int BYTE_STROBE_STEP  = 16;
+  localparam int BYTE_STROBE_FIRST = 100;
+  localparam int BYTE_DEADLINE     = 320;
   localparam int PILOT_LAST        = 255;
   localparam int ERROR_LIMIT       = 20;
   localparam int DRAIN_QUIET       = 1500;
@@ -221,6 +226,7 @@ module stc_detector_tb;
   logic [32:0] counter_values [COUNTERS];
   logic [32:0] setting_values [3];
   logic [32:0] change_values  [3];
+  logic [32:0] block_first    [BLOCK_CAPACITY];
 
   string case_name = "";
   bit    settings_enable = 1'b0;
@@ -228,6 +234,7 @@ module stc_detector_tb;
   int    sample_count = 0;
   int    estimate_word_count = 0;
   int    byte_count = 0;
+  int    block_total = 0;
   int    mark_count = 0;
   int    mark_sample [MARK_CAPACITY];
 
@@ -293,6 +300,16 @@ module stc_detector_tb;
         report_error($sformatf("case %s: bytes.hex missing or short at line %0d", name, index + 1));
         finish_run();
       end
+    block_total = byte_count / BLOCK_BYTES;
+    for (int index = 0; index < block_total; index++)
+      block_first[index] = {1'b1, 32'd0};
+    if (block_total > 0)
+      $readmemh({folder, "blocks.hex"}, block_first);
+    for (int index = 0; index < block_total; index++)
+      if (block_first[index][32] || int'(block_first[index][31:0]) + BLOCK_SAMPLES > sample_count) begin
+        report_error($sformatf("case %s: blocks.hex missing, short or out of range at line %0d", name, index + 1));
+        finish_run();
+      end
     foreach (counter_values[index])
       counter_values[index] = {1'b1, 32'd0};
     $readmemh({folder, "counters.hex"}, counter_values);
@@ -347,6 +364,53 @@ module stc_detector_tb;
     return byte_values[index][7:0];
   endfunction
 
+  // Byte timing against the block's strobes. The input keeps the edge that
+  // takes each stream sample, and a main reset voids the records, so that
+  // only samples of the stream since the last reset count.
+  longint sample_accept_cycle [SAMPLE_CAPACITY];
+  int     samples_accepted = 0;
+  int     bytes_timed = 0;
+  int     last_bytes_timed = 0;
+  longint byte_delay_largest = 0;
+  int     late_byte = -1;
+
+  // Sample whose strobe a byte waits for
+  function automatic int byte_strobe(input int index);
+    int strobe;
+    strobe = (index % BLOCK_BYTES) * BYTE_STROBE_STEP + BYTE_STROBE_FIRST;
+    if (strobe > BLOCK_SAMPLES)
+      strobe = BLOCK_SAMPLES;
+    return int'(block_first[index / BLOCK_BYTES][31:0]) + strobe - 1;
+  endfunction
+
+  task automatic check_byte_sent(input int index);
+    int strobe;
+    strobe = byte_strobe(index);
+    bytes_timed++;
+    if (strobe < samples_accepted && cycle - sample_accept_cycle[strobe] > byte_delay_largest)
+      byte_delay_largest = cycle - sample_accept_cycle[strobe];
+
+    // Last byte after the block's last sample
+    if (index % BLOCK_BYTES == BLOCK_BYTES - 1) begin
+      last_bytes_timed++;
+      if (strobe >= samples_accepted || sample_accept_cycle[strobe] >= cycle)
+        report_error($sformatf("%s: last byte of block %0d sent before sample %0d was accepted",
+                               case_name, index / BLOCK_BYTES, strobe));
+    end
+  endtask
+
+  task automatic check_byte_deadline();
+    int strobe;
+    if (byte_index >= byte_count || byte_index == late_byte)
+      return;
+    strobe = byte_strobe(byte_index);
+    if (strobe < samples_accepted && cycle >= sample_accept_cycle[strobe] + BYTE_DEADLINE) begin
+      late_byte = byte_index;
+      report_error($sformatf("%s: byte %0d not sent %0d cycles after sample %0d was accepted",
+                             case_name, byte_index, BYTE_DEADLINE, strobe));
+    end
+  endtask
+
   always @(posedge clk) begin
     if (rst_n && out_valid === 1'b1) begin
       if (byte_index >= byte_count)
@@ -356,8 +420,12 @@ module stc_detector_tb;
                                case_name, byte_index, out_byte, expected_byte(byte_index)));
       else
         bytes_matched++;
+      if (byte_index < byte_count)
+        check_byte_sent(byte_index);
       byte_index++;
     end
+    if (rst_n)
+      check_byte_deadline();
 
     if (rst_n && est_valid === 1'b1) begin
       if (estimate_word_index >= estimate_word_count)
@@ -387,6 +455,11 @@ module stc_detector_tb;
     bytes_matched = 0;
     estimate_word_index = 0;
     estimate_words_matched = 0;
+    samples_accepted = 0;
+    bytes_timed = 0;
+    last_bytes_timed = 0;
+    byte_delay_largest = 0;
+    late_byte = -1;
   end
 
   // ==========================================================================
@@ -474,6 +547,9 @@ module stc_detector_tb;
       smp_valid <= 1'b1;
       smp_data <= sample_words[index][31:0];
       smp_sof <= sample_words[index][32];
+      // Taken at the next rising edge
+      sample_accept_cycle[index] = cycle + 1;
+      samples_accepted = index + 1;
       if (sample_words[index][32])
         frame_start = index;
       if (index == 0)
@@ -653,9 +729,11 @@ module stc_detector_tb;
         report_error($sformatf("%s: %0d of %0d bytes and %0d of %0d estimate words after %0d cycles",
                                case_name, byte_index, byte_count, estimate_word_index,
                                estimate_word_count, DRAIN_LIMIT));
-        return;
+        break;
       end
     end
+    $display("case %s: byte timing checked on %0d bytes and %0d last bytes, largest delay %0d cycles",
+             case_name, bytes_timed, last_bytes_timed, byte_delay_largest);
   endtask
 
   task automatic write_settings();
