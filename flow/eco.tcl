@@ -341,12 +341,59 @@ proc clock_skew_fix {arrivals limit} {
     set moved 0
     set sized 0
     set delayed 0
+    # A late leaf is first mended above it. Each buffer between its gate or
+    # the root and its leaf buffer that is weaker than buf_16 becomes
+    # buf_16, and the leaf is then left as it is in this round; delay
+    # buffers, the tree builder's and these rounds', and the SRAM clock
+    # chains keep their size. In the
+    # re-run of cd01777's repair stage the lane 3 clock's leaves were the
+    # latest pins (2.55 to 2.63 ns at the first round's input) below a buf_8
+    # branch buffer, and the round moved two of them up onto that buffer's
+    # net and made four stronger. The buffer then drove 0.31 pF (0.336 ns,
+    # 0.250 ns of slew at slow), the leaves came at 2.64 to 2.74 ns in the
+    # next two rounds, and the early leaves of the other trees took 319 and
+    # 172 buf_2 delays for them. The slews are read, for the log, before any
+    # cell is swapped.
+    set branches {}
+    set mended_above {}
+    dict for {name leaf} $leaves {
+        if {[dict get $leaf last] <= $earliest + $limit || [dict get $leaf fixed]} continue
+        set inst [dict get $leaf driver]
+        if {$inst eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        for {set level 0} {$level < 12} {incr level} {
+            set up_net [[$inst findITerm A] getNet]
+            if {$up_net eq "NULL"} break
+            set above [clock_net_driver $up_net]
+            if {$above eq "" || ![string match sg13g2_buf_* [[$above getMaster] getName]]} break
+            if {[[$above getMaster] getName] ne "sg13g2_buf_16" &&
+                ![regexp {delaybuf|eco_clock_delay|sram_clock} [$above getName]]} {
+                set pin [sta::find_pin "[$above getName]/X"]
+                set slew [expr {$pin eq "" || $pin eq "NULL" ? -1 : [pin_slew $pin slow]}]
+                dict set branches [$above getName] [list $above $slew]
+                dict set mended_above $name 1
+            }
+            set inst $above
+        }
+    }
+    set branch_sized 0
+    dict for {above_name entry} $branches {
+        lassign $entry above slew
+        puts [format "Clock branch %s: %s with %.3f ns of slew at slow becomes sg13g2_buf_16" \
+            $above_name [[$above getMaster] getName] $slew]
+        $above swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr branch_sized
+    }
     dict for {name leaf} $leaves {
         if {[dict get $leaf last] <= $earliest + $limit} continue
         set driver [dict get $leaf driver]
         if {[dict get $leaf fixed] || $driver eq "" ||
             ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
             puts [format "Clock leaf %s: latest pin %.3f ns at slow, left" $name [dict get $leaf last]]
+            continue
+        }
+        if {[dict exists $mended_above $name]} {
+            puts [format "Clock leaf %s: latest pin %.3f ns at slow, left below a branch made buf_16" \
+                $name [dict get $leaf last]]
             continue
         }
         set input [$driver findITerm A]
@@ -400,6 +447,47 @@ proc clock_skew_fix {arrivals limit} {
             puts [format "Clock leaf %s: latest pin %.3f ns at slow, no move found" $name [dict get $leaf last]]
         }
     }
+    # Early leaves. Where every load of the net above an early leaf buffer
+    # is an early leaf buffer, the one buf_2 goes in front of the buffer
+    # that drives that net, which delays its leaves alike. In the signed-off
+    # layout of 131d347 the rounds had put 511 buf_2 delays in front of
+    # single leaves, 0.424 mW of the clock network's 6.784 mW.
+    set early_drivers {}
+    dict for {name leaf} $leaves {
+        set driver [dict get $leaf driver]
+        if {[dict get $leaf first] >= $latest - $limit || [dict get $leaf fixed] || $driver eq ""} continue
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            dict set early_drivers [$driver getName] 1
+        }
+    }
+    set parents {}
+    set grouped {}
+    dict for {name leaf} $leaves {
+        set driver [dict get $leaf driver]
+        if {$driver eq "" || ![dict exists $early_drivers [$driver getName]]} continue
+        set input_net [[$driver findITerm A] getNet]
+        if {$input_net eq "NULL"} continue
+        set parent [clock_net_driver $input_net]
+        if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+        if {[dict exists $branches [$parent getName]]} continue
+        set all_early 1
+        set count 0
+        foreach iterm [$input_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr count
+            if {![dict exists $early_drivers [[$iterm getInst] getName]]} {
+                set all_early 0
+                break
+            }
+        }
+        if {!$all_early || $count < 2} continue
+        dict set parents [$parent getName] $parent
+        dict set grouped $name 1
+    }
+    set delay_points {}
+    dict for {parent_name parent} $parents {
+        lappend delay_points [list $parent [$parent findITerm A] "the buffer above its leaves"]
+    }
     dict for {name leaf} $leaves {
         set driver [dict get $leaf driver]
         # A clock gate that drives its few registers itself gets the buffer
@@ -408,13 +496,15 @@ proc clock_skew_fix {arrivals limit} {
         # trellis decision store's, behind its own gate, which no leaf
         # buffer delays.
         if {[dict get $leaf first] >= $latest - $limit || [dict get $leaf fixed] || $driver eq ""} continue
+        if {[dict exists $grouped $name]} continue
         if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            set input [$driver findITerm A]
+            lappend delay_points [list $driver [$driver findITerm A] [format "leaf %s, earliest pin %.3f ns" $name [dict get $leaf first]]]
         } elseif {[string match *slgcp* [[$driver getMaster] getName]]} {
-            set input [$driver findITerm CLK]
-        } else {
-            continue
+            lappend delay_points [list $driver [$driver findITerm CLK] [format "leaf %s, earliest pin %.3f ns" $name [dict get $leaf first]]]
         }
+    }
+    foreach point $delay_points {
+        lassign $point driver input what
         set input_net [$input getNet]
         set buffer_name eco_clock_delay_$::env(ECO_ROUND)_$delayed
         set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
@@ -431,11 +521,10 @@ proc clock_skew_fix {arrivals limit} {
             odb::dbWire_destroy [$input_net getWire]
         }
         incr delayed
-        puts [format "Clock leaf %s: earliest pin %.3f ns at slow, a buf_2 in front of %s" \
-            $name [dict get $leaf first] [$driver getName]]
+        puts [format "Clock delay: a buf_2 in front of %s (%s)" [$driver getName] $what]
     }
-    puts [format "Clock skew %.3f ns at slow: %d leaves moved up, %d made stronger, %d delayed" \
-        [expr {$latest - $earliest}] $moved $sized $delayed]
+    puts [format "Clock skew %.3f ns at slow: %d branches made buf_16, %d leaves moved up, %d made stronger, %d buf_2 delays (%d of them above %d leaves)" \
+        [expr {$latest - $earliest}] $branch_sized $moved $sized $delayed [dict size $parents] [dict size $grouped]]
 }
 
 # SRAM banks over the insertion limit
