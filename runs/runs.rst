@@ -822,6 +822,41 @@ violations.
      - 0
      - 2,536,224 (61%)
      - 131d347
+   * - Clean run from an empty build folder, first repair round's trial
+       at 4 threads on section 25's routed database and first extraction:
+       second round's input (skew 0.518 ns, insertion 2.524 ns)
+     - eco
+     -
+     - -0.002 (sign-off extraction)
+     -
+     - -0.014 (sign-off extraction)
+     - 0
+     -
+     -
+     - f093f5f
+   * - ``make signoff`` from an empty build folder, repair rounds:
+       second round's input -0.013 ns, third -0.044 ns, fourth (converged,
+       skew 0.524 ns, insertion 2.533 ns)
+     - eco
+     -
+     - +0.045 (sign-off extraction)
+     -
+     - +0.123 (sign-off extraction)
+     - 0
+     -
+     -
+     - f093f5f
+   * - Same run, clock clean stage (no change), sign-off: SIGNOFF PASS,
+       29 checks, every own check passed; power 27.121 mW
+     - signoff
+     -
+     - +0.045 (sign-off)
+     -
+     - +0.123 (sign-off)
+     - 0
+     - 0
+     - 2,529,121 (61%)
+     - f093f5f
 
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
@@ -857,8 +892,9 @@ The runs that decided something have a record each:
   at 383d144 (release 1.3), section 21 for the extra DRC rules on its GDS
   section 22 for the closing run at 195d50d, with the route start,
   section 23 for the closing run of the chain drain (04651ba onward),
-  section 24 for the causes of its misses and section 25 for its
-  closing run at 363f4ca to 131d347.
+  section 24 for the causes of its misses, section 25 for its
+  closing run at 363f4ca to 131d347 and section 26 for the clean
+  closing run at f093f5f.
 - ``route.rst``, section 9: the fitted global-route estimate and the route
   start.
 - ``power.rst`` and ``views.rst``: the workload power breakdown and the

@@ -11,35 +11,33 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 ![Routed design, cells coloured by unit](runs/final.png)
 
 The picture shows the routed and repaired database of `make signoff` at
-commit 131d347 (the chain drain's RTL, signed off, not released): the SRAM
-rows at the north-west with the 150 um column gap between them, each
-bank's capture registers in a row along its pins, the estimator (green) in
-the middle, and the buffer's channel logic (yellow) in the channels and
-the gap.
+commit f093f5f (the chain drain's RTL, signed off from a clean build, not
+released): the SRAM rows at the north-west with the 150 um column gap
+between them, each bank's capture registers in a row along its pins, the
+estimator (green) in the middle, and the buffer's channel logic (yellow)
+in the channels and the gap.
 
-**The chain drain's RTL (04651ba) is signed off at 131d347 but not
-released.** Commit 04651ba changes the RTL so that a block ends without
-further input: in releases up to 1.4 the chain behind the buffer advanced
-only on input strobes, so a stream that ended or paused within 16 samples
-of a block's 6,400th strobe kept the block's last five bytes and its
-`BLOCK_COUNT` back. The RTL now runs the chain on its own three-cycle tick
-from that strobe (specification 5.1), and the cases `stream_end_0` and
-`stream_end_15` test it. `make signoff` at 131d347 ended in **SIGNOFF
+**The chain drain's RTL (04651ba) is signed off at f093f5f, from a clean
+build, but not released.** Commit 04651ba changes the RTL so that a block
+ends without further input: in releases up to 1.4 the chain behind the
+buffer advanced only on input strobes, so a stream that ended or paused
+within 16 samples of a block's 6,400th strobe kept the block's last five
+bytes and its `BLOCK_COUNT` back. The RTL now runs the chain on its own
+three-cycle tick from that strobe (specification 5.1), and the cases
+`stream_end_0` and `stream_end_15` test it. `make signoff` ran at f093f5f
+in a clean checkout, from an empty build folder, and ended in **SIGNOFF
 PASS** with 29 checks passed (`runs/signoff.txt`, figures in
-`runs/signoff.csv`): setup +0.054 ns at slow, hold +0.017 ns, and every
-project check passed: scan flush, four-state, the clock check at every
-corner (skew 0.519 ns and insertion 2.674 ns at slow), outline, tree, views
-with their read-back, pin access and the power breakdown. Its stages up to detailed routing are those
-of 04651ba's first closing run (same inputs), its repair rounds ran at
-363f4ca and 3be010a, and its repaired database is the second round's
-output, taken under the rounds' stop rule of cd01777; a re-run of the
-repair stage at cd01777 did not give the same database (Status, Open;
-`runs/closure.rst`, sections 24 and 25). `signoff run --release` on the build of cd01777,
-before the clock clean stage, failed on mutants alone
-(`runs/release_cd01777.txt`): the release counts the locked main bench
-alone, which compares values, and mutant 10 of the draw changes only when
-bytes come (25 of 30 caught, 26 needed). No release 1.5 is made: release
-1.4 below remains the latest release, with the RTL before this change.
+`runs/signoff.csv`): setup +0.045 ns at slow, hold +0.123 ns, clock slew
+134 ps at typical, and every project check passed: scan flush, four-state,
+the clock check at every corner (skew 0.524 ns and insertion 2.009 to
+2.533 ns at slow), outline, tree, views with their read-back, pin access
+and the power breakdown (`runs/closure.rst`, section 26). The main bench
+is the locked one of 06b19f2, which also times every byte against the
+block's strobes; it catches 26 of 30 mutants and 16 of 20 alone. The
+block draws **27.121 mW** on the workload (clock network 6.507 mW), over
+release 1.4's 26.587 mW, which a release of this change must not exceed,
+so no release 1.5 is made: release 1.4 below remains the latest release,
+with the RTL before this change.
 
 The design of release 1.4 is **signed off**: **release 1.4 is commit
 195d50d**. `make signoff` built it from an empty build folder, with the
