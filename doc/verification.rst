@@ -808,9 +808,13 @@ their reasons below come from reading the RTL.
        the block's last byte comes before its 6,400th sample: at one sample
        every 4 cycles the timing bench reports ``stream_end_15``'s last
        byte with 12,831 of its 13,840 samples presented. The main bench is
-       locked, so the release, which counts it alone, still sees this
-       survivor: ``signoff run --release`` on the build of cd01777 failed
-       on mutants alone, 25 of 30 (``runs/release_cd01777.txt``).
+       locked; up to 131d347 it compared values only, and ``signoff run
+       --release`` on the build of cd01777 failed on mutants alone, 25 of
+       30 (``runs/release_cd01777.txt``). From 06b19f2 the locked main
+       bench also times every byte against the block's strobes and catches
+       it: 26 of 30 and 16 of 20 by the main bench alone in ``make
+       signoff`` at f093f5f, and ``signoff run --release`` on that build
+       passed (``runs/release_f093f5f.txt``).
    * - ``pilot_estimator``, the test ``written_position >= START_POSITION``
        inverted in ``position_reached`` (106 of release 1.2, 109 and the
        start test of earlier draws)

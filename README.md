@@ -366,7 +366,7 @@ RTL 33e45d8, clock gating throughout), at e10ab16 (release 1.2,
 detector 1.2), at 85c0106 (clock tree sized by load and the power RTL,
 not a release) and at 383d144 (release 1.3, with the skew fixes), whose
 figures `make signoff` at 195d50d (release 1.4) repeated, and at
-131d347 (the chain drain's RTL of 04651ba, signed off and not released). The
+f093f5f (the chain drain's RTL of 04651ba, signed off from a clean build and not released). The
 runs between them are recorded in `runs/closure.rst`, sections 9, 11,
 14, 16, 19 and 20. P1
 and P2 are the power budgets of specification section 11.4, set for
@@ -374,7 +374,7 @@ release 1.3. Rows F1 to F3 are the detector's targets, from the
 model (`model/detection_limits.py`, specification section 4.11), which the
 RTL follows bit for bit.
 
-| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | e10ab16 (1.2) | 85c0106 (closing run) | 383d144 (1.3) | 131d347 (chain drain, not released) | Run |
+| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | e10ab16 (1.2) | 85c0106 (closing run) | 383d144 (1.3) | f093f5f (chain drain, not released) | Run |
 |---|---|---|---|---|---|---|---|---|
 | F1 gain phase 0 to 345 degrees, ratios 1:1, 2:1, 1:2, one antenna alone, noiseless | no bit error | 448 errors at 90 degrees | 448 errors at 90 degrees | no bit error (120 frames) | as 1.2 (same function) | as 1.2 | as 1.2 | `detection_limits.py phase` |
 | F2 delay difference -1 to +1 sample, every 45 degrees, noiseless | no bit error | errors beyond 50 degrees of phase | errors beyond 50 degrees of phase | 6 to 66 errors a frame at 0.75 and 1 sample near 90 and 270 degrees | as 1.2 | as 1.2 | as 1.2 | `detection_limits.py delay` |
@@ -383,29 +383,29 @@ RTL follows bit for bit.
 | Dropped samples | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `signoff` bench |
 | Estimate latency after the pilot | <= 1,200 cycles | 958 | 958 | 958 | 958 | 958 | 958 | `signoff` bench |
 | Bench runs, bit-exact against the model | 12 of 12 pass | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists | 12 of 12, both netlists, with the `stream_end` cases | `signoff` bench, gatesim |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 (16 of 20 by the own bench) | 26 of 30, 17 of 20 (16 of 20 by the own bench) | 26 of 30, 17 of 20 with the extra benches (25 of 30 and 16 of 20 by the own bench) | `signoff` mutants |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 16 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 (16 of 20 by the own bench) | 26 of 30, 17 of 20 (16 of 20 by the own bench) | 26 of 30, 17 of 20 with the extra benches (26 of 30 and 16 of 20 by the locked bench alone) | `signoff` mutants |
 | Coverage of lines and branches | 90% | 99.25%, 97.77% | 99.27%, 97.77% | 99.01%, 97.71% | 98.92%, 97.60% | 98.92%, 97.60% | 98.9%, 97.6% | `signoff` coverage |
 | Synthesized cells (buffers aside) | <= 96,000 | 79,013 | 76,174 | 79,486 | 79,091 | 79,091 | 79,433 | `signoff` size |
 | Registers behind a clock gate | gating throughout | 3,379 of 9,179 | 8,432 of 9,286 (90.8%) | 9,050 of 9,341 (96.9%) | 9,178 of 9,344 (98.2%) | 9,178 of 9,344 (98.2%) | 9,111 of 9,273 (98.3%) | `make check-tree` |
 | Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 52.12% this netlist | 1.6:1, 52.57% (frozen RTL), 52.91% this netlist | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 53.01% this netlist | `make check-outline` |
-| Placed utilization, SRAMs included | none set | not recorded | not recorded | 62.49% | 60.58% | 60.59% | 61.13% | `signoff` figures |
+| Placed utilization, SRAMs included | none set | not recorded | not recorded | 62.49% | 60.58% | 60.59% | 60.96% | `signoff` figures |
 | Global route overflow | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make grt` |
 | Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
 | DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | 2.065 to 2.532 ns | 1.942 to 2.631 ns | 2.003 to 2.553 ns | 2.154 to 2.674 ns | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | 0.467 ns slow, 0.322 ns typ, 0.268 ns fast | **0.689 ns slow (over)**, 0.480 ns typ, 0.345 ns fast | 0.550 ns slow, 0.319 ns typ, 0.210 ns fast | 0.519 ns slow, 0.374 ns typ, 0.281 ns fast | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | 0.031 to 0.083 ns at slow, 0.010 to 0.025 ns at fast | 0.071 to 0.157 ns at slow, 0.021 to 0.047 ns at fast | 0.043 to 0.100 ns at slow, 0.018 to 0.032 ns at fast | 0.037 to 0.084 ns at slow, 0.015 to 0.030 ns at fast | `make check-clock` |
-| Clock cells that reach no clock pin | none | 763 | 0 | 0 | **1** (a leaf emptied by the first repair round) | 0 | 0 (after the clock clean stage) | `make check-tree` |
-| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | 138 ps | 137 ps | 134 ps | 136 ps | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | +0.057 ns | +0.064 ns | +0.027 ns | +0.054 ns | `signoff` slack |
-| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | +0.102 ns (fast) | +0.102 ns (fast) | +0.079 ns | +0.017 ns | `signoff` slack |
+| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | 2.065 to 2.532 ns | 1.942 to 2.631 ns | 2.003 to 2.553 ns | 2.009 to 2.533 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | 0.467 ns slow, 0.322 ns typ, 0.268 ns fast | **0.689 ns slow (over)**, 0.480 ns typ, 0.345 ns fast | 0.550 ns slow, 0.319 ns typ, 0.210 ns fast | 0.524 ns slow, 0.384 ns typ, 0.290 ns fast | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | 0.031 to 0.083 ns at slow, 0.010 to 0.025 ns at fast | 0.071 to 0.157 ns at slow, 0.021 to 0.047 ns at fast | 0.043 to 0.100 ns at slow, 0.018 to 0.032 ns at fast | 0.036 to 0.086 ns at slow, 0.014 to 0.030 ns at fast | `make check-clock` |
+| Clock cells that reach no clock pin | none | 763 | 0 | 0 | **1** (a leaf emptied by the first repair round) | 0 | 0 | `make check-tree` |
+| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | 138 ps | 137 ps | 134 ps | 134 ps | `signoff` clocks |
+| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | +0.057 ns | +0.064 ns | +0.027 ns | +0.045 ns | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | +0.102 ns (fast) | +0.102 ns (fast) | +0.079 ns | +0.123 ns | `signoff` slack |
 | Recovery and removal slack | >= 0 ns | pass | pass | pass | pass | pass | pass | `signoff` slack |
 | Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | pass | pass | pass | pass | `signoff` electrical |
 | Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | pass | pass | pass | pass | `signoff` electrical |
 | A buffer at each switching port | every port | pass | pass | pass | pass | pass | pass | `signoff` electrical |
-| P1 power from the workload, typical corner | <= 25 mW | 87.8 mW | 40.4 mW | 35.6 mW | **26.8 mW (over)** | **26.6 mW (over)** | **27.4 mW (over)** | `signoff` power |
-| P2 clock network power (breakdown group) | <= 7.5 mW | 41.568 mW | 15.019 mW | 12.755 mW | 6.356 mW | 6.113 mW | 6.784 mW | `make power-breakdown` |
-| IR drop | <= 3% | 0.15% | 0.15% | 0.19% | 0.15% | 0.16% | 0.10% | `signoff` ir |
+| P1 power from the workload, typical corner | <= 25 mW | 87.8 mW | 40.4 mW | 35.6 mW | **26.8 mW (over)** | **26.6 mW (over)** | **27.1 mW (over)** | `signoff` power |
+| P2 clock network power (breakdown group) | <= 7.5 mW | 41.568 mW | 15.019 mW | 12.755 mW | 6.356 mW | 6.113 mW | 6.507 mW | `make power-breakdown` |
+| IR drop | <= 3% | 0.15% | 0.15% | 0.19% | 0.15% | 0.16% | 0.12% | `signoff` ir |
 | Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | `make scan-flush` |
 | Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | 149 of 149 (RTL) | 152 of 152 (RTL) | 152 of 152 (RTL, as 85c0106) | 153 of 153 (RTL 04651ba) | `make gate-hold` |
 
@@ -445,9 +445,11 @@ Closed:
   and slow clock tree nets (`runs/closure.rst`, sections 10 and 12), and
   stop only when that extraction meets setup by 0.02 ns, hold, the
   electrical limits, the register clock slew limit, a skew of 0.55 ns and
-  an insertion of 2.65 ns at slow (from cd01777). A clock clean stage
-  (`flow/clock_clean.tcl`, from 131d347) then removes any clock buffer
-  that the rounds left driving no clock pin.
+  an insertion of 2.65 ns at slow (from cd01777). From f093f5f a late
+  leaf's weaker branch buffers become `buf_16` before any leaf moves, and
+  one `buf_2` delays a branch whose leaves are all early. A clock clean
+  stage (`flow/clock_clean.tcl`, from 131d347) then removes any clock
+  buffer that the rounds left driving no clock pin.
 - No global-route overflow, and every port behind a buffer.
 - Scan flush, four-state, tree, outline, floorplan, pin access and clock
   gate checks, each seen to fail on a bad input.
@@ -471,32 +473,23 @@ Closed:
 
 Open:
 
-- The chain drain's RTL has no release. `signoff run --release` on the
-  build of cd01777 failed on mutants alone (`runs/release_cd01777.txt`):
-  mutant 10 of the draw (the block counter's gate enable inverted, so the
-  counter runs in every cycle without an accept) changes only when bytes
-  come, below the full rate, and the main bench, which compares values and
-  is locked, catches 25 of 30 where 26 are needed. The timing bench
-  (`tests/timing/stc_detector_timing_tb.sv`, an extra bench) catches it,
-  so sign-off counts 26 of 30, but a release counts the main bench alone
-  (`doc/verification.rst`, section 7.1). Read from the RTL, the mutant
-  changes no byte or counter on a stream that the model can judge (the
-  model rejects a stream that ends inside a block), so a new case under
-  `tests/cases` would not catch it; this was reasoned, not proved. The
-  byte-timing check of eb88a8b's bench would catch it, and that bench is
-  not the locked one.
-- **The signed-off database is not what `make` rebuilds.** The repair
-  rounds that made 131d347's database ran in two scripts (363f4ca for the
-  first round, 3be010a for the second), and the repaired database was
-  taken from the second round's output under the stop rule of cd01777
-  without running the stage again. A re-run of the stage at cd01777 from
-  the same routed database read -0.007 ns, skew 0.670 ns and insertion
-  2.719 ns at its second round's input, against -0.024 ns, 0.682 ns and
-  2.732 ns, so it does not give the same database; the cause was not
-  found. Its third round's input read +0.054 ns, skew 0.609 ns and
-  insertion 2.741 ns, and its fourth -0.079 ns, skew 0.471 ns and
-  insertion 2.651 ns; it was stopped in its fourth repair at the landing
-  (`runs/closure.rst`, section 25).
+- The chain drain's RTL has no release. `make signoff` at f093f5f, from
+  a clean checkout and an empty build folder, ended in SIGNOFF PASS with
+  every own check passed, but its layout draws 27.121 mW on the workload
+  against release 1.4's 26.587 mW, which a release of this change must
+  not exceed (`runs/closure.rst`, section 26). The clock network reads
+  6.507 mW against 6.113 mW: 0.152 mW in the repair rounds' 75 `buf_2`
+  delays, most of it in the 40 in front of the trellis decision stores'
+  clock gates, which see every clock edge, and the rest in the tree as
+  the tree stage builds it (trunk and branches 2.675 mW against
+  2.356 mW), whose cause was not found. `signoff run --release` on the
+  same build passed, 30 checks (`runs/release_f093f5f.txt`).
+- The repair stage is not reproducible from run to run in every case: a
+  re-run of the stage at cd01777 from the same routed database parted
+  from the first run at the first round's detailed routing (9,897 and
+  9,937 violations) with the same thread count, and the cause was not
+  found (`runs/closure.rst`, section 25). The clean run at f093f5f is one
+  run of `make signoff`, and its database is the one signed off.
 - The rounds' reads of sign-off's SPEF after their own clock and
   extraction fixes warn that over 1,000 pins are not on the nets the SPEF
   names: they are the nets those fixes changed, whose extraction predates
@@ -509,10 +502,6 @@ Open:
   60 um on one path), whose removal on the routed database stops the
   incremental global route with GRT-0703. Long wires get their buffers
   from the extraction fixes and `repair_design` only.
-- Six inputs of the lane 3 clock's tree cells read 0.32 to 0.40 ns of slew
-  at slow in the repaired database, over the rounds' own 0.3 ns aim,
-  behind a `buf_8` that drives 0.362 pF; from cd01777 that aim no longer
-  holds the rounds' stop (register clock slew, skew and insertion do).
 - Banks 1 and 3 share one leaf buffer whose input net from the tree
   stage's delay buffer routes 1.8 mm around the SRAMs (0.40 pF against
   0.12 pF estimated); the repair rounds move that leaf one level up
