@@ -190,3 +190,100 @@ proc clock_leaves::clusters {loads reach} {
     }
     return $groups
 }
+
+# The builder spans each clock root's tree over the box of its sinks. A few
+# free registers far out beyond the rest widen that box for every level: in
+# the tree stage of 04651ba the main reset synchronizer's two registers, at
+# the die's left edge 146 um beyond the next free register, widened the box
+# of clk's free registers from 120 to 135 of the builder's units, and its
+# tree took two buffer levels (20 cells) where that of release 1.3 took one
+# (8 cells), 1.234 mW against 0.970 mW at full rate on placement parasitics.
+# Up to four registers beyond a gap of more than gap_um along x or y, at
+# either end of a root's free registers, are taken off the root before the
+# tree is built and put on its nearest leaf afterwards, where
+# move_far_registers gives them a leaf of their own if they are far from it.
+namespace eval clock_leaves {
+    variable gap_um 100
+    variable outliers_max 4
+}
+
+proc clock_leaves::detach_outliers {block} {
+    variable gap_um
+    variable outliers_max
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set detached {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] == 0} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_register $iterm]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {[llength $loads] <= 4 * $outliers_max} continue
+        set out {}
+        foreach axis {1 2} {
+            foreach order {-increasing -decreasing} {
+                set sorted [lsort -integer $order -index $axis $loads]
+                for {set k 1} {$k <= $outliers_max} {incr k} {
+                    set gap [expr {abs([lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis])}]
+                    if {$gap > $gap_um * $dbu} {
+                        foreach load [lrange $sorted 0 [expr {$k - 1}]] {
+                            dict set out [[lindex $load 0] getId] $load
+                        }
+                        break
+                    }
+                }
+            }
+        }
+        dict for {id load} $out {
+            lassign $load iterm x y
+            puts [format "Clock root %s: register %s at (%.0f, %.0f) um is taken off before the tree is built" \
+                [$net getName] [[$iterm getInst] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            $iterm disconnect
+            lappend detached [list $iterm [$net getName] $x $y]
+        }
+    }
+    puts "Free registers taken off their clock root before the tree: [llength $detached]"
+    return $detached
+}
+
+proc clock_leaves::attach_outliers {block detached} {
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    foreach entry $detached {
+        lassign $entry iterm root_name x y
+        set best ""
+        set best_distance 0
+        set best_room 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [driver $net]
+            if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+            set loads 0
+            set usable 1
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                incr loads
+                if {![is_register $load]} {
+                    set usable 0
+                    break
+                }
+            }
+            if {!$usable || $loads == 0 || [root $net] ne $root_name} continue
+            lassign [$driver getAvgXY] found dx dy
+            set d [distance [list $x $y] [list $dx $dy]]
+            set room [expr {$loads < 8}]
+            if {$best eq "" || ($room && !$best_room) || ($room == $best_room && $d < $best_distance)} {
+                set best $net
+                set best_distance $d
+                set best_room $room
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf of clock root $root_name for [[$iterm getInst] getName]"
+        }
+        $iterm connect $best
+        puts [format "Clock root %s: register %s goes on leaf %s, %.0f um from its buffer" \
+            $root_name [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    }
+}

@@ -425,10 +425,13 @@ proc clock_trim::move_to_near_leaves {block} {
 # about 75 um at a fraction of its strength, and whose input is 17 fF against
 # 2.6 fF for a buf_2. A leaf buffer becomes buf_2 on a net of up to 100 um,
 # buf_4 up to 200 um and buf_8 beyond. A buffer above the leaves becomes buf_8
-# on a net of up to 300 um, and longer nets keep buf_16. On the tree of
+# on a net of up to 400 um, and longer nets keep buf_16. On the tree of
 # release 1.2 this took the tree's workload power from 13.1 to 7.5 mW on
 # placement parasitics, and the latest clock pin at the slow corner from
-# 2.617 to 2.649 ns.
+# 2.617 to 2.649 ns, with buf_8 up to 300 um. On the scan database of
+# 04651ba, buf_8 up to 400 um took the tree from 6.578 to 6.413 mW (skew
+# 0.558 to 0.575 ns at slow, latest pin 2.623 to 2.630 ns); up to 500 um
+# took it to 6.329 mW but the skew to 0.654 ns.
 proc clock_trim::size_by_load {block} {
     set dbu [$block getDbUnitsPerMicron]
     set sized {}
@@ -450,7 +453,7 @@ proc clock_trim::size_by_load {block} {
         set length [expr {([$box dx] + [$box dy]) / double($dbu)}]
         if {$leaf} {
             set size [expr {$length <= 100 ? "sg13g2_buf_2" : ($length <= 200 ? "sg13g2_buf_4" : "sg13g2_buf_8")}]
-        } elseif {$length <= 300} {
+        } elseif {$length <= 400} {
             set size sg13g2_buf_8
         } else {
             continue

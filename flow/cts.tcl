@@ -40,6 +40,9 @@ puts "Clock gates moved to their registers: $gates_moved"
 # Metal4 and Metal5, and is built and timed with Metal4's figure.
 set_wire_rc -clock -layer Metal4
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set outlying_registers [clock_leaves::detach_outliers $block]
+
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are clustered
 # by eight at most. A buf_16 stage is mostly its own delay up to about 500 um
 # of Metal4, so repeaters stand that far apart. At 200 um the latest
@@ -133,7 +136,7 @@ foreach net [$block getNets] {
 }
 puts "Clock buffers added for fanout: $split_count"
 
-source [file join [file dirname [info script]] clock_leaves.tcl]
+clock_leaves::attach_outliers $block $outlying_registers
 clock_leaves::move_far_registers $block
 
 # Clock cells are placed where the builder put them, and only the cells that

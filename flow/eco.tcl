@@ -491,21 +491,23 @@ proc clock_skew_fix {arrivals limit} {
     dict for {name leaf} $leaves {
         set driver [dict get $leaf driver]
         # A clock gate that drives its few registers itself gets the buffer
-        # in front of its clock input. In the second round of a45fcbc's
-        # layout the earliest pins (1.972 ns at slow, skew 0.719 ns) were a
-        # trellis decision store's, behind its own gate, which no leaf
-        # buffer delays.
+        # after its gated clock output, between the gate and its registers.
+        # In the second round of a45fcbc's layout the earliest pins (1.972
+        # ns at slow, skew 0.719 ns) were a trellis decision store's, behind
+        # its own gate, which no leaf buffer delays. In front of the gate's
+        # clock input, as the rounds of f093f5f put them, 40 such delays
+        # switched with every clock edge and drew 0.13 mW; after the gate
+        # they switch only when the gate is open.
         if {[dict get $leaf first] >= $latest - $limit || [dict get $leaf fixed] || $driver eq ""} continue
         if {[dict exists $grouped $name]} continue
         if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
             lappend delay_points [list $driver [$driver findITerm A] [format "leaf %s, earliest pin %.3f ns" $name [dict get $leaf first]]]
         } elseif {[string match *slgcp* [[$driver getMaster] getName]]} {
-            lappend delay_points [list $driver [$driver findITerm CLK] [format "leaf %s, earliest pin %.3f ns" $name [dict get $leaf first]]]
+            lappend delay_points [list $driver [$driver findITerm GCLK] [format "leaf %s, earliest pin %.3f ns" $name [dict get $leaf first]]]
         }
     }
     foreach point $delay_points {
-        lassign $point driver input what
-        set input_net [$input getNet]
+        lassign $point driver pin what
         set buffer_name eco_clock_delay_$::env(ECO_ROUND)_$delayed
         set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
         lassign [$driver getLocation] x y
@@ -513,15 +515,29 @@ proc clock_skew_fix {arrivals limit} {
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $::block $buffer_name]
         $net setSigType CLOCK
-        $input disconnect
-        [$buffer findITerm A] connect $input_net
-        [$buffer findITerm X] connect $net
-        $input connect $net
-        if {[$input_net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$input_net getWire]
+        set old_net [$pin getNet]
+        if {[$pin isOutputSignal]} {
+            # After a gate: the buffer takes the gate's loads.
+            foreach iterm [$old_net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] connect $old_net
+            [$buffer findITerm X] connect $net
+            set where after
+        } else {
+            $pin disconnect
+            [$buffer findITerm A] connect $old_net
+            [$buffer findITerm X] connect $net
+            $pin connect $net
+            set where "in front of"
+        }
+        if {[$old_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$old_net getWire]
         }
         incr delayed
-        puts [format "Clock delay: a buf_2 in front of %s (%s)" [$driver getName] $what]
+        puts [format "Clock delay: a buf_2 %s %s (%s)" $where [$driver getName] $what]
     }
     puts [format "Clock skew %.3f ns at slow: %d branches made buf_16, %d leaves moved up, %d made stronger, %d buf_2 delays (%d of them above %d leaves)" \
         [expr {$latest - $earliest}] $branch_sized $moved $sized $delayed [dict size $parents] [dict size $grouped]]
