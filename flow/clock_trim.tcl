@@ -464,6 +464,33 @@ proc clock_trim::size_by_load {block} {
     puts "Clock buffers sized by load: $sized"
 }
 
+# The builder's delay buffers are buf_8. Inside a chain, where one drives
+# only the next delay buffer over a short net (28 um at the median in the
+# tree stage of 04651ba), each sees every clock edge ahead of the gates and
+# drives a single buffer input. Such a buffer becomes buf_4. On the scan
+# database of 04651ba, with buf_8 above the leaves up to 400 um, this took
+# the tree from 6.413 to 6.284 mW on placement parasitics, and the skew at
+# slow from 0.575 to 0.635 ns (latest pin 2.630 to 2.686 ns), which the
+# repair rounds' skew fix takes up.
+proc clock_trim::lighten_delay_chains {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set lightened 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || ![string match *delaybuf* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set net_loads [loads $net]
+        if {[llength $net_loads] != 1} continue
+        set load [[lindex $net_loads 0] getInst]
+        if {![is_buffer $load] || ![string match *delaybuf* [$load getName]]} continue
+        set box [$net getTermBBox]
+        if {([$box dx] + [$box dy]) / double($dbu) > 100} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        incr lightened
+    }
+    puts "Delay chain buffers made buf_4: $lightened"
+}
+
 # Registers that stand far from the rest of their gate's registers get a
 # leaf of their own (clock_leaves::move_far_registers), one level below
 # their old leaf where its input net is full. In the closing run of 85c0106

@@ -223,6 +223,7 @@ report_clock_arrivals
 
 source [file join [file dirname [info script]] clock_trim.tcl]
 clock_trim::size_by_load $block
+clock_trim::lighten_delay_chains $block
 estimate_parasitics -placement
 report_clock_arrivals
 clock_trim::lighten_gate_loads $block
