@@ -22,10 +22,10 @@ Release 1.4 has the RTL before 04651ba. In it, a stream that ends or
 pauses within 16 samples after a block's 6,400th strobe holds back that
 block's last five bytes and its ``BLOCK_COUNT`` until further samples
 come, and a main reset in that pause loses them. The interface document
-describes the RTL from 04651ba on. Its layout of commit f093f5f is signed
-off (``make signoff`` from a clean build, SIGNOFF PASS, and ``signoff run
---release`` passed on it), but it is not a release: it draws 27.121 mW on
-the workload against release 1.4's 26.587 mW.
+describes the RTL from 04651ba on. Its layout of commit 2c25242 is signed
+off (``make signoff`` from a clean build, SIGNOFF PASS with every own check
+passed), but it is not a release: it draws 26.944 mW on the workload
+against release 1.4's 26.587 mW.
 
 The block is signed off: this datasheet describes release 1.4, the database
 of ``make signoff`` at commit 195d50d. Its sign-off run ended in SIGNOFF

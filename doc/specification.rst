@@ -1109,8 +1109,16 @@ other corners.
 Since 85c0106 each clock buffer is sized by load after the builder. A
 leaf buffer becomes ``sg13g2_buf_2`` on a net of up to 100 um,
 ``sg13g2_buf_4`` up to 200 um and ``sg13g2_buf_8`` beyond, and a buffer
-above the leaves becomes ``sg13g2_buf_8`` on a net of up to 300 um, so
-that ``sg13g2_buf_16`` is left only on the long trunk nets. The tree on
+above the leaves becomes ``sg13g2_buf_8`` on a net of up to 300 um (400 um
+from c817955), so that ``sg13g2_buf_16`` is left only on the long trunk
+nets. From c817955, up to four free registers that stand beyond a gap of
+over 100 um at either end of a clock root's free registers are taken off
+the root while the builder runs, so that they do not widen its box, and
+go on their nearest leaf afterwards; a clock gate that drives its
+registers itself gets the repair rounds' ``sg13g2_buf_2`` delay after the
+gate rather than in front of its clock input. From 2c25242 the builder's
+delay buffers that drive only the next delay buffer over 100 um at most
+are ``sg13g2_buf_4``. The tree on
 ``clk`` in the routed database of the closing run at 383d144, release
 1.3, is listed below by level below the clock port (``make check-tree``).
 Clock pins are those of the registers and SRAMs. The tree on ``reg_clk``

@@ -858,6 +858,160 @@ violations.
      - 2,529,121 (61%)
      - f093f5f
 
+   * - Tree stage of 195d50d (release 1.4) rebuilt from an empty build
+       folder at 8 threads; clock network 6.452 mW on placement
+       parasitics with f093f5f's sign-off activity, free registers' tree
+       0.970 mW, skew 0.522 ns at slow
+     - cts
+     -
+     - -0.006
+     - -0.006
+     - +0.100 at fast
+     -
+     -
+     - 2,464,642 (59%)
+     - 195d50d
+   * - f093f5f's tree stage read the same way: 6.720 mW, free registers'
+       tree 1.234 mW (two levels more: the main reset synchronizer at the
+       die's left edge widens the builder's box)
+     - cts
+     -
+     - -0.253
+     - -0.980
+     - +0.100 at fast
+     -
+     -
+     - 2,473,764 (60%)
+     - f093f5f
+   * - Trial on f093f5f's scan database: outlying free registers off the
+       builder's box; 6.578 mW, free registers' tree 1.076 mW, skew
+       0.558 ns
+     - cts
+     -
+     - -0.253
+     - -1.020
+     - +0.100 at fast
+     -
+     -
+     - 2,473,486 (60%)
+     - c817955 (earlier form)
+   * - Same, and ``buf_8`` above the leaves up to 400 um: 6.413 mW, skew
+       0.575 ns, latest pin 2.630 ns
+     - cts
+     -
+     - -0.243
+     - -1.285
+     - +0.100 at fast
+     -
+     -
+     - 2,473,395 (60%)
+     - c817955 (earlier form)
+   * - Same with ``buf_8`` up to 500 um: 6.329 mW, skew 0.654 ns, latest
+       pin 2.762 ns; not taken
+     - cts
+     -
+     - -0.278
+     - -3.304
+     - +0.099 at fast
+     -
+     -
+     - 2,474,001 (60%)
+     -
+   * - 400 um and delay chain buffers of ``buf_4``: 6.284 mW, skew
+       0.635 ns, latest pin 2.686 ns
+     - cts
+     -
+     - -0.243
+     - -1.264
+     - +0.100 at fast
+     -
+     -
+     - 2,473,359 (60%)
+     - 2c25242 (earlier form)
+   * - Trial on f093f5f's routed database and first extraction: gate-driven
+       leaves delayed after the gate (40 of the 75 delays); second round's
+       input (skew 0.524 ns, insertion 2.529 ns)
+     - eco
+     -
+     - -0.015 (sign-off extraction)
+     -
+     - +0.001 (sign-off extraction)
+     - 0
+     -
+     -
+     - c817955 (earlier form)
+
+   * - ``make signoff`` from an empty build folder, global route
+       (fitted estimate -0.641 ns, route start taken)
+     - grt
+     -
+     - -0.641 (fitted)
+     -
+     -
+     - 0
+     -
+     -
+     - c817955
+   * - Same run, repair rounds: first round's input -0.927 ns (skew
+       0.732 ns, 222 delays), second -0.077 ns, third -0.030 ns; the third
+       round stopped with RSZ-0074 in ``repair_design`` and the make with it
+     - eco
+     -
+     - -0.030 (sign-off extraction)
+     -
+     - +0.009 (sign-off extraction)
+     - 0
+     -
+     -
+     - c817955
+   * - ``make signoff`` from an empty build folder, side by side with the
+       run above, global route (fitted estimate -0.640 ns)
+     - grt
+     -
+     - -0.640 (fitted)
+     -
+     -
+     - 0
+     -
+     -
+     - 2c25242
+   * - Same run, repair rounds: first round's input -0.969 ns (skew
+       0.949 ns, 472 delays), second +0.021 ns, third +0.005 ns, fourth
+       converged (skew 0.497 ns, insertion 2.543 ns)
+     - eco
+     -
+     - +0.021 (sign-off extraction)
+     -
+     - +0.055 (sign-off extraction)
+     - 0
+     -
+     -
+     - 2c25242
+   * - Same run, clock clean stage (no change), sign-off: SIGNOFF PASS,
+       29 checks, every own check passed; power 26.944 mW
+     - signoff
+     -
+     - +0.022 (sign-off)
+     -
+     - +0.029 (sign-off)
+     - 0
+     - 0
+     - 2,534,582 (61%)
+     - 2c25242
+   * - Trial on 2c25242's routed database and first extraction: early
+       leaves judged against the latest leaf not below a branch made
+       ``buf_16`` (not committed); 88 delays, second round's input (skew
+       0.537 ns, insertion 2.560 ns)
+     - eco
+     -
+     - +0.002 (sign-off extraction)
+     -
+     - -0.025 (sign-off extraction)
+     - 0
+     -
+     -
+     - 2c25242 (changed)
+
 The placed runs before 5077f16 used the RTL of 1b024f3, and the last two of
 them a445450. Commit hashes name the RTL that was synthesized. The scripts of
 the runs from 5077f16 on are those of this folder's records, not yet

@@ -11,33 +11,35 @@ the bits on a four-state trellis. It runs on one 115.2 MHz clock at
 ![Routed design, cells coloured by unit](runs/final.png)
 
 The picture shows the routed and repaired database of `make signoff` at
-commit f093f5f (the chain drain's RTL, signed off from a clean build, not
+commit 2c25242 (the chain drain's RTL, signed off from a clean build, not
 released): the SRAM rows at the north-west with the 150 um column gap
 between them, each bank's capture registers in a row along its pins, the
 estimator (green) in the middle, and the buffer's channel logic (yellow)
 in the channels and the gap.
 
-**The chain drain's RTL (04651ba) is signed off at f093f5f, from a clean
+**The chain drain's RTL (04651ba) is signed off at 2c25242, from a clean
 build, but not released.** Commit 04651ba changes the RTL so that a block
 ends without further input: in releases up to 1.4 the chain behind the
 buffer advanced only on input strobes, so a stream that ended or paused
 within 16 samples of a block's 6,400th strobe kept the block's last five
 bytes and its `BLOCK_COUNT` back. The RTL now runs the chain on its own
 three-cycle tick from that strobe (specification 5.1), and the cases
-`stream_end_0` and `stream_end_15` test it. `make signoff` ran at f093f5f
-in a clean checkout, from an empty build folder, and ended in **SIGNOFF
-PASS** with 29 checks passed (`runs/signoff.txt`, figures in
-`runs/signoff.csv`): setup +0.045 ns at slow, hold +0.123 ns, clock slew
-134 ps at typical, and every project check passed: scan flush, four-state,
-the clock check at every corner (skew 0.524 ns and insertion 2.009 to
-2.533 ns at slow), outline, tree, views with their read-back, pin access
-and the power breakdown (`runs/closure.rst`, section 26). The main bench
-is the locked one of 06b19f2, which also times every byte against the
-block's strobes; it catches 26 of 30 mutants and 16 of 20 alone. The
-block draws **27.121 mW** on the workload (clock network 6.507 mW), over
-release 1.4's 26.587 mW, which a release of this change must not exceed,
-so no release 1.5 is made: release 1.4 below remains the latest release,
-with the RTL before this change.
+`stream_end_0` and `stream_end_15` test it. The change was made by a new
+run of the flow, not by an ECO on release 1.4's layout, so no ECO script
+or metal patch belongs to it. `make signoff` ran at 2c25242 in a clean
+checkout, from an empty build folder, at 8 threads, and ended in
+**SIGNOFF PASS** with 29 checks passed (`runs/signoff.txt`, figures in
+`runs/signoff.csv`). Setup was +0.022 ns at slow, hold +0.029 ns, and
+clock slew 133 ps at typical. Every project check passed: scan flush,
+four-state, the clock check at every corner (skew 0.497 ns and insertion
+2.045 to 2.543 ns at slow), outline, tree, views with their read-back,
+pin access and the power breakdown (`runs/closure.rst`, section 27). The
+main bench is the locked one of 06b19f2, which also times every byte
+against the block's strobes; it catches 26 of 30 mutants and 16 of 20
+alone. The block draws **26.944 mW** on the workload (clock network
+6.282 mW). That is over release 1.4's 26.587 mW, which a release of this
+change must not exceed, so no release 1.5 is made. Release 1.4 below
+remains the latest release, with the RTL before this change.
 
 The design of release 1.4 is **signed off**: **release 1.4 is commit
 195d50d**. `make signoff` built it from an empty build folder, with the
@@ -366,15 +368,15 @@ RTL 33e45d8, clock gating throughout), at e10ab16 (release 1.2,
 detector 1.2), at 85c0106 (clock tree sized by load and the power RTL,
 not a release) and at 383d144 (release 1.3, with the skew fixes), whose
 figures `make signoff` at 195d50d (release 1.4) repeated, and at
-f093f5f (the chain drain's RTL of 04651ba, signed off from a clean build and not released). The
+2c25242 (the chain drain's RTL of 04651ba, signed off from a clean build and not released). The
 runs between them are recorded in `runs/closure.rst`, sections 9, 11,
-14, 16, 19 and 20. P1
+14, 16, 19, 20 and 26 (f093f5f, the first clean build of that RTL, 27.121 mW). P1
 and P2 are the power budgets of specification section 11.4, set for
 release 1.3. Rows F1 to F3 are the detector's targets, from the
 model (`model/detection_limits.py`, specification section 4.11), which the
 RTL follows bit for bit.
 
-| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | e10ab16 (1.2) | 85c0106 (closing run) | 383d144 (1.3) | f093f5f (chain drain, not released) | Run |
+| Target | Limit | 770def6 (1.0) | dfb4708 (1.1) | e10ab16 (1.2) | 85c0106 (closing run) | 383d144 (1.3) | 2c25242 (chain drain, not released) | Run |
 |---|---|---|---|---|---|---|---|---|
 | F1 gain phase 0 to 345 degrees, ratios 1:1, 2:1, 1:2, one antenna alone, noiseless | no bit error | 448 errors at 90 degrees | 448 errors at 90 degrees | no bit error (120 frames) | as 1.2 (same function) | as 1.2 | as 1.2 | `detection_limits.py phase` |
 | F2 delay difference -1 to +1 sample, every 45 degrees, noiseless | no bit error | errors beyond 50 degrees of phase | errors beyond 50 degrees of phase | 6 to 66 errors a frame at 0.75 and 1 sample near 90 and 270 degrees | as 1.2 | as 1.2 | as 1.2 | `detection_limits.py delay` |
@@ -388,24 +390,24 @@ RTL follows bit for bit.
 | Synthesized cells (buffers aside) | <= 96,000 | 79,013 | 76,174 | 79,486 | 79,091 | 79,091 | 79,433 | `signoff` size |
 | Registers behind a clock gate | gating throughout | 3,379 of 9,179 | 8,432 of 9,286 (90.8%) | 9,050 of 9,341 (96.9%) | 9,178 of 9,344 (98.2%) | 9,178 of 9,344 (98.2%) | 9,111 of 9,273 (98.3%) | `make check-tree` |
 | Die aspect ratio, starting utilization | 1.6:1, 53% | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 52.12% this netlist | 1.6:1, 52.57% (frozen RTL), 52.91% this netlist | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL) | 1.6:1, 52.57% (frozen RTL), 53.01% this netlist | `make check-outline` |
-| Placed utilization, SRAMs included | none set | not recorded | not recorded | 62.49% | 60.58% | 60.59% | 60.96% | `signoff` figures |
+| Placed utilization, SRAMs included | none set | not recorded | not recorded | 62.49% | 60.58% | 60.59% | 61.09% | `signoff` figures |
 | Global route overflow | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make grt` |
 | Routing violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | `signoff` routing, antenna |
 | DRC (kit's main rules), LVS | pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | `signoff` drc, lvs |
-| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | 2.065 to 2.532 ns | 1.942 to 2.631 ns | 2.003 to 2.553 ns | 2.009 to 2.533 ns | `make check-clock` on sign-off SPEF |
-| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | 0.467 ns slow, 0.322 ns typ, 0.268 ns fast | **0.689 ns slow (over)**, 0.480 ns typ, 0.345 ns fast | 0.550 ns slow, 0.319 ns typ, 0.210 ns fast | 0.524 ns slow, 0.384 ns typ, 0.290 ns fast | `make check-clock` |
-| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | 0.031 to 0.083 ns at slow, 0.010 to 0.025 ns at fast | 0.071 to 0.157 ns at slow, 0.021 to 0.047 ns at fast | 0.043 to 0.100 ns at slow, 0.018 to 0.032 ns at fast | 0.036 to 0.086 ns at slow, 0.014 to 0.030 ns at fast | `make check-clock` |
+| Clock insertion, slow | <= 2.7 ns | 2.177 to 2.674 ns | 1.889 to 2.402 ns | 2.065 to 2.532 ns | 1.942 to 2.631 ns | 2.003 to 2.553 ns | 2.045 to 2.543 ns | `make check-clock` on sign-off SPEF |
+| Clock skew, SRAMs included | <= 0.6 ns | 0.497 ns (slow) | 0.513 ns slow, 0.336 ns typ, 0.251 ns fast | 0.467 ns slow, 0.322 ns typ, 0.268 ns fast | **0.689 ns slow (over)**, 0.480 ns typ, 0.345 ns fast | 0.550 ns slow, 0.319 ns typ, 0.210 ns fast | 0.497 ns slow, 0.345 ns typ, 0.273 ns fast | `make check-clock` |
+| SRAM clock ahead of its capture registers | >= 0 ns | 0.024 to 0.087 ns | 0.027 to 0.088 ns at slow, 0.009 to 0.028 ns at fast | 0.031 to 0.083 ns at slow, 0.010 to 0.025 ns at fast | 0.071 to 0.157 ns at slow, 0.021 to 0.047 ns at fast | 0.043 to 0.100 ns at slow, 0.018 to 0.032 ns at fast | 0.035 to 0.097 ns at slow, 0.014 to 0.034 ns at fast | `make check-clock` |
 | Clock cells that reach no clock pin | none | 763 | 0 | 0 | **1** (a leaf emptied by the first repair round) | 0 | 0 | `make check-tree` |
-| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | 138 ps | 137 ps | 134 ps | 134 ps | `signoff` clocks |
-| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | +0.057 ns | +0.064 ns | +0.027 ns | +0.045 ns | `signoff` slack |
-| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | +0.102 ns (fast) | +0.102 ns (fast) | +0.079 ns | +0.123 ns | `signoff` slack |
+| Clock slew, typical corner | <= 150 ps | 168 ps at 4 pins | 137 ps | 138 ps | 137 ps | 134 ps | 133 ps | `signoff` clocks |
+| Setup slack, slow | >= 0 ns | -0.207 ns (48 endpoints) | +0.0097 ns | +0.057 ns | +0.064 ns | +0.027 ns | +0.022 ns | `signoff` slack |
+| Hold slack, every mode and corner | >= 0 ns | +0.046 ns | +0.099 ns (fast) | +0.102 ns (fast) | +0.102 ns (fast) | +0.079 ns | +0.029 ns | `signoff` slack |
 | Recovery and removal slack | >= 0 ns | pass | pass | pass | pass | pass | pass | `signoff` slack |
 | Slew at every corner | Liberty, SDC and SRAM limits | 43 pins (slow), SRAM inputs at typ and fast | pass | pass | pass | pass | pass | `signoff` electrical |
 | Capacitance at every corner | Liberty and SDC limits | 2 pins | pass | pass | pass | pass | pass | `signoff` electrical |
 | A buffer at each switching port | every port | pass | pass | pass | pass | pass | pass | `signoff` electrical |
-| P1 power from the workload, typical corner | <= 25 mW | 87.8 mW | 40.4 mW | 35.6 mW | **26.8 mW (over)** | **26.6 mW (over)** | **27.1 mW (over)** | `signoff` power |
-| P2 clock network power (breakdown group) | <= 7.5 mW | 41.568 mW | 15.019 mW | 12.755 mW | 6.356 mW | 6.113 mW | 6.507 mW | `make power-breakdown` |
-| IR drop | <= 3% | 0.15% | 0.15% | 0.19% | 0.15% | 0.16% | 0.12% | `signoff` ir |
+| P1 power from the workload, typical corner | <= 25 mW | 87.8 mW | 40.4 mW | 35.6 mW | **26.8 mW (over)** | **26.6 mW (over)** | **26.9 mW (over)** | `signoff` power |
+| P2 clock network power (breakdown group) | <= 7.5 mW | 41.568 mW | 15.019 mW | 12.755 mW | 6.356 mW | 6.113 mW | 6.282 mW | `make power-breakdown` |
+| IR drop | <= 3% | 0.15% | 0.15% | 0.19% | 0.15% | 0.16% | 0.10% | `signoff` ir |
 | Scan flush through every chain | 9 chains | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 | `make scan-flush` |
 | Clock gates held shut, caught | every gate | not run | 132 of 140 (RTL) | 149 of 149 (RTL) | 152 of 152 (RTL) | 152 of 152 (RTL, as 85c0106) | 153 of 153 (RTL 04651ba) | `make gate-hold` |
 
@@ -448,7 +450,9 @@ Closed:
   electrical limits, the register clock slew limit, a skew of 0.55 ns and
   an insertion of 2.65 ns at slow (from cd01777). From f093f5f a late
   leaf's weaker branch buffers become `buf_16` before any leaf moves, and
-  one `buf_2` delays a branch whose leaves are all early. A clock clean
+  one `buf_2` delays a branch whose leaves are all early; from c817955 a
+  clock gate that drives its registers itself gets that delay after the
+  gate, not in front of its clock input. A clock clean
   stage (`flow/clock_clean.tcl`, from 131d347) then removes any clock
   buffer that the rounds left driving no clock pin.
 - No global-route overflow, and every port behind a buffer.
@@ -474,23 +478,35 @@ Closed:
 
 Open:
 
-- The chain drain's RTL has no release. `make signoff` at f093f5f, from
+- The chain drain's RTL has no release. `make signoff` at 2c25242, from
   a clean checkout and an empty build folder, ended in SIGNOFF PASS with
-  every own check passed, but its layout draws 27.121 mW on the workload
+  every own check passed, but its layout draws 26.944 mW on the workload
   against release 1.4's 26.587 mW, which a release of this change must
-  not exceed (`runs/closure.rst`, section 26). The clock network reads
-  6.507 mW against 6.113 mW: 0.152 mW in the repair rounds' 75 `buf_2`
-  delays, most of it in the 40 in front of the trellis decision stores'
-  clock gates, which see every clock edge, and the rest in the tree as
-  the tree stage builds it (trunk and branches 2.675 mW against
-  2.356 mW), whose cause was not found. `signoff run --release` on the
-  same build passed, 30 checks (`runs/release_f093f5f.txt`).
+  not exceed (`runs/closure.rst`, section 27). The clock network reads
+  6.282 mW against 6.113 mW, the registers 9.271 against 9.232 mW and the
+  logic 9.292 against 9.143 mW. The tree stage's excess over release 1.4
+  was found and mended (c817955, 2c25242): the main reset synchronizer at
+  the die's left edge had widened the tree builder's box for `clk`'s free
+  registers and given their tree 12 more cells at full rate; without it,
+  and with `buf_8` above the leaves up to 400 um and delay chains of
+  `buf_4`, the tree stage reads 6.284 mW against 6.720 mW at f093f5f and
+  6.452 mW at 195d50d on placement parasitics. The first repair round
+  then gave back part of it: it made the free registers' root buffer and
+  the access clock's branch buffer `buf_16` for two late far leaves, and
+  in the same round delayed 472 early leaves against those leaves' old
+  time. A trial that judges early leaves against the leaves not mended
+  above them put 88 delays and read skew 0.537 ns at the next round's
+  input; it is not committed, and on its own it would leave the block
+  near 26.87 mW.
 - The repair stage is not reproducible from run to run in every case: a
   re-run of the stage at cd01777 from the same routed database parted
   from the first run at the first round's detailed routing (9,897 and
   9,937 violations) with the same thread count, and the cause was not
-  found (`runs/closure.rst`, section 25). The clean run at f093f5f is one
-  run of `make signoff`, and its database is the one signed off.
+  found (`runs/closure.rst`, section 25). At c817955 the third round
+  stopped in `repair_design` with RSZ-0074 (no tree from the global
+  routes of one net) and the make with it (section 27); the cause was not
+  looked into. The clean run at 2c25242 is one run of `make signoff`, and
+  its database is the one signed off.
 - The rounds' reads of sign-off's SPEF after their own clock and
   extraction fixes warn that over 1,000 pins are not on the nets the SPEF
   names: they are the nets those fixes changed, whose extraction predates
