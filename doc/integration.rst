@@ -24,7 +24,7 @@ block's last five bytes and its ``BLOCK_COUNT`` until further samples
 come, and a main reset in that pause loses them. The interface document
 describes the RTL from 04651ba on. Its layout of commit 2c25242 is signed
 off (``make signoff`` from a clean build, SIGNOFF PASS with every own check
-passed), but it is not a release: it draws 26.944 mW on the workload
+passed, and ``signoff run --release`` passed on it), but it is not a release: it draws 26.944 mW on the workload
 against release 1.4's 26.587 mW.
 
 The block is signed off: this datasheet describes release 1.4, the database

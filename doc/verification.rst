@@ -813,8 +813,9 @@ their reasons below come from reading the RTL.
        30 (``runs/release_cd01777.txt``). From 06b19f2 the locked main
        bench also times every byte against the block's strobes and catches
        it: 26 of 30 and 16 of 20 by the main bench alone in ``make
-       signoff`` at f093f5f, and ``signoff run --release`` on that build
-       passed (``runs/release_f093f5f.txt``).
+       signoff`` at f093f5f and at 2c25242, and ``signoff run --release``
+       on each of those builds passed (``runs/release_f093f5f.txt``,
+       ``runs/release_2c25242.txt``).
    * - ``pilot_estimator``, the test ``written_position >= START_POSITION``
        inverted in ``position_reached`` (106 of release 1.2, 109 and the
        start test of earlier draws)

@@ -36,8 +36,9 @@ four-state, the clock check at every corner (skew 0.497 ns and insertion
 pin access and the power breakdown (`runs/closure.rst`, section 27). The
 main bench is the locked one of 06b19f2, which also times every byte
 against the block's strobes; it catches 26 of 30 mutants and 16 of 20
-alone. The block draws **26.944 mW** on the workload (clock network
-6.282 mW). That is over release 1.4's 26.587 mW, which a release of this
+alone. `signoff run --release` on the same build ended in **SIGNOFF
+PASS** with 30 checks passed (`runs/release_2c25242.txt`). The block
+draws **26.944 mW** on the workload (clock network 6.282 mW). That is over release 1.4's 26.587 mW, which a release of this
 change must not exceed, so no release 1.5 is made. Release 1.4 below
 remains the latest release, with the RTL before this change.
 
@@ -497,7 +498,8 @@ Open:
   time. A trial that judges early leaves against the leaves not mended
   above them put 88 delays and read skew 0.537 ns at the next round's
   input; it is not committed, and on its own it would leave the block
-  near 26.87 mW.
+  near 26.87 mW. `signoff run --release` on 2c25242's build passed, 30
+  checks (`runs/release_2c25242.txt`).
 - The repair stage is not reproducible from run to run in every case: a
   re-run of the stage at cd01777 from the same routed database parted
   from the first run at the first round's detailed routing (9,897 and
