@@ -64,7 +64,7 @@ Database of 383d144        routed database after two repair rounds, whose   ``ru
                            hold +0.079 ns, skew 0.550 ns on sign-off's
                            extraction), which ``make gds`` builds
 Sign-off run of 383d144    ``signoff run signoff/stc_detector.toml`` on     ``runs/signoff.txt``,
-                           that database                                    ``runs/signoff.csv``
+                           that database                                    ``runs/signoff.csv`` at 383d144
 Clock check of 383d144     ``make check-clock`` at the slow, typical and    ``runs/clock_383d144.txt``
                            fast corners on the sign-off run's parasitics
 Scan flush of 383d144      ``make scan-flush`` on that database             ``runs/closure.rst``, section 20

@@ -38,15 +38,16 @@ main bench is the locked one of 06b19f2, which also times every byte
 against the block's strobes; it catches 26 of 30 mutants and 16 of 20
 alone. `signoff run --release` on the same build ended in **SIGNOFF
 PASS** with 30 checks passed (`runs/release_2c25242.txt`). The block
-draws **26.944 mW** on the workload (clock network 6.282 mW). That is over release 1.4's 26.587 mW, which a release of this
-change must not exceed, so no release 1.5 is made. Release 1.4 below
+draws **26.944 mW** on the workload (clock network 6.282 mW). That is
+over release 1.4's 26.587 mW, which a release of this change must not
+exceed, so no release 1.5 is made. Release 1.4 below
 remains the latest release, with the RTL before this change.
 
 The design of release 1.4 is **signed off**: **release 1.4 is commit
 195d50d**. `make signoff` built it from an empty build folder, with the
 checkout at 195d50d from the start of the make to the end of the release
 run, and its sign-off run ended in **SIGNOFF PASS** with 29 checks passed
-(`runs/signoff.txt`, figures in `runs/signoff.csv`). `signoff run
+(`runs/signoff.txt` and `runs/signoff.csv` at 195d50d). `signoff run
 --release` on the same build then ended in **SIGNOFF PASS** with 30
 checks passed (`runs/release.txt`). Release 1.4 is release 1.3 (383d144)
 built with global routing's fitted estimate and the route start:
@@ -218,8 +219,8 @@ power is 26.587 mW, with 6.113 mW in the clock network
 Release 1.4 is commit 195d50d, described above: release 1.3's design and
 layout, built by a flow whose global-route stage reads the fitted
 estimate and whose detailed routing starts only within 0.2 ns of met on
-it. Its verdict lines are in `runs/signoff.txt` and `runs/release.txt`,
-and `doc/integration.rst` describes it.
+it. Its verdict lines are in `runs/signoff.txt` at 195d50d and in
+`runs/release.txt`, and `doc/integration.rst` describes it.
 
 Release 1.3 is commit 383d144. Its verdict lines are in `runs/signoff.txt`
 and `runs/release.txt` at 383d144. It has the function,
