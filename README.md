@@ -430,7 +430,7 @@ Closed:
   and F4 (tracking at 90 and 135 degrees) are met, and the RTL matches the
   model bit for bit on the twelve bench runs at RTL and on both netlists.
 - Self-checking testbench, mutants and coverage, all in CI (`make ci`
-  passed at 80af6bb from an empty CI folder, 8 passed, 0 failed, with
+  passed at 2917a28 from an empty CI folder, 8 passed, 0 failed, with
   the locked bench of 06b19f2, the `stream_end` cases and the timing
   bench). Each reset is
   tested alone in mid-traffic with an access in the first cycle after it
